@@ -1,0 +1,199 @@
+Lewisia-ZRE specification
+=========================
+
+Lewisia-ZRE is the triggered zoom replay engine of the signal analyzer's acquisition ASIC. It writes the live IQ stream (one complex 16-bit sample per clk cycle) into a circular history of eight SRAM banks. A trigger event names a moment in that history, a scheduler hands it to one of two replay channels, and the channel reads the record back at its own pace through a 16-tap, 64-phase polyphase filter that resamples by 1 to 2. Each channel sends its records, led by a timestamp header, on a 32-bit AXI4-Stream port to the zoom FFT engine. Setup and coefficients arrive over the chip's register ring.
+
+The block is one flat level, ``lewisia_zre``, in ASAP7 at 1.2288 GHz. It is timed at the SS corner (0.63 V, 100 C) with 5% OCV, and held for hold at FF as well. What the ports and registers do is given in the interface document (Lewisia-ZRE interface). This document describes how the block is built, and derives its main sizes and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Modules (instance)
+     - Job
+   * - Capture
+     - zre_capture (u_capture)
+     - Sample time, packing of four samples a word, block allocation and tags, write requests
+   * - History
+     - zre_history (u_history), zre_bank, zre_sram_256x128
+     - Eight banks, each with its arbiter, and the read return network
+   * - Trigger
+     - zre_trigger (u_trigger)
+     - Trigger queue and scheduler
+   * - Channel
+     - zre_channel (u_channel0, u_channel1)
+     - Record control, hold, read requests, sample window
+   * - Resampler
+     - zre_resampler, zre_sram_64x256 (inside each channel)
+     - Phase accumulator, coefficient fetch and interpolation, multiply-accumulate
+   * - Stream out
+     - zre_stream_out (inside each channel)
+     - Header, output FIFO, AXI4-Stream master
+   * - Ring
+     - zre_ring_node (u_ring), zre_reg_bridge, zre_regs
+     - Ring protocol on ring_clk, handshake crossing, registers on clk
+   * - Primitives
+     - zre_clock_gate, zre_sync, zre_reset_sync
+     - Clock gate, two-flop synchronizer and reset synchronizer wrappers
+
+Samples enter on the west edge, are packed into 128-bit words and written across the bank band along the south edge. The two channels read words back from the band, and their resamplers sit in front of their coefficient macros at the north-east, with the output registers near the east pins. The ring node, the registers and the clock and scan logic sit along the north edge.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 20 32
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Use
+   * - clk
+     - clk
+     - 813.8 ps
+     - 10 ns
+     - Every unit but the ring node
+   * - ring_clk
+     - ring_clk
+     - 10 ns
+     - 10 ns
+     - Ring node and the ring side of the crossing
+
+The two clocks are asynchronous. The only crossings are the register handshake (request and acknowledge through two-flop synchronizers, with the request data and the answer held stable while they cross) and the clk domain's reset state, which is synchronized into ring_clk so that the ring side can answer RETRY. In the shift mode scan_en and test_mode are 1 and both clocks run at 100 MHz. Uncertainty is 25 ps for setup and 8 ps for hold on every clock in both modes.
+
+Each reset is synchronized by two flip-flops in its own domain (zre_reset_sync) and then distributed as a synchronous reset. On clk the distribution has two register stages: one at the top (rst_q) and one inside each unit, so that no reset net fans out to more than a unit's flip-flops at 1.2288 GHz. On ring_clk there is one stage. We use synchronous reset everywhere because ASAP7 has no scan flip-flop with an asynchronous clear. In test mode the synchronizers are bypassed from the pin, so scan capture sees a controllable reset.
+
+The minimum reset lengths follow from these stages:
+
+* rst_n: the synchronizer needs up to three edges (two stages plus one for metastability), the distribution two more, and the reset must then be applied for at least one edge, so six clk cycles reach every flip-flop. We specify 32 clk cycles (26 ns). That is more than two ring_clk periods, so the ring side always sees the clk domain in reset and answers RETRY for at least one access slot, which gives software a clean indication.
+* ring_rst_n: three edges through the synchronizer, one through the distribution and one to apply it, so four ring_clk cycles (40 ns) with the metastability edge counted in the first.
+
+Every register that holds control state (valid bits, states, counters, pointers, tags) is reset. Data registers behind a reset valid bit are not. Clock gates sit on the sample windows, the register file and each channel's resampler datapath while idle, and each gate's enable includes the unit's reset, so that gated flip-flops are reset too (R7). The SRAM clock pins are never gated (R11).
+
+History and sample time
+-----------------------
+
+The history holds 2,048 words of 128 bits: four samples a word, 8,192 samples, 6.7 us at 1.2288 GHz. Word w lives in bank w[2:0] at row w[10:3], so consecutive words go to consecutive banks and each bank sees one write every 32 cycles.
+
+The history is managed in 16 blocks of 128 words (512 samples). A block spans all eight banks at 16 rows each. Each block carries a tag, its first sample time divided by 512 (39 bits), and a valid bit. Time marks load TIME_LOAD, a multiple of 512, so block boundaries always fall on multiples of 512 and a sample time t lies in the block with tag t/512 at word (t mod 512)/4.
+
+Allocation
+~~~~~~~~~~
+
+The writer always keeps one block reserved as its next block. A registered search picks the next block in circular order after the current one that is not the current block and that neither channel holds. The search reads the channels' hold masks, and its pipeline is ``SELECT_DELAY`` cycles deep: a hold mask bit that is 1 in cycle c keeps the block from being reserved in cycle c + SELECT_DELAY or later, for as long as the bit stays 1. The moment a block is reserved its tag is invalidated, so no record can find it any more. When the writer fills its current block, or at a time mark, it enters the reserved block, sets that block's tag valid and starts a new search.
+
+A time mark invalidates every tag except the entered block's. If a second time mark arrives before a new reservation is ready, the writer restarts its current block at word 0. No record can hold that block, because a record needs at least 16 committed samples and the block has received only a few.
+
+Capture disable and rst_n invalidate every tag and make the sample time invalid. The sample time becomes valid again only at the next time mark. While it is invalid nothing is written, and every event that a channel takes is expired. This keeps the common count with the trigger sources: after a disable or a reset the block cannot know how many samples went by, so it trusts no old tag and no new event until the next time mark.
+
+Holds and the record check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel that takes an event latches its settings and computes the sample range of its record, n(0)-7 to n(L-1)+8, and the tags that the range covers. The range is at most 2,048 samples plus the filter span of 15, that is 2,063 samples, which touch at most six blocks. A longer range gives a header-only record with status invalid, and nothing is held.
+
+While the record waits, the channel holds every valid block whose tag lies in its tag range, including blocks written after the event. The record starts only when its last sample is committed. At that moment, and no earlier than SELECT_DELAY cycles after its hold mask first covered the range, the channel checks that every tag of the range is valid in some block. If so, it turns the tags into block numbers, holds those blocks by number (with no cycle in which the hold lapses) and releases each one once every word of the record in it has been read. If any tag is missing the record is expired.
+
+These rules close three races.
+
+* R1: blocks are not reused oldest first, because the writer skips held blocks, so a record checks every tag, not only the first.
+* A block reserved by the writer before a record's hold reached the search has its tag invalidated at the reservation, so a check after it fails, and the record comes out expired rather than with new samples under a normal header. A block reserved after that sees the hold and is skipped.
+* A started record never waits for the writer and is never touched by a time mark, so its header status is final when it leaves.
+
+Two channels hold at most 12 blocks. With the writer's current block that leaves three, one of them reserved, so the writer never stalls.
+
+Bank arbitration and read return
+--------------------------------
+
+Each bank has a one-cycle arbiter. The writer always wins, since the capture stream has no backpressure. Between the two readers the grant alternates: the reader that lost the last contest wins the next. A losing reader asks again in the next cycle. A read transfers when the reader's request and the bank's grant are both 1, and its data reaches the reader exactly four cycles later, so returns stay in order without tags.
+
+Bandwidth: the writer issues one word every four cycles, so each bank sees one write every 32 cycles. A reader at STEP 2.0 and the fastest setting (TAPS_PER_CYCLE 4, an output every 4 cycles) consumes two samples every four cycles, that is one word every eight cycles. Conflicts therefore cost a reader at most a cycle now and then, and the window buffer absorbs them.
+
+Resampler
+---------
+
+The read position starts at the trigger time plus the signed offset and advances by STEP, from 1.0 to 2.0 input samples per output. The top six bits of the fraction select one of 64 phases, and the next ten weight the linear interpolation between phases, c = C + floor(a*D/1024). Each channel has two 64x256 macros, one for C and one for D, and one row of each holds all 16 taps of a phase, so an output needs exactly one read of each. The next coefficient address comes from the phase accumulator in one cycle, so the accumulator register sits beside the macros.
+
+TAPS_PER_CYCLE (1, 2 or 4) sets how many taps are interpolated and multiplied per cycle, and so the output interval of 16/TAPS_PER_CYCLE cycles. At the planned value of 2 each channel has six multipliers: four 16x17 sample multipliers (two taps for I and Q) and two 10x16 coefficient interpolation multipliers. The chosen value and the cell counts at 1, 2 and 4 are in the run records.
+
+The arithmetic is exact up to the final rounding (interface document, Resampling arithmetic): c is 17 bits, each product 33 bits and the sum of 16 products 37 bits. The output is rounded half up and saturated to 16 bits.
+
+Stream out
+----------
+
+The channel sends the three header beats of a record after its check, and the resampler's outputs follow. An output FIFO absorbs tready stalls. When it fills, the resampler stops and the channel keeps its hold, so a stalled consumer delays only its own channel.
+
+Register ring
+-------------
+
+The ring node forwards every flit with a latency of two ring_clk cycles and answers every access to this block exactly eight cycles after its header. An access crosses to clk through a four-phase request and acknowledge handshake with the data held stable. The round trip is about two ring_clk cycles to raise the request and see the acknowledge back, plus a few clk cycles for the access itself, so eight cycles leave room for clk down to 250 MHz. The ring side answers RETRY when the crossing is still busy from the previous access, when the synchronized clk reset state says the clk domain is in reset, or when the acknowledge is late. The clk side acts only on a request that it has seen raised after its own reset ended, so a request left over from before a clk reset is never performed (R3).
+
+Coefficient accesses go from the registers to the channel's resampler, which does a read-modify-write of the 256-bit row, since the macro has no write mask. They are accepted only while the channel is disabled and idle, checked on clk (R4).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 8 16 28
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Pins
+   * - fakeram_256x128
+     - History banks
+     - 8
+     - 16.72 x 84.0
+     - 267 signal pins on the left edge, M4
+   * - fakeram7_64x256
+     - Coefficients C and differences D, two per channel
+     - 4
+     - 33.25 x 46.8
+     - 521 signal pins on the left edge, M4
+
+Both macros have a typical timing view only (218 ps clock to output, 50 ps setup and hold), so sign-off adds a 10% derate to them and every macro timing figure is an estimate. Each sits behind a wrapper. We write our own simulation models, because the kit's 64x256 model is an empty stub and its 256x128 model ORs writes into the old word.
+
+Size and outline
+----------------
+
+The estimate is 48,000 cells at TAPS_PER_CYCLE = 2, mostly in the two resamplers, the sample windows, the read return network and the block tags. For the outline we estimate 8,200 um\ :sup:`2` of placed standard cells (about 14,000 scan flip-flops at 0.36 um\ :sup:`2` and 34,000 other cells at 0.09 um\ :sup:`2`).
+
+The macros take 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2` for the banks and 4 x 33.25 x 46.8 = 6,224 um\ :sup:`2` for the coefficients, 17,460 um\ :sup:`2` in all. Utilization is standard cell area over the core area left after the macros, measured on the placed scan netlist (after the flip-flop swap, before the clock tree and repair). At 51% the core is 17,460 + 8,200 / 0.51, about 33,500 um\ :sup:`2`, or 217 x 155 um at 1.4:1. The final drop adds about 8% of logic, which takes the same core to about 55%.
+
+The outline is frozen at RTL freeze from the area measured after the swap on a trial floorplan, not from the synthesized netlist, whose flip-flops are 0.07 um\ :sup:`2` smaller (R10). At 14,000 flip-flops that difference is about 1,000 um\ :sup:`2`, six points of utilization.
+
+Floorplan
+---------
+
+The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7 um, so the band is 4 x (2 x 16.72 + 7), about 165 um wide. The 128-bit write bus runs from the capture logic in the north-west along the north side of the band. The two read returns leave the pair channels and run east.
+
+The four coefficient macros stand as two facing pairs along the north edge at the east end, one pair for each channel, with each channel's resampler in front of its pair's pins and its output registers near the east pins. Ring, clock and scan logic sits near the north edge, west of the coefficient macros.
+
+Because most logic lies outside the band, the floorplan check holds each region (the band channels, the north strip and the east strip) to its own density budget, below 65% at the final drop, and each channel keeps room for the correction logic of the final drop (R9). Halos, channel widths and exact positions are set by the floorplan script, which places the macros by query from this arrangement.
+
+Pins
+~~~~
+
+Capture and trigger pins (100) are on the west edge, the replay streams (70) on the east, and the ring, clocks, resets and scan (104) on the north, all on M4 to M7. Signals route on M1 to M7.
+
+Clock tree
+----------
+
+One tree serves clk, with its root at the clk pin on the north edge. The 12 macro clock pins are balanced with the registers, and insertion delay is at most 350 ps at every flip-flop and macro clock pin, with at most 80 ps of skew. The neighbours on clk are balanced to the same insertion delay, and port budgets count from the mean arrival at the registers, so the tree must also keep its mean arrival at SS within 270 to 350 ps: a tree that is much faster than the neighbours' would pass block sign-off and still miss setup at the neighbours by the difference. The tree is built with its wires on the upper layers, because the 350 ps cap is tight for this die. ring_clk gets its own small tree.
+
+Power
+-----
+
+M1 rails, straps on the middle layers and a mesh on M8 and M9 whose straps are the block's supply pins. Macros get straps over them that reach their M4 supply pins. Static IR drop is at most 3% per rail, with 3 mW per history macro and 2 mW per coefficient macro.
+
+Test
+----
+
+Full scan with 16 chains, stitched by placement after the first global placement. Chains 0 to 14 hold clk flip-flops and chain 15 holds ring_clk flip-flops, so no chain mixes clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. ASAP7's scan flip-flop has only an inverted output, so chains invert. The flip-flops are swapped for scan flip-flops after the floorplan. SLVT is at most 25% of cells.
