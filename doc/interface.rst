@@ -172,7 +172,7 @@ While the sample time is invalid, every event that a channel takes gives an expi
 
 Four consecutive samples make one 128-bit word, sample time t at bits [32(t mod 4)+31 : 32(t mod 4)]. A sample is committed once its word has been written into the history, about four cycles after the last sample of the word arrived. A record starts only when its last sample is committed, so a record whose last sample is in a partly filled word waits for the rest of that word.
 
-The history holds 2,048 words (8,192 samples, 6.7 us), managed as 16 blocks of 512 samples. A block holds the samples of one aligned range of 512 sample times, and its tag is the first sample time divided by 512. Because blocks that a channel holds are skipped, the history is not always the latest 8,192 samples. At least the latest 512 samples are always present.
+The history holds 2,048 words (8,192 samples, 6.7 us), managed as 16 blocks of 512 samples. A block holds the samples of one aligned range of 512 sample times, and its tag is the first sample time divided by 512. Because blocks that a channel holds are skipped, the history is not always the latest 8,192 samples. While both channels hold records of the largest span, the writer can reuse the block that it has just left, and a new event may then find only the samples of the block being written.
 
 Trigger queue and scheduling
 ----------------------------
