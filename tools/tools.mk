@@ -1,0 +1,76 @@
+# Tool commands and the rules that run them
+
+# Every run is pinned to CPUS and uses THREADS threads.
+CPUS    ?= 0-7
+THREADS ?= 8
+PIN      = taskset -c $(CPUS)
+
+SYNTH   = $(PIN) gatesyn
+PNR     = $(PIN) laypnr -threads $(THREADS) -no_splash
+SIM     = poppy sim
+EQCHECK = $(PIN) eqcheck
+
+SYNTH_VERSION   = $(shell gatesyn --version)
+PNR_VERSION     = $(shell laypnr --version)
+EQCHECK_VERSION = $(shell eqcheck --version)
+
+# Content stamps
+# A stamp holds the hash of its inputs' contents and settings, and is rewritten only when
+# that hash changes, so a stage reruns on new content and never on a touched file.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL) $(SDC_FILES) tools/synth.tcl,$(TOP) $(TAPS_PER_CYCLE) \
+	  $(SLOW_LIBS) $(MACRO_LIBS) '$(DONT_USE)' '$(SYNTH_VERSION)')
+
+$(SYNTH_DIR)/$(TOP).synth.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(TOP), TAPS_PER_CYCLE=$(TAPS_PER_CYCLE), in $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL)' SYNTH_PARAMS='TAPS_PER_CYCLE=$(TAPS_PER_CYCLE)' \
+	  SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	  SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) \
+	  /usr/bin/time -f '%e s, %M kB' -o $(SYNTH_DIR)/time.txt \
+	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/reports/cell_counts.txt
+
+# Timing of the synthesized netlist
+$(SYNTH_DIR)/timing/inputs.sha256: $(SYNTH_DIR)/$(TOP).synth.v FORCE
+	$(call content_stamp,$< $(SDC_FILES) scripts/synth_timing.tcl,'$(UNITS)' '$(PNR_VERSION)')
+
+$(SYNTH_DIR)/timing/summary.txt: $(SYNTH_DIR)/timing/inputs.sha256
+	@TIMING_NETLIST=$(SYNTH_DIR)/$(TOP).synth.v TIMING_TOP=$(TOP) TIMING_SDC=$(FUNC_SDC) TIMING_DIR=$(@D) \
+	  TIMING_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMING_UNITS='$(UNITS)' \
+	  $(PNR) -exit scripts/synth_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	@cat $@
+
+# Equivalence
+# The scan outputs are rewired by stitching and scan_en holds the chains off, as in
+# sign-off's functional comparison.
+EQUIV_DIR ?= build/eqcheck/$(notdir $(basename $(NETLIST)))
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py,$(TOP) $(TAPS_PER_CYCLE) \
+	  $(SLOW_LIBS) $(MACRO_LIBS) '$(SYNTH_VERSION)' '$(EQCHECK_VERSION)')
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(NETLIST) with the RTL, in $(EQUIV_DIR)"
+	@python3 tools/eqcheck.py --netlist $(NETLIST) --top $(TOP) --dir $(EQUIV_DIR)/run \
+	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
+	  --param TAPS_PER_CYCLE=$(TAPS_PER_CYCLE) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --clock clk --clock ring_clk --hold scan_en=0 --remove-port scan_out \
+	  --threads $(THREADS) --wall $(EQUIV_WALL) \
+	  --synth '$(SYNTH)' --eqcheck '$(EQCHECK)' $(RTL) > $(EQUIV_DIR)/eqcheck.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/eqcheck.log; exit 1; }
+	@grep -h 'Verdict' $(EQUIV_DIR)/run/eqcheck.log
+	@touch $@
+
+.PHONY: FORCE
+FORCE:
