@@ -1,0 +1,70 @@
+# Lewisia-ZRE build
+
+TOP            := lewisia_zre
+TAPS_PER_CYCLE ?= 2
+CONFIG         := signoff/$(TOP).toml
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Kit views at the slow corner, macros last
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# The platform's barred cells (DONT_USE_CELLS in its config.mk), and DFFHQx4, which has no
+# scan twin. Only inferred clock gates are barred: the one that zre_clock_gate places stays.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# Constraints
+FUNC_SDC        := constraints/$(TOP).func.sdc
+SDC_FILES       := $(wildcard constraints/*.sdc)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+UNITS     := u_capture u_history u_trigger u_channel0 u_channel1 u_ring
+
+# Equivalence
+NETLIST      ?= $(SYNTH_DIR)/$(TOP).synth.v
+EQUIV_WALL ?= 3600
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth synth-timing synth-taps equiv early validate
+
+synth: $(SYNTH_DIR)/$(TOP).synth.v
+
+synth-timing: $(SYNTH_DIR)/timing/summary.txt
+
+# Trial sizes, side by side on cores of their own, eight threads in all
+synth-taps:
+	@$(MAKE) --no-print-directory -j3 synth-taps-1 synth-taps-2 synth-taps-4
+	@for taps in 1 2 4; do \
+	  awk -v taps=$$taps '$$1 == "cells" { print "TAPS_PER_CYCLE=" taps ": " $$2 " cells, " $$3 " um2" }' \
+	    build/synth_taps/$$taps/reports/cell_counts.txt; \
+	done
+
+synth-taps-1: CPUS = 0-1
+synth-taps-1: THREADS = 2
+synth-taps-2: CPUS = 2-4
+synth-taps-2: THREADS = 3
+synth-taps-4: CPUS = 5-7
+synth-taps-4: THREADS = 3
+synth-taps-%:
+	@$(MAKE) --no-print-directory synth TAPS_PER_CYCLE=$* SYNTH_DIR=build/synth_taps/$* \
+	  CPUS=$(CPUS) THREADS=$(THREADS)
+
+# Any netlist of this RTL: synthesized, or the last of the layout flow
+equiv: $(EQUIV_DIR)/passed
+
+# Constraints and taps before routing, on the synthesized netlist
+early: $(SYNTH_DIR)/$(TOP).synth.v
+	$(PIN) signoff run $(CONFIG) --early $< --out build/signoff/early -j $(THREADS)
+
+validate:
+	signoff validate $(CONFIG)

@@ -1,0 +1,38 @@
+# Lewisia-ZRE constraints shared by every mode (ps, fF)
+
+set clk_period 813.8
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their arcs and checks take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# Resets
+# rst_n and ring_rst_n are asynchronous and each enters a two-flop synchronizer in its own
+# domain (in test mode also the bypass mux behind it). We bound the pin to the first stage at
+# one clk period, and drop hold because the synchronizer, not the wire, decides the cycle.
+# The input delays only give the timer a start point, since the bound replaces the budget.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between clk and ring_clk
+# The clocks are asynchronous. Every path between them is a request, acknowledge or reset
+# state into a zre_sync first stage, or a word held in its registers until the synchronized
+# handshake qualifies it. One clk period lets a held word settle well before its qualifier
+# leaves the synchronizer. Hold is dropped because the handshake keeps the word still then.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

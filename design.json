@@ -1,0 +1,69 @@
+{
+  "top": "lewisia_zre",
+  "files": [
+    "rtl/zre_pkg.sv",
+    "rtl/lewisia_zre.sv",
+    "rtl/zre_bank.sv",
+    "rtl/zre_capture.sv",
+    "rtl/zre_channel.sv",
+    "rtl/zre_clock_gate.sv",
+    "rtl/zre_history.sv",
+    "rtl/zre_reg_bridge.sv",
+    "rtl/zre_regs.sv",
+    "rtl/zre_resampler.sv",
+    "rtl/zre_reset_sync.sv",
+    "rtl/zre_ring_node.sv",
+    "rtl/zre_sram_256x128.sv",
+    "rtl/zre_sram_64x256.sv",
+    "rtl/zre_stream_out.sv",
+    "rtl/zre_sync.sv",
+    "rtl/zre_trigger.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/lewisia_zre.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
