@@ -1,0 +1,103 @@
+# Layout rules, included by the top-level Makefile; the router is $(PNR) from tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/lewisia_zre.synth.v
+LAYOUT_SDC ?= constraints/lewisia_zre.layout.sdc
+REPORT_SDC ?= constraints/lewisia_zre.func.sdc
+CHECK_SDCS ?= $(LAYOUT_SDC) $(REPORT_SDC) constraints/lewisia_zre.shift.sdc
+LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 7-14
+OPENROAD ?= openroad
+
+LAYOUT_STAGES := floorplan pdn scan place detail
+LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+  LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# Each stage's inputs
+floorplan_inputs := flow/setup.tcl flow/floorplan.tcl $(LAYOUT_NETLIST)
+pdn_inputs := flow/setup.tcl flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb
+scan_inputs := flow/setup.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.odb
+place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
+detail_inputs := flow/setup.tcl flow/detail.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_CONSTRAINTS)
+
+# A stage reruns when the content of its inputs changes, not their dates: the sum file is
+# rewritten only when the checksums differ.
+$(LAYOUT_DIR)/%.sum: FORCE | $(LAYOUT_DIR)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Earlier stages are order-only: their content reaches the next stage through its sum.
+$(LAYOUT_DIR)/floorplan.sum: | $(LAYOUT_NETLIST)
+$(LAYOUT_DIR)/pdn.sum: | $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/scan.sum: | $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/place.sum: | $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/detail.sum: | $(LAYOUT_DIR)/place.odb
+
+.SECONDARY: $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).sum)
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(LAYOUT_DIR)/$(stage).odb: $(LAYOUT_DIR)/$(stage).sum))
+
+$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb): $(LAYOUT_DIR)/%.odb:
+	$(layout_env) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/$*.time \
+	  $(PNR) -exit flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$*.log; exit 1; }
+
+$(LAYOUT_DIR):
+	mkdir -p $@
+
+# Router runs on their own cores, beside synthesis on the first eight
+layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
+  $(LAYOUT_DIR)/hold_trial.def layout-ci-checks
+$(layout_runs): THREADS = $(LAYOUT_THREADS)
+$(layout_runs): CPUS = $(LAYOUT_CPUS)
+
+# Reports and checks after placement
+$(LAYOUT_DIR)/reports/done: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/report.tcl $(LAYOUT_CONSTRAINTS)
+	mkdir -p $(LAYOUT_DIR)/reports
+	$(layout_env) $(PNR) -exit flow/report.tcl > $(LAYOUT_DIR)/report.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/report.log; exit 1; }
+	touch $@
+
+$(LAYOUT_DIR)/hold_trial.def: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/hold_trial.tcl $(LAYOUT_CONSTRAINTS)
+	$(layout_env) $(PNR) -exit flow/hold_trial.tcl > $(LAYOUT_DIR)/hold_trial.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/hold_trial.log; exit 1; }
+
+layout_check = $(layout_env) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
+  $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
+
+.PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
+  layout-ci-checks layout-clean
+
+layout-floorplan: $(LAYOUT_DIR)/pdn.odb
+layout-place: $(LAYOUT_DIR)/detail.odb
+layout-report: $(LAYOUT_DIR)/reports/done
+layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
+	$(call layout_check,$(LAYOUT_DIR)/detail.def,$(LAYOUT_DIR)/check_detail.log)
+	$(call layout_check,$(LAYOUT_DIR)/hold_trial.def,$(LAYOUT_DIR)/check_hold_trial.log)
+
+layout: layout-report layout-check
+
+layout-picture: $(LAYOUT_DIR)/detail.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/detail.def \
+	  PICTURE_PNG=doc/layout_placed.png $(OPENROAD) -exit flow/picture.tcl
+
+# CI subset: through global placement on four threads, into its own folder
+ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=build/layout_ci LAYOUT_THREADS=4 LAYOUT_CPUS=11-14
+layout-ci:
+	$(ci_make) build/layout_ci/place.odb
+	$(ci_make) layout-ci-checks
+
+layout-ci-checks:
+	for sdc in $(CHECK_SDCS); do \
+	  log=$(LAYOUT_DIR)/constraints_$$(basename $$sdc .sdc).log; \
+	  $(layout_env) CHECK_SDC=$$sdc $(PNR) -exit flow/constraints_check.tcl > $$log 2>&1 \
+	    || { tail -n 40 $$log; exit 1; }; \
+	  tail -n 1 $$log; \
+	done
+	$(call layout_check,$(LAYOUT_DIR)/place.def,$(LAYOUT_DIR)/check_place.log)
+	@echo "placed DEF for the early sign-off: $(LAYOUT_DIR)/place.def"
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,17 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Global placement, with the placer's own buffering and sizing on late paths
+# The cap keeps the room that the placer makes for crowded routes from raising the density
+# past the strips' budget.
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+  -routability_max_density $place_density_cap
+
+# Scan chains, then legal places for everything
+source [file dirname [info script]]/stitch.tcl
+detailed_placement
+
+save_stage place

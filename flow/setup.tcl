@@ -1,0 +1,134 @@
+# Layout settings and common steps for lewisia_zre
+
+set design lewisia_zre
+set platform $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+
+# Kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set history_master fakeram_256x128
+set coef_master fakeram7_64x256
+set macro_masters [list $history_master $coef_master]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Timing views: the slow corner for placement, the fast one too for hold
+set corner_views {slow SS fast FF}
+proc kit_libs {view} {
+  global platform
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_2\[12\]*.lib*]
+    }
+  }
+  return $libs
+}
+
+# Outline
+# The core is sized from the scan netlist, the cell area after the flop swap without macros:
+# core area = macro area + cell area / core_util, and core_aspect = width / height.
+# Once the outline is frozen, core_size holds {width height} and overrides both.
+set core_util 0.51
+set core_aspect 1.4
+set core_size {}
+set core_margin 2.16
+set grid_x 0.432
+set grid_y 2.16
+
+# Bank band and coefficient pairs
+# A pair channel is sized on the cells one net away from its two macros' signal pins and room
+# for hold buffers on every macro input, about five at the fast corner next to a bank. The
+# placer draws about as much again into a bank channel (repair buffers, end caps, the rest of
+# the return network), so that logic is taken at 45% and the channel lands near 60% after hold
+# repair. The coefficient macros' write data comes from far-off registers and needs about one
+# hold buffer an input, and their channels fill to 60%.
+set hold_buffer BUFx2_ASAP7_75t_R
+set bank_hold_buffers 5
+set coef_hold_buffers 1
+set bank_channel_fill 0.45
+set coef_channel_fill 0.60
+set bank_channel_min 7.0
+set coef_channel_min 10.0
+set hold_room 0.10
+
+# Five sites of halo on the pin edges keep cell pins clear of the M4 pin stubs, and two rows
+# above and below keep the rails' via stacks off the macro edge.
+set macro_halo_x 0.27
+set macro_halo_y 0.54
+
+# Pins
+set pin_layers_hor {M4 M6}
+set pin_layers_ver {M5 M7}
+set pin_edges {
+  west  {cap_* trig_*}
+  east  {rep0_* rep1_*}
+  north {clk rst_n ring_* scan_* test_mode}
+}
+
+# Power grid
+set tap_distance 25
+set supply_pin_layers {M8 M9}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+# Repair adds no scan flops or clock gates of its own, and no weak cells.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set place_density 0.55
+set place_density_cap 0.57
+set place_seed 1
+
+# Scan twin of a plain flop (DFFHQNx2_ASAP7_75t_L becomes SDFHx2_ASAP7_75t_L)
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc read_views {{corners slow}} {
+  global tech_lef cell_lefs platform macro_masters corner_views
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  # The macros have a typical view only, which serves every corner.
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [kit_libs [dict get $corner_views $corner]] { read_liberty {*}$option $lib }
+    foreach macro $macro_masters {
+      read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+proc read_timing {{sdc ""}} {
+  global platform
+  read_sdc [expr {$sdc eq "" ? $::env(LAYOUT_SDC) : $sdc}]
+  source $platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, so they take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {stage} {
+  global layout_dir
+  read_views
+  read_db $layout_dir/$stage.odb
+  read_timing
+}
+
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  write_verilog $layout_dir/$stage.v
+}
+
+set_thread_count $::env(LAYOUT_THREADS)
