@@ -1,0 +1,96 @@
+Lewisia-ZRE design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows.
+
+Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Channel 0 holds tags 22 to 24 and the writer reuses the block of tag 25. A record for tags 24 to 28 found tag 24 and was marked normal, then read new samples or hung.
+     - high
+     - A record starts only when its last sample is committed, checks every tag of its range, then holds the blocks by number. A missing tag expires it.
+     - Protocol model (message model), run ``held_blocks``
+   * - R2
+     - The sample time could be preset over the ring while the trigger sources kept their own count, and a gap in cap_tvalid shifted every later record.
+     - high
+     - The time mark on cap_tuser loads TIME_LOAD, clears the tags and starts a new block. The ring preset is gone.
+     - Run ``time_marks``
+   * - R3
+     - rst_n alone with a ring write in flight: the stale request performed the write after reset.
+     - high
+     - clk reset state synchronized into ring_clk, RETRY while busy, in reset or late, and the clk side acts only on a request raised after its reset.
+     - Run ``resets``
+   * - R4
+     - A channel disabled one cycle after a dispatch was busy but disabled, and coefficient writes were accepted during its record.
+     - high
+     - Coefficient access only while disabled and idle, checked on clk. Settings are latched at the take.
+     - Run ``coefficients``
+   * - R5
+     - A capture disable mid-word or a time preset left a channel waiting for samples that never came.
+     - medium
+     - A capture disable or time mark expires waiting records and leaves started ones alone. The partial word is dropped.
+     - Run ``time_marks``
+   * - R6
+     - trig_ready followed channel state, so the queue never filled or took a fifth event.
+     - medium
+     - trig_ready is a register meaning the queue has room and clk is out of reset.
+     - Run ``trigger_queue``
+   * - R7
+     - A clock gate enabled by "channel active" held its flops out of reset.
+     - medium
+     - Every gate's enable includes the unit's reset.
+     - Run ``resets`` (four-state, outputs checked for X after reset)
+   * - R8
+     - Choosing TAPS_PER_CYCLE by cell count could halve throughput.
+     - medium
+     - Not adopted. The requirements size the block by this parameter. Counts at 1, 2 and 4 are recorded and the throughput goal follows the chosen value.
+     - Run record of the first synthesis, run ``workload`` (FIGURE lines)
+   * - R9
+     - With a 180 um band the coefficient macros did not fit, and the logic outside the band reached 61% at base and 66% at the final drop.
+     - high
+     - Pair channels sized to their logic, coefficient macros as two facing pairs at the north-east, a density budget per region.
+     - Floorplan check (region density), placement run records
+   * - R10
+     - The outline was to be frozen from the synthesized netlist, whose flip-flops are 0.07 um2 smaller than the placed scan flip-flops.
+     - medium
+     - Utilization is measured on the placed scan netlist, and the outline comes from the area after the swap.
+     - Floorplan check (utilization)
+   * - R11
+     - The idle gate on a resampler stopped its coefficient macros, so coefficient writes were lost.
+     - medium
+     - Macro clock pins are never gated.
+     - Run ``coefficients``
+   * - S1
+     - An event stamped 1,000,000 waits in the queue when a time mark loads 0. The plan left queued events alone, so the channel later waited for 0.8 ms and sent unrelated samples as normal.
+     - high
+     - A time mark or capture disable marks every queued event stale, and an event handed to a channel in that cycle too. Stale events give expired records. Sources must not send an event stamped before a mark after it.
+     - Run ``time_marks``
+   * - S2
+     - After a capture disable and enable without a time mark, the block and the sources disagree on the sample time, and old tags still match, so records are off by the gap under a normal header.
+     - high
+     - Capture disable and rst_n invalidate every tag and the sample time. Nothing is written and every event is expired until the next time mark.
+     - Run ``time_marks``
+   * - S3
+     - Record length had no unit. At LENGTH 2,048 and STEP 2.0 a record spans 4,110 input samples (ten blocks), two channels can claim 20 blocks and the writer runs out.
+     - high
+     - LENGTH counts output samples. A record whose span exceeds 2,048 input samples gets a header with status invalid and holds nothing.
+     - Run ``records``
+   * - S4
+     - Insertion delay had only an upper limit. A tree arriving at a mean of 230 ps against neighbours at 310 ps passes block sign-off and misses setup at the neighbours by 80 ps.
+     - medium
+     - The clk tree's mean arrival at SS is kept within 270 to 350 ps (specification, Clock tree). The own clock-tree check will measure it at every flip-flop and macro clock pin. Not built yet: the tree comes with the first full layout.
+     - Own clock-tree check (to come with the clock tree)
+   * - S5
+     - The writer had already chosen block 5 when a channel checked a tag in block 5 and held it by number. The writer then entered block 5, so a normal record read new samples.
+     - high
+     - Reserving a block invalidates its tag at once, and a channel checks only after its hold has been visible to the search for the search's pipeline depth.
+     - Protocol model (message model, with the fix switched off it fails), run ``held_blocks``
