@@ -49,15 +49,21 @@ set_output_delay {*}$ring_edge -max 4000 $ring_out
 set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Scan ports
-# Chains 0 to 14 shift on clk, chain 15 on ring_clk. Here the scan ports carry no function,
-# so the whole period is left to the inside.
+# Chains 0 to 14 shift on clk, chain 15 on ring_clk. The scan ports carry no function here,
+# but keep 40% of their chain's clock outside the block, so each chain ends near its pin.
 set clk_chains [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format {scan_in[%d]} $chain }]
 set clk_scan_in [get_ports $clk_chains]
 set clk_scan_out [get_ports [string map {scan_in scan_out} $clk_chains]]
-set_input_delay {*}$clk_edge 0 $clk_scan_in
-set_input_delay {*}$ring_edge 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$clk_edge 0 $clk_scan_out
-set_output_delay {*}$ring_edge 0 [get_ports {scan_out[15]}]
+set clk_scan_budget [expr {0.4 * 813.8}]
+set ring_scan_budget [expr {0.4 * 10000}]
+set_input_delay {*}$clk_edge -max $clk_scan_budget $clk_scan_in
+set_input_delay {*}$clk_edge -min 0 $clk_scan_in
+set_input_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$clk_edge -max $clk_scan_budget $clk_scan_out
+set_output_delay {*}$clk_edge -min 0 $clk_scan_out
+set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 if {$scan_free} {
   # Shift budget on the functional clocks: 4.0 ns of the 10 ns shift period are outside,

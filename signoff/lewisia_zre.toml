@@ -50,3 +50,13 @@ reason = "four-phase request and acknowledge of the register crossing, and the c
 scheme = "qualified"
 from = ["u_ring.u_bridge.request_*", "u_ring.u_bridge.ack_*"]
 reason = "access and answer words held in their registers from before the request or acknowledge rises until the other side has taken them"
+
+# Scan ports in func
+# scan_en holds every chain in capture and no neighbour samples scan_out in functional
+# operation. We still give the scan ports 40% of their chain's clock outside the block, so
+# that the last flop of a chain stays near its pin.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
