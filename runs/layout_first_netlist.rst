@@ -77,7 +77,7 @@ The region densities come from the floorplan check, after placement and again af
      - 57.8%
      - 59.7%
 
-The early sign-off run on the CI subset's DEF passes the taps, constraints and exceptions. It fails ``sdc`` on the scan ports in the functional mode (scan_in and scan_out have delays of 0 ns there and no port budget in the limits), which it judges only once the chains are stitched.
+The early sign-off run on the CI subset's DEF passed the taps, constraints and exceptions, and failed ``sdc`` on the scan ports in the functional mode (scan_in and scan_out had delays of 0 ns there and no port budget in the limits), which it judges only once the chains are stitched. The scan ports now keep 40% of their chain's clock outside in func, in the configuration and the functional constraints (commit 038f6e4). The early run then passes lock, placement (taps), sdc (21 of 21), constrained and exceptions, and ``make layout`` at that commit gives setup WNS +8.6 ps, TNS 0, hold WNS -6.4 ps and no overflow.
 
 What changed
 ------------
