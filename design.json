@@ -44,9 +44,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lewisia_zre_tb",
+    "files": [
+      "tb/zre_ref_model.sv",
+      "tb/lewisia_zre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/coefficients_lowpass.hex",
+      "tests/cases/coefficients_stress.hex"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=trigger_queue",
+      "+test=time_marks",
+      "+test=held_blocks",
+      "+test=coefficients",
+      "+test=stalls",
+      "+test=records",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/zre_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256"
