@@ -149,9 +149,11 @@ In the tables below, cycle k after a reset rises is the clock cycle that ends at
      - 4 ring_clk cycles
      - Clears the ring node and the ring side of the register crossing. Flits in the node are lost, and ring_out_valid is 0 until the node is out of reset. An access whose header arrived before the reset gets no answer, and may or may not have taken effect. The clk domain and its registers are not affected.
 
+Both resets also take effect through their synchronizers. The clk domain enters reset 4 to 5 clk cycles after rst_n falls, and the ring node 3 to 4 ring_clk cycles after ring_rst_n falls. Until then the ports behave normally, and whatever they accept in that window is lost with the reset.
+
 Timing at release:
 
-* rst_n: trig_ready is 0 while rst_n is low and in cycles 1 to 5 after it rises, and is 1 from cycle 7 on (with the queue empty). A capture beat is never accepted before CTRL.CAPTURE_EN has been written to 1 after the reset. rep0_tvalid and rep1_tvalid stay 0 until a record is produced.
+* rst_n: trig_ready is 0 from cycle 6 after rst_n falls until cycle 5 after it rises, and is 1 from cycle 7 on (with the queue empty). A capture beat is never accepted before CTRL.CAPTURE_EN has been written to 1 after the reset. rep0_tvalid and rep1_tvalid stay 0 until a record is produced.
 * ring_rst_n: a flit presented in cycles 1 to 3 after ring_rst_n rises is dropped (neither forwarded nor answered). From cycle 5 on, every flit is handled. A flit in cycle 4 is either dropped or handled, because of the synchronizer.
 * The ring node learns of a clk reset through a synchronizer, so an access can reach the register crossing up to about three ring_clk cycles after rst_n fell. Such an access is never performed. The clk side only acts on a request that it has seen raised after its own reset ended, and the ring side answers RETRY when no acknowledge comes back in time. So no access takes effect while the clk domain is in reset.
 
@@ -219,7 +221,7 @@ The channel decides the status before the header leaves, and the status is final
      - The sample time was invalid when the channel took the event, the event was stale, a time mark or capture disable came while the record was waiting, n(0)-7 is negative, or some block of the range had been overwritten when the record's last sample was committed. Header only.
    * - 2
      - invalid
-     - n(L-1) - n(0) + 1 is more than 2,048, so the record would hold more than its share of the history (this happens only with STEP above 1.0 and long records, for example LENGTH 2,048 at STEP 2.0). Header only, and nothing is held.
+     - n(L-1) - n(0) + 1 is more than 2,048, so the record would hold more than its share of the history (this happens only with STEP above 1.0 and long records, for example LENGTH 2,048 at STEP 2.0). Header only, and nothing is held. A record that is both invalid and expired reports invalid.
 
 A record waits until its last sample n(L-1)+8 is committed, holding its blocks against overwrite. A record whose range lies in the future keeps its channel busy until then. A time mark or capture disable frees such a channel with an expired record.
 
@@ -292,7 +294,7 @@ The ring carries 32-bit flits, one per ring_clk cycle with ring_in_valid = 1, an
    * - [15:0]
      - Register word address
 
-The data flit of a write request holds the write data. The data flit of a read request is not used. A read response carries the register value (zero unless the status is OK), and a write response echoes the write data.
+The data flit of a write request holds the write data. The data flit of a read request is not used. A read response carries the register value (zero unless the status is OK), and a write response echoes the write data whatever its status.
 
 Node behaviour
 ~~~~~~~~~~~~~~
@@ -302,14 +304,14 @@ This block's node number is the parameter NODE_ID of lewisia_zre (0x2A by defaul
 * Every flit that is not a request to this node is forwarded unchanged. A flit on ring_in in cycle t appears on ring_out in cycle t+2.
 * A request to this node (kind 0 or 1 with node number NODE_ID) is taken off the ring: both its flits leave as idle cycles (ring_out_valid = 0). The response header appears on ring_out exactly 8 ring_clk cycles after the request header was on ring_in, followed by the response data flit in the next cycle. The response carries kind 2 or 3, the status, NODE_ID and the request's address.
 * The ring master must leave ring_in idle 6 and 7 cycles after a request header to this node, since those slots would be forwarded into the response. If it does not, the response wins and the forwarded flits are lost.
-* Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect.
+* Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect. A request 2 cycles after the previous one always gets RETRY. One 3 to 15 cycles after it may get either answer, and one 16 or more cycles after it gets OK while clk runs at its nominal frequency and is out of reset.
 
 Status RETRY means that the access had no effect and may be repeated: the crossing was busy, the clk domain was in reset, or the clk domain did not answer in time (clk stopped or below 250 MHz, in which case a write may still take effect later). Status ERROR means the access was refused and had no effect: an address outside the map, a write to a read-only register, a value out of range, or a coefficient access to a channel that is enabled or busy.
 
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Reserved bits read as zero, and their written values are ignored. All registers are in the clk domain and are reset by rst_n.
+Addresses are word addresses. Reserved bits read as zero, and their written values are ignored. The range checks of STEP and LENGTH apply to their fields alone. All registers are in the clk domain and are reset by rst_n.
 
 .. list-table::
    :header-rows: 1
