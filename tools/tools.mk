@@ -74,3 +74,25 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 .PHONY: FORCE
 FORCE:
+
+# Bench runs in the simulator, each plusarg set of design.json, four-state from X
+SIM_DIR    ?= build/sim
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_FILES  := -y rtl -y sim rtl/zre_pkg.sv sim/asap7_icg.sv tb/zre_ref_model.sv tb/lewisia_zre_tb.sv
+
+.PHONY: sim-bench
+sim-bench:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 $$(echo $$run | tr , ' ') +period_ns=0.8138 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "simulator bench runs: $$failed failed"; \
+	[ $$failed -eq 0 ]
