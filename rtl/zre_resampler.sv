@@ -208,11 +208,17 @@ module zre_resampler
 
   // A coefficient write merges its word into the row read in the cycle before. The macro holds
   // that row on its outputs, so the merge needs no row register.
+  // The word goes in through fixed slices. A part-select at a variable offset here becomes a
+  // shift by a negative amount in the mutant check's netlist, which its simulator reads as zero.
   always_comb begin
     base_merged = base_row;
     diff_merged = diff_row;
-    base_merged[32*coef_word_latched +: 32] = coef_wdata_latched;
-    diff_merged[32*coef_word_latched +: 32] = coef_wdata_latched;
+    for (int w = 0; w < ROW_BITS / 32; w++) begin
+      if (coef_word_latched == 3'(w)) begin
+        base_merged[32*w +: 32] = coef_wdata_latched;
+        diff_merged[32*w +: 32] = coef_wdata_latched;
+      end
+    end
   end
 
   zre_sram_64x256 u_coef_mem (
