@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing synth-taps equiv early validate
+.PHONY: synth synth-timing synth-taps equiv early validate model
 
 synth: $(SYNTH_DIR)/$(TOP).synth.v
 
@@ -68,3 +68,7 @@ early: $(SYNTH_DIR)/$(TOP).synth.v
 
 validate:
 	signoff validate $(CONFIG)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
