@@ -53,7 +53,7 @@ We scaled the history down as far as two channels can still collide while the wr
      - 4
      - 2
    * - SELECT_DELAY
-     - 1 or 2
+     - 3
      - 2
 
 Left out of the message model are channel enable (it only gates the scheduler), the header status values (expired and invalid records both hold nothing), the output FIFO depth, trig_ready timing and the scheduler's preference for channel 0 (either idle channel may take the oldest event, which includes the design's choice). An event's last sample lies at most in the writer's current block. Allowing the next block as well grows the run to 17.2 million states and 250 s, too close to our five-minute limit, and adds only holds that appear on the current block, which the search never picks. A block whose tag is more than five blocks behind the writer counts as invalid, which matters only for blocks kept by a long output stall.
@@ -195,7 +195,7 @@ The bank traces are unit-level. In fixed_priority reader 0 asks for bank 0 again
 Decisions made while modelling
 ------------------------------
 
-These are the rules we modelled where the written rules left a choice, and the specification should state each of them.
+These are the rules we modelled where the written rules left a choice. The specification now states each of them (Protocol decisions).
 
 1. Check timing. The check must come after every reservation whose search sampled the hold masks before the hold reached them, including that reservation's tag invalidation. If the tag is invalidated in the cycle the reserved block register loads, SELECT_DELAY cycles after the hold is visible are enough, which is what the specification's text says. If the invalidation comes a cycle later, SELECT_DELAY + 1 cycles are needed. We recommend SELECT_DELAY + 1 and a statement that the tag is invalid no later than the cycle in which the reservation can be entered.
 2. A record whose tags were all present when its event was taken can still come out expired, when the search reserved one of its blocks before its hold reached the search. Which status it gets depends on the cycle of the take, so the reference model must follow the search timing exactly, or the bench must accept both outcomes and check the data of the normal ones.

@@ -97,7 +97,7 @@ Holds and the record check
 
 A channel that takes an event latches its settings and computes the sample range of its record, n(0)-7 to n(L-1)+8, and the tags that the range covers. The range is at most 2,048 samples plus the filter span of 15, that is 2,063 samples, which touch at most six blocks. A longer range gives a header-only record with status invalid, and nothing is held.
 
-While the record waits, the channel holds every valid block whose tag lies in its tag range, including blocks written after the event. The record starts only when its last sample is committed. At that moment, and no earlier than SELECT_DELAY cycles after its hold mask first covered the range, the channel checks that every tag of the range is valid in some block. If so, it turns the tags into block numbers, holds those blocks by number (with no cycle in which the hold lapses) and releases each one once every word of the record in it has been read. If any tag is missing the record is expired.
+While the record waits, the channel holds every valid block whose tag lies in its tag range, including blocks written after the event. The record starts only when its last sample is committed. At that moment, and no earlier than SELECT_DELAY + 1 cycles after its hold mask first covered the range, the channel checks that every tag of the range is valid in some block. If so, it turns the tags into block numbers, holds those blocks by number (with no cycle in which the hold lapses) and releases each one once every word of the record in it has been read. If any tag is missing the record is expired.
 
 These rules close three races.
 
@@ -106,6 +106,19 @@ These rules close three races.
 * A started record never waits for the writer and is never touched by a time mark, so its header status is final when it leaves.
 
 Two channels hold at most 12 blocks. With the writer's current block that leaves three, one of them reserved, so the writer never stalls.
+
+Protocol decisions
+~~~~~~~~~~~~~~~~~~
+
+The protocol models (Lewisia-ZRE protocol models) settled these points, and the RTL follows them.
+
+* The reserved block's tag is invalid from the cycle in which the reservation becomes visible, and a channel checks no earlier than SELECT_DELAY + 1 cycles after its hold first covered its range. With SELECT_DELAY at 3 the check comes at least four cycles after the hold appears.
+* A record whose tags were all present when its event was taken can still come out expired, when the search had reserved one of its blocks before the hold reached it. The outcome depends on the cycle of the take, so a test must accept either status there and check the data of a normal record.
+* A started record may hold the writer's current block, since its last sample can be committed there while the writer goes on filling later words. The writer never enters a held block and never writes a word that a record still has to read.
+* A time mark before the new reservation is ready restarts the current block at word 0, and no record can hold that block then.
+* An event accepted while the sample time is invalid always ends expired. A record that is both invalid and expired reports invalid, since the length check does not depend on time.
+* A contest is a cycle in which both readers ask for the same bank and the writer does not write it. Only a contest changes which reader wins next. With writes to a bank at least four cycles apart (as after a time mark), a reader waits at most two cycles for its grant.
+* The first return register captures the bank output in the cycle after the grant, because the next access to the bank changes the output. There is no bypass from a write to a read.
 
 Bank arbitration and read return
 --------------------------------
