@@ -94,3 +94,18 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - high
      - Reserving a block invalidates its tag at once, and a channel checks only after its hold has been visible to the search for the search's pipeline depth.
      - Protocol model (message model, with the fix switched off it fails), run ``held_blocks``
+   * - M1
+     - The plan counted four free blocks for the writer. Two channels at six blocks each and the current block leave three, one of them reserved.
+     - low
+     - The specification states three. The message model's deadlock property holds with exactly one free block at its scaled size.
+     - Protocol model (message model)
+   * - M2
+     - A check made SELECT_DELAY cycles after the hold appeared could still meet a reservation whose tag invalidation lands a cycle later, and read a reserved block under a normal header.
+     - high
+     - The channel checks SELECT_DELAY + 1 cycles after its hold covered the range, and the tag is invalid from the cycle the reservation is visible.
+     - Protocol model (check_early variant fails), run ``held_blocks``
+   * - M3
+     - After a time mark two writes can reach one bank four cycles apart, not 32, so a reader's wait is bounded by the write spacing, not by the steady state.
+     - low
+     - The specification states the bound of two cycles for writes four cycles apart.
+     - Protocol model (bank model, wait_bound_1 variant fails)
