@@ -96,3 +96,30 @@ sim-bench:
 	done; \
 	echo "simulator bench runs: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Four-state reset check of a netlist, with the kit's cell models
+# The kit ships RVT models only, so the LVT and SLVT cells get renamed run-time copies,
+# without the shared primitives. Tap cells get an empty module.
+CELL_MODEL_DIR := build/cells
+STDCELL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/,asap7_R.v asap7_L.v asap7_SL.v physical.v)
+RESET_DIR      ?= build/reset_check/$(notdir $(basename $(NETLIST)))
+
+$(CELL_MODEL_DIR)/asap7_R.v:
+	@mkdir -p $(@D)
+	cat $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v > $@
+
+$(CELL_MODEL_DIR)/asap7_%.v: $(CELL_MODEL_DIR)/asap7_R.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' > $@
+
+$(CELL_MODEL_DIR)/physical.v:
+	@mkdir -p $(@D)
+	printf 'module TAPCELL_ASAP7_75t_R;\nendmodule\n' > $@
+
+.PHONY: reset-check
+reset-check: $(CELL_MODELS) $(NETLIST)
+	@mkdir -p $(RESET_DIR)
+	@$(SIM) -nospecify $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(NETLIST) \
+	  checks/reset_x_tb.sv --top reset_x_tb > $(RESET_DIR)/reset_check.log 2>&1; \
+	status=$$?; tail -n 1 $(RESET_DIR)/reset_check.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_DIR)/reset_check.log)" = "reset check: passed" ]
