@@ -151,6 +151,8 @@ In the tables below, cycle k after a reset rises is the clock cycle that ends at
 
 Both resets also take effect through their synchronizers. The clk domain enters reset 4 to 5 clk cycles after rst_n falls, and the ring node 3 to 4 ring_clk cycles after ring_rst_n falls. Until then the ports behave normally, and whatever they accept in that window is lost with the reset.
 
+In test mode (test_mode = 1) the pins bypass the synchronizers, so each reset reaches the logic through the distribution stages alone: trig_ready is 0 from cycle 4 after rst_n falls, and the ring node handles flits from cycle 3 after ring_rst_n rises.
+
 Timing at release:
 
 * rst_n: trig_ready is 0 from cycle 6 after rst_n falls until cycle 5 after it rises, and is 1 from cycle 7 on (with the queue empty). A capture beat is never accepted before CTRL.CAPTURE_EN has been written to 1 after the reset. rep0_tvalid and rep1_tvalid stay 0 until a record is produced.

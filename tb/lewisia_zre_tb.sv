@@ -499,9 +499,13 @@ module lewisia_zre_tb;
     k = clk_after_rise(u);
     if (!rst_n) begin
       if (u >= clk_fall_edge + RESET_GRACE && ready !== 1'b0) fail("trig_ready high while rst_n is low");
+      // Without the synchronizer's two stages, trig_ready is low from cycle 4 after the fall
+      if (test_mode && u >= clk_fall_edge + 3 && ready !== 1'b0) begin
+        fail($sformatf("trig_ready high in cycle %0d after rst_n fell in test mode", u - clk_fall_edge + 1));
+      end
       return;
     end
-    if (k >= 1 && k <= 5 && ready !== 1'b0) fail($sformatf("trig_ready high in cycle %0d after reset", k));
+    if (!test_mode && k >= 1 && k <= 5 && ready !== 1'b0) fail($sformatf("trig_ready high in cycle %0d after reset", k));
     if (k >= 8 && $isunknown(ready)) fail("trig_ready unknown");
     open = accepted_since_reset - headers_since_reset;
     if (k >= 7 && open < 4 && ready !== 1'b1) fail($sformatf("trig_ready low with at most %0d events queued", open));
@@ -601,6 +605,7 @@ module lewisia_zre_tb;
     longint k;
     if (!ring_rst_n) return FATE_DROPPED;
     k = ring_after_rise(u);
+    if (test_mode) return k <= 2 ? FATE_UNCERTAIN : FATE_HANDLED;
     if (k <= 3) return FATE_DROPPED;
     if (k == 4) return FATE_UNCERTAIN;
     return FATE_HANDLED;
@@ -628,6 +633,10 @@ module lewisia_zre_tb;
     if (has) begin
       e = ring_expect[u];
       ring_expect.delete(u);
+    end
+    // In test mode the pin resets the node directly, so it is quiet from cycle 4 after the fall
+    if (test_mode && !ring_rst_n && u >= ring_fall_edge + 3 && valid !== 1'b0) begin
+      fail($sformatf("ring_out_valid high in ring cycle %0d after ring_rst_n fell in test mode", u - ring_fall_edge + 1));
     end
     if (u < ring_fall_edge + 5) return;
     if (!ring_rst_n) begin
@@ -1652,6 +1661,33 @@ module lewisia_zre_tb;
       model.time_load[47:32] = value[15:0];
     end
     check_registers("resets done");
+
+    note("Test mode: ring_rst_n bypasses its synchronizer, with flits arriving as it falls");
+    test_mode = 1;
+    wait_ring(20);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 0;
+    #0.1;
+    for (longint k = ring_fall_edge; k <= ring_fall_edge + 3; k++) plan_foreign(k, random_foreign_header(), 0);
+    #(ring_period_ns * 4.0 + 0.01);
+    ring_rst_n = 1;
+    wait_ring(12);
+    test_mode = 0;
+    check_registers("ring_rst_n in test mode");
+
+    note("Test mode: rst_n bypasses its synchronizer");
+    test_mode = 1;
+    wait_clk(10);
+    @(posedge clk);
+    #0.1;
+    rst_n = 0;
+    #(clk_low_ns(32));
+    rst_n = 1;
+    wait_clk(10);
+    test_mode = 0;
+    wait_ring(6);
+    check_reset_values("rst_n in test mode");
   endtask
 
   // Trigger queue
@@ -1737,6 +1773,7 @@ module lewisia_zre_tb;
     int e;
     int serials[$];
     longint mark;
+    longint next_base;
     noise_percent = 10;
     power_on();
     first_contact();
@@ -1852,6 +1889,44 @@ module lewisia_zre_tb;
     expect_status(a, INVALID, "LENGTH 1025 at STEP 2.0");
     wait_done();
 
+    // Each round marks a new base twelve tags past the last one, half a block into the
+    // eighth block since the last mark. The writer then moves on nine blocks a round, so over
+    // sixteen rounds every block starts a base once. A record over the first three tags of a
+    // base then meets, eight blocks away, a tag of the previous base that is not eight older.
+    note("Time bases that break the order of the tags");
+    set_ctrl(1, 1, 0);
+    set_channel(0, offset_of(-20, 1, 12), 18'h20000, 270);
+    next_base = (tag_of(now_time()) + 12) * BLOCK_SAMPLES;
+    set_time_load(48'(next_base));
+    for (int round = 0; round < 17; round++) begin
+      if (round > 0) wait_sample_time(mark + 8 * BLOCK_SAMPLES + 255);
+      time_mark();
+      mark = next_base;
+      wait_sample_time(mark + 1100);
+      a = send_event(48'(mark + 527));
+      next_base = mark + 12 * BLOCK_SAMPLES;
+      set_time_load(48'(next_base));
+      expect_status(a, NORMAL, "three tags after a new time base");
+    end
+    set_ctrl(1, 1, 1);
+    wait_done();
+
+    // The base is loaded again at every mark, so the range of a record that missed its mark
+    // lies ahead of the new sample time. Its header must still leave within the latency.
+    note("A time mark in each of the cycles after channel 0 takes its event");
+    set_channel(0, offset_of(-20, 1, 12), 18'h10000, 16);
+    set_time_load(48'h0000_0002_0000);
+    time_mark();
+    latency_probe = 1;
+    for (int k = 0; k < 28; k++) begin
+      wait_clk(500);
+      a = send_event(48'(now_time() - 300));
+      wait_accepted(a);
+      wait_clk(k);
+      time_mark();
+      wait_record(a);
+    end
+    latency_probe = 0;
     wait_done();
   endtask
 
@@ -1903,6 +1978,60 @@ module lewisia_zre_tb;
     wait_done();
   endtask
 
+  // Channel 1 holds four blocks while the writer laps it, and channel 0 then asks for those
+  // four and the reused block after them
+  task automatic held_by_channel1();
+    longint h0;
+    int a;
+    int b;
+    note("channel 1 holding, channel 0 one block past its range");
+    set_ctrl(1, 0, 1);
+    set_channel(0, offset_of(0, 1, 5) & 32'h0000_FFFF, 18'h10000, 2048);
+    set_channel(1, offset_of(0, 1, 16) & 32'h0000_FFFF, 18'h10000, 1900);
+    h0 = tag_of(now_time()) - 6;
+    a = send_event(48'(h0 * BLOCK_SAMPLES + 7));
+    wait_header(a);
+    while (event_of[a].record.data_beats < 4) @(posedge clk);
+    ready_mode[1] = READY_OFF;
+    set_ctrl(1, 1, 1);
+    wait_sample_time((h0 + 4 + 19) * BLOCK_SAMPLES);
+    b = send_event(48'(h0 * BLOCK_SAMPLES + 107));
+    expect_channel(b, 0, "held by channel 1");
+    expect_status(b, EXPIRED, "four held blocks and a reused one");
+    ready_mode[1] = READY_ON;
+    expect_status(a, NORMAL, "the holding record on channel 1");
+    wait_done();
+  endtask
+
+  // Channel 1 records whose oldest block the writer reserves as they check. Each reads that
+  // block for about 1,600 cycles, so a record that wrongly starts is overtaken by the writer.
+  // A normal record makes the writer skip its blocks, so the next record waits one lap of the
+  // history, after which the blocks are in order again.
+  task automatic reservation_race();
+    longint boundary;
+    int a;
+    int outcome[2];
+    note("long records on channel 1 at the reservation edge");
+    set_ctrl(1, 0, 1);
+    set_channel(1, offset_of(0, 1, 16) & 32'h0000_FFFF, 18'h10000, 200);
+    outcome = '{0, 0};
+    wait_sample_time(now_time() + 16 * BLOCK_SAMPLES);
+    for (int k = 0; k < 16; k++) begin
+      boundary = (tag_of(now_time()) + 2) * BLOCK_SAMPLES;
+      wait_sample_time(boundary - 36 + 2 * k);
+      a = send_event(48'(boundary - 15 * BLOCK_SAMPLES + 7));
+      wait_record(a);
+      if (verbose) $display("reservation race %0d: status %0d", k, status_of(a));
+      if (status_of(a) == NORMAL) begin
+        outcome[0]++;
+        wait_sample_time(boundary + 16 * BLOCK_SAMPLES);
+      end else outcome[1]++;
+    end
+    $display("long records at the reservation edge: %0d normal, %0d expired", outcome[0], outcome[1]);
+    set_ctrl(1, 1, 1);
+    wait_done();
+  endtask
+
   task automatic test_held_blocks();
     power_on();
     first_contact();
@@ -1915,6 +2044,8 @@ module lewisia_zre_tb;
     held_case(1);
     held_case(0);
     reservation_edge();
+    held_by_channel1();
+    reservation_race();
   endtask
 
   // Coefficient access against enabled, busy and idle channels (R4, R11)
@@ -2025,6 +2156,7 @@ module lewisia_zre_tb;
   task automatic test_stalls();
     int modes[6];
     int serials[$];
+    int lengths_full[2] = '{6, 1};
     noise_percent = 10;
     power_on();
     first_contact();
@@ -2050,6 +2182,20 @@ module lewisia_zre_tb;
       end
       wait_done();
     end
+
+    // With the port held low the FIFO fills and the next beat waits. Records of LENGTH 6 and
+    // then 1 make that beat a header beat for most FIFO depths.
+    note("Headers against a full output FIFO");
+    set_ctrl(1, 1, 0);
+    foreach (lengths_full[i]) begin
+      set_channel(0, offset_of(-30, 4, 0), 18'h10000, lengths_full[i]);
+      ready_mode[0] = READY_OFF;
+      for (int k = 0; k < 4; k++) void'(send_event(48'(now_time() - 200 - 10 * k)));
+      wait_clk(1500);
+      ready_mode[0] = READY_ON;
+      wait_done();
+    end
+    set_ctrl(1, 1, 1);
   endtask
 
   // Arithmetic, boundaries, latency and header fields
@@ -2158,6 +2304,23 @@ module lewisia_zre_tb;
     serial = send_event(48'(now_time() - 32767 + 150));
     expect_status(serial, NORMAL, "OFFSET +32767.5");
     wait_done();
+
+    // Channel 1 runs from n(0)-7 = T-107 to n(L-1)+8 = T-29 here.
+    note("Channel 1 over a multiple of eight blocks with bit 41 of the time set");
+    set_ctrl(1, 0, 1);
+    base = (tag_of(now_time()) / 8 + 1) * 8 * BLOCK_SAMPLES;
+    wait_sample_time(base + 400);
+    serial = send_event(48'(base + 60));
+    expect_channel(serial, 1, "eight-block boundary");
+    expect_status(serial, NORMAL, "range across an eight-block boundary");
+
+    note("Channel 1 with n(0)-7 borrowing across bit 24 of the time");
+    start_capture(48'h0000_00FF_F000, 0, 1);
+    wait_sample_time(48'h0000_0100_0000 + 300);
+    serial = send_event(48'h0000_0100_0000 + 40);
+    wait_done(5000, "range across bit 24");
+    expect_status(serial, NORMAL, "range across bit 24");
+    set_ctrl(1, 1, 1);
   endtask
 
   // Random mix
