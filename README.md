@@ -14,7 +14,9 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 |---|---|---|---|
 | Main clock | 1.2288 GHz (813.8 ps) | setup WNS +8.6 ps after placement, ideal clocks, no tree yet | `make layout`, 038f6e4 (runs/layout_first_netlist.rst) |
 | Size | about 48,000 cells | 45,962 cells synthesized at TAPS_PER_CYCLE 2 (42,807 at 1, 55,600 at 4) | `make synth-taps`, 9e2078e (runs/synth_taps.rst) |
-| Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | see the bench status below | bench run `workload` |
+| Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | 8.0 cycles per output at TAPS_PER_CYCLE 2, so 16 tap-cycles per output | bench run `workload` under `signoff run --only lock,design,bench`, 12d06d6 |
+| Records bit-exact to the reference model | every record of the sustained two-channel workload | all 11 bench runs pass in Verilator (2.9 s) and in the four-state simulator (3.2 s) | `signoff run --only lock,design,bench` and `make sim-bench`, 12d06d6 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%); the three left cannot be seen at the ports (tb/README.rst) | `signoff run --only mutants`, 12d06d6 |
 | Utilization of the placed scan netlist | 51% | 51.3% (core 212.54 x 151.20 um, aspect 1.41) | `make layout`, 038f6e4 |
 | Region density (R9) | each region below 65% at the final drop | at most 57.6% placed, 63.2% with a hold repair trial | `make layout`, 038f6e4 |
 | SLVT share | at most 25% of cells | 9.0% of synthesized cells (4,123 of 45,962); not yet measured on a final layout | `make synth-taps`, 9e2078e |
@@ -27,9 +29,9 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the RTL at full size, the first synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the flow through placement with scan flops swapped in and stitched, the floorplan check, the proof that the placed netlist equals the RTL, and the early sign-off on the placed layout (lock, taps, sdc, constrained and exceptions pass).
+Closed: the specification (doc/), the protocol models, the RTL at full size, the testbench with its reference model and the mutant check, the first synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the flow through placement with scan flops swapped in and stitched, the floorplan check, the proof that the placed netlist equals the RTL, and the early sign-off on the placed layout (lock, taps, sdc, constrained and exceptions pass).
 
-Open: the clock tree, routing, GDS and the full sign-off, the own clock-tree, scan flush and four-state reset checks, coverage, and the final RTL drop. signoff/pending lists what the sign-off command would fail today, each with its figure or reason.
+Open: the clock tree, routing, GDS and the full sign-off, the own clock-tree and scan flush checks, coverage, and the final RTL drop. The four-state reset check runs on the placed netlist in CI. signoff/pending lists what the sign-off command would fail today, each with its figure or reason.
 
 The block is flat, so no timing across a hierarchy of hardened partitions applies.
 
