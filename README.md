@@ -16,6 +16,7 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 | Size | about 48,000 cells | 45,962 cells synthesized at TAPS_PER_CYCLE 2 (42,807 at 1, 55,600 at 4) | `make synth-taps`, 9e2078e (runs/synth_taps.rst) |
 | Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | 8.0 cycles per output at TAPS_PER_CYCLE 2, so 16 tap-cycles per output | bench run `workload` under `signoff run --only lock,design,bench`, 12d06d6 |
 | Records bit-exact to the reference model | every record of the sustained two-channel workload | all 11 bench runs pass in Verilator (2.9 s) and in the four-state simulator (3.2 s) | `signoff run --only lock,design,bench` and `make sim-bench`, 12d06d6 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run --only coverage`, ce0eadf |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%); the three left cannot be seen at the ports (tb/README.rst) | `signoff run --only mutants`, 12d06d6 |
 | Utilization of the placed scan netlist | 51% | 51.3% (core 212.54 x 151.20 um, aspect 1.41) | `make layout`, 038f6e4 |
 | Region density (R9) | each region below 65% at the final drop | at most 57.6% placed, 63.2% with a hold repair trial | `make layout`, 038f6e4 |
@@ -31,7 +32,7 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 
 Closed: the specification (doc/), the protocol models, the RTL at full size, the testbench with its reference model and the mutant check, the first synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the flow through placement with scan flops swapped in and stitched, the floorplan check, the proof that the placed netlist equals the RTL, and the early sign-off on the placed layout (lock, taps, sdc, constrained and exceptions pass).
 
-Open: the clock tree, routing, GDS and the full sign-off, the own clock-tree and scan flush checks, coverage, and the final RTL drop. The four-state reset check runs on the placed netlist in CI. signoff/pending lists what the sign-off command would fail today, each with its figure or reason.
+Open: the clock tree, routing, GDS and the full sign-off, the own clock-tree and scan flush checks, RTL freeze, and the final RTL drop. The four-state reset check runs on the placed netlist in CI. signoff/pending lists what the sign-off command would fail today, each with its figure or reason.
 
 The block is flat, so no timing across a hierarchy of hardened partitions applies.
 
@@ -41,7 +42,7 @@ The test command, which `.ci/run` calls, is
 
     .ci/run
 
-It runs the sign-off command's function checks (`signoff run signoff/lewisia_zre.toml --only lock,design,bench,mutants`), synthesis, the layout through global placement with its checks (`make layout-ci`), the equivalence proof of the placed netlist (`make equiv NETLIST=build/layout_ci/place.v`) and the early sign-off on the placed DEF.
+It runs the sign-off command's function checks (`signoff run signoff/lewisia_zre.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout through global placement with its checks (`make layout-ci`), the equivalence proof of the placed netlist (`make equiv NETLIST=build/layout_ci/place.v`) and the early sign-off on the placed DEF.
 
 Other targets: `make synth`, `make synth-taps`, `make synth-timing`, `make layout` (floorplan to detailed placement with reports and checks), `make model` (the protocol models, outside CI), `make early`.
 
