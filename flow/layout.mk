@@ -9,8 +9,10 @@ CHECK_SDCS ?= $(LAYOUT_SDC) $(REPORT_SDC) constraints/lewisia_zre.shift.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_CPUS ?= 7-14
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+DESIGN_GDS ?= lewisia_zre.gds
 
-LAYOUT_STAGES := floorplan pdn scan place detail
+LAYOUT_STAGES := floorplan pdn scan place detail clock route
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
@@ -22,6 +24,9 @@ pdn_inputs := flow/setup.tcl flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb
 scan_inputs := flow/setup.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.odb
 place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
 detail_inputs := flow/setup.tcl flow/detail.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_CONSTRAINTS)
+clock_inputs := flow/setup.tcl flow/clock.tcl $(LAYOUT_DIR)/detail.odb $(LAYOUT_CONSTRAINTS)
+route_inputs := flow/setup.tcl flow/route.tcl $(LAYOUT_DIR)/clock.odb $(LAYOUT_CONSTRAINTS)
+finish_inputs := flow/setup.tcl flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_CONSTRAINTS)
 
 # A stage reruns when the content of its inputs changes, not their dates: the sum file is
 # rewritten only when the checksums differ.
@@ -35,8 +40,11 @@ $(LAYOUT_DIR)/pdn.sum: | $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/scan.sum: | $(LAYOUT_DIR)/pdn.odb
 $(LAYOUT_DIR)/place.sum: | $(LAYOUT_DIR)/scan.odb
 $(LAYOUT_DIR)/detail.sum: | $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/clock.sum: | $(LAYOUT_DIR)/detail.odb
+$(LAYOUT_DIR)/route.sum: | $(LAYOUT_DIR)/clock.odb
+$(LAYOUT_DIR)/finish.sum: | $(LAYOUT_DIR)/route.odb
 
-.SECONDARY: $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).sum)
+.SECONDARY: $(foreach stage,$(LAYOUT_STAGES) finish,$(LAYOUT_DIR)/$(stage).sum)
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(LAYOUT_DIR)/$(stage).odb: $(LAYOUT_DIR)/$(stage).sum))
 
@@ -49,7 +57,8 @@ $(LAYOUT_DIR):
 
 # Router runs on their own cores, beside synthesis on the first eight
 layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
-  $(LAYOUT_DIR)/hold_trial.def layout-ci-checks
+  $(LAYOUT_DIR)/hold_trial.def layout-ci-checks $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) \
+  layout-clock-check
 $(layout_runs): THREADS = $(LAYOUT_THREADS)
 $(layout_runs): CPUS = $(LAYOUT_CPUS)
 
@@ -68,7 +77,7 @@ layout_check = $(layout_env) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.de
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
-  layout-ci-checks layout-clean
+  layout-ci-checks layout-clean layout-route layout-final layout-clock-check layout-routed-picture
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -101,3 +110,29 @@ layout-ci-checks:
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# Clock tree, routing and the final views
+
+layout-route: $(LAYOUT_DIR)/route.odb
+
+# Fillers, final checks and views, with the timing in reports/final_*.rpt
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.sum
+	$(layout_env) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/finish.time \
+	  $(PNR) -exit flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/finish.log; exit 1; }
+
+# The cells keep their own layout from the platform's libraries, as instances
+$(LAYOUT_DIR)/$(DESIGN_GDS): $(LAYOUT_DIR)/final.def flow/stream_gds.py
+	$(PIN) $(KLAYOUT) -zz -r flow/stream_gds.py -rd platform=$(abspath $(PLATFORM_DIR)) \
+	  -rd def_file=$(abspath $<) -rd out_file=$(abspath $@) > $(LAYOUT_DIR)/stream.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/stream.log; exit 1; }
+
+layout-clock-check: $(LAYOUT_DIR)/final.def
+	$(layout_env) CHECK_DEF=$< CHECK_ROUTED=1 $(PIN) $(OPENROAD) -exit checks/clock_check.tcl \
+	  > $(LAYOUT_DIR)/check_clock.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|clock|slow|fast|      )' $(LAYOUT_DIR)/check_clock.log; exit $$status
+
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-check
+
+layout-routed-picture: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< \
+	  PICTURE_PNG=doc/layout_routed.png $(OPENROAD) -exit flow/picture.tcl

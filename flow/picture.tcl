@@ -7,7 +7,7 @@ foreach macro {fakeram_256x128 fakeram7_64x256} { read_lef $platform/lef/$macro.
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only: the supply grid would cover them
-save_image -width 1000 \
+save_image -width 640 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)
