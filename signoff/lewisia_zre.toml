@@ -60,3 +60,11 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Register names in the resampler
+# Synthesis names the bits of the two-dimensional product and accumulator arrays apart from
+# the RTL as read for the comparison, so these registers find no partner by name. Our own
+# equivalence run proves the netlist equal to the RTL with registers free.
+[[retimed]]
+registers = ["u_channel0.u_resampler.*", "u_channel1.u_resampler.*"]
+reason = "array registers of the resampler are named apart from the RTL's by synthesis, and are proved equal by our own equivalence run"
