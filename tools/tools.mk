@@ -99,7 +99,7 @@ sim-bench:
 
 # Four-state reset check of a netlist, with the kit's cell models
 # The kit ships RVT models only, so the LVT and SLVT cells get renamed run-time copies,
-# without the shared primitives. Tap cells get an empty module.
+# without the shared primitives. Tap and filler cells get empty modules.
 CELL_MODEL_DIR := build/cells
 STDCELL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/,asap7_R.v asap7_L.v asap7_SL.v physical.v)
@@ -112,9 +112,11 @@ $(CELL_MODEL_DIR)/asap7_R.v:
 $(CELL_MODEL_DIR)/asap7_%.v: $(CELL_MODEL_DIR)/asap7_R.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' > $@
 
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 $(CELL_MODEL_DIR)/physical.v:
 	@mkdir -p $(@D)
-	printf 'module TAPCELL_ASAP7_75t_R;\nendmodule\n' > $@
+	printf 'module %s;\nendmodule\n' $(PHYSICAL_CELLS) > $@
 
 .PHONY: reset-check
 reset-check: $(CELL_MODELS) $(NETLIST)
@@ -123,3 +125,14 @@ reset-check: $(CELL_MODELS) $(NETLIST)
 	  checks/reset_x_tb.sv --top reset_x_tb > $(RESET_DIR)/reset_check.log 2>&1; \
 	status=$$?; tail -n 1 $(RESET_DIR)/reset_check.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_DIR)/reset_check.log)" = "reset check: passed" ]
+
+# Scan flush of a stitched netlist in shift mode, with the kit's cell models
+SCAN_DIR ?= build/scan_flush/$(notdir $(basename $(NETLIST)))
+
+.PHONY: scan-flush
+scan-flush: $(CELL_MODELS) $(NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@$(SIM) -nospecify $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(NETLIST) \
+	  checks/scan_flush_tb.sv --top scan_flush_tb > $(SCAN_DIR)/scan_flush.log 2>&1; \
+	status=$$?; grep -E '^chain|^scan flush' $(SCAN_DIR)/scan_flush.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/scan_flush.log)" = "scan flush: passed" ]
