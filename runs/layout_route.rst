@@ -1,7 +1,7 @@
 Clock tree and routing
 ======================
 
-The clock tree, routing and final stages follow detailed placement, on the synthesized netlist of the RTL at commit 9e2078e (45,874 cells, TAPS_PER_CYCLE = 2), which is older than the resampler fix of 94b6a4c, with the stages as committed in 4f03f05. The final detailed route was stopped after 34 rounds through its stop file, where the committed rule runs up to 64 rounds, so a rebuild will not give the same layout byte for byte and the placed database of ``make layout``, which was not changed. Every run used eight threads pinned to cores 7 to 14. The new make targets are ``layout-route`` (clock tree and routing), ``layout-final`` (fillers, final DEF, GDS and the clock check) and ``layout-routed-picture`` (``doc/layout_routed.png``). A ``make layout-final`` on the results below reran only the clock check, so every stage stamp matches its inputs.
+The clock tree, routing and final stages follow detailed placement, on the synthesized netlist of the RTL at commit 9e2078e (45,874 cells, TAPS_PER_CYCLE = 2), with the stages as committed in 4f03f05. The resampler fix of 94b6a4c left the synthesized netlist unchanged, byte for byte (sha256 c4f9a215...), so this is also the layout of the current RTL. The final detailed route was stopped after 34 rounds through its stop file, where the committed rule runs up to 64 rounds, so a rebuild will not give the same layout byte for byte and the placed database of ``make layout``, which was not changed. Every run used eight threads pinned to cores 7 to 14. The new make targets are ``layout-route`` (clock tree and routing), ``layout-final`` (fillers, final DEF, GDS and the clock check) and ``layout-routed-picture`` (``doc/layout_routed.png``). A ``make layout-final`` on the results below reran only the clock check, so every stage stamp matches its inputs.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ Scan flush
      - Commit
      - Result
    * - Placed netlist of the CI subset
-     - 4f03f05 (flow), RTL at 94b6a4c
+     - 4f03f05 (flow), 94b6a4c (RTL)
      - passed: chains 0 to 13 of 663 flops, inverting; chain 14 of 664; chain 15 (ring_clk) of 468
    * - Routed netlist (build/layout/final.v, the layout of runs/layout_route.rst)
      - 4f03f05

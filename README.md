@@ -8,7 +8,7 @@ The picture shows the first routed layout: the bank band of four facing pairs al
 
 ## Targets and results
 
-Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty. The routed layout was built from the RTL at 9e2078e with the stages of 4f03f05 (runs/layout_route.rst); the RTL has changed since only in the resampler's coefficient merge (94b6a4c), so its layout figures are those of a layout one RTL fix behind.
+Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty. The routed layout was built with the stages of 4f03f05 (runs/layout_route.rst) from the synthesized netlist that the current RTL gives: the resampler fix of 94b6a4c left the netlist unchanged, byte for byte.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
