@@ -30,9 +30,9 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the protocol models, the RTL at full size, the testbench with its reference model, coverage and the mutant check, the first synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the flow through placement with scan flops swapped in and stitched, the floorplan check, the proof that the placed netlist equals the RTL, the four-state reset check and the early sign-off on the placed layout, the clock tree and its own check.
+Closed: the specification (doc/), the protocol models, the RTL at full size, the testbench with its reference model, coverage and the mutant check, the first synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the flow through placement with scan flops swapped in and stitched, the floorplan check, the proof that the placed netlist equals the RTL, the four-state reset check, the scan flush through all 16 chains and the early sign-off on the placed layout, the clock tree and its own check.
 
-Open: the M6 shorts at the mouth of bank channel 2, three slew pins, a whole sign-off of the final layout of the current RTL and its record, the scan flush simulation, RTL freeze and the outline, the hand-off views and the final RTL drop. The design is not signed off. signoff/pending lists each open item with its figure.
+Open: the M6 shorts at the mouth of bank channel 2, three slew pins, a whole sign-off of the final layout and its record, RTL freeze and the outline, the hand-off views and the final RTL drop. The design is not signed off. signoff/pending lists each open item with its figure.
 
 The block is flat, so no timing across a hierarchy of hardened partitions applies.
 
