@@ -38,13 +38,19 @@ The block is flat, so no timing across a hierarchy of hardened partitions applie
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is
+The test command is `bash .ci/run`, which CI runs on every landing in about eight minutes. It runs, in order:
 
-    .ci/run
+- the sign-off command's function checks, `signoff run signoff/lewisia_zre.toml --only lock,design,bench,coverage,mutants`
+- every bench run in the four-state simulator, `make sim-bench`
+- synthesis, `make synth`
+- the layout through global placement with its checks, `make layout-ci`
+- the equivalence proof of the placed netlist, `make equiv NETLIST=build/layout_ci/place.v`
+- the four-state reset check and the scan flush of the placed netlist, `make reset-check` and `make scan-flush` with the same NETLIST
+- the early sign-off on the placed DEF, `signoff run signoff/lewisia_zre.toml --early build/layout_ci/place.def`
 
-It runs the sign-off command's function checks (`signoff run signoff/lewisia_zre.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout through global placement with its checks (`make layout-ci`), the equivalence proof of the placed netlist (`make equiv NETLIST=build/layout_ci/place.v`) and the early sign-off on the placed DEF.
+and ends with a line of passed and failed steps.
 
-Other targets: `make synth`, `make synth-taps`, `make synth-timing`, `make layout` (floorplan to detailed placement with reports and checks), `make layout-final` (clock tree, routing, final DEF, GDS and the clock check), `make reset-check NETLIST=...`, `make model` (the protocol models, outside CI), `make early`.
+Other targets: `make synth-taps`, `make synth-timing`, `make layout` (floorplan to detailed placement with reports and checks), `make layout-final` (clock tree, routing, final DEF, GDS and the clock check), `make model` (the protocol models, outside CI), `make early`.
 
 The project needs the installed sign-off command `signoff`, which judges every result, and the tools listed in tools/README.rst, which says which tool runs each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. build/ holds every generated file and is not committed.
 
