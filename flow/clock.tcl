@@ -46,7 +46,7 @@ set roots [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $it
 set feed $port_net
 foreach stage {1 2} {
   set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clk_delay_$stage]
-  set net [odb::dbNet_create $block clk_delay_$stage]
+  set net [odb::dbNet_create $block clk_delay_net_$stage]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
