@@ -189,3 +189,8 @@ Not checked
 -----------
 
 The final layout has been through the checks named above only, not through a whole sign-off, so lvs, ir and power were not repeated on it. The routed netlist has not been simulated or proved equal to the RTL here, and the floorplan check was not repeated on the final DEF.
+
+RTL comparison again
+--------------------
+
+With the resampler's array registers listed under [[retimed]], ``signoff run --only rtl`` was run again on the final layout. Its netlist reader stopped at once: the clock stage had named a root delay buffer and its output net both ``clk_delay_1``. The nets are now ``clk_delay_net_1`` and ``clk_delay_net_2`` (commit of the clock stage after 4f03f05), and the comparison has to be run again on a rebuilt layout.
