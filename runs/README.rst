@@ -57,4 +57,25 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 7,884
      - layout_first_netlist.rst
 
-DRC is counted only after detailed routing, which no run has reached yet.
+   * - layout-final, first routed layout, whole sign-off
+     - 4f03f05 (stages), 9e2078e (RTL)
+     - detailed route, GDS, sign-off
+     - +27.3
+     - 0
+     - +3.4 (FF, after repair)
+     - 0
+     - 26 router, 20 sign-off routing items
+     - 8,365
+     - layout_route.rst
+   * - layout-final, root delay and port buffers, partial sign-off
+     - 4f03f05 (stages), 9e2078e (RTL)
+     - detailed route, GDS
+     - +27.6
+     - 0
+     - +4.5 (after repair)
+     - 0
+     - 13 router, 8 sign-off routing items, DRC deck clean
+     - not recorded
+     - layout_route.rst
+
+DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
