@@ -26,7 +26,7 @@ Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with
 | Routing and DRC | no violation | 8 routing items (3 M6 shorts) at the mouth of bank channel 2; the DRC deck passes on the final GDS | partial sign-off on the final layout (runs/layout_route.rst) |
 | Pins | capture and trigger west, replay east, ring, clocks and scan north, M4 to M7 | met | floorplan check, 038f6e4 |
 | Static IR drop | 3% per rail | 0.64% (4.5 mV) at 88.8 mW | whole sign-off on the routed layout |
-| Sign-off | SIGNOFF PASS in both modes at every corner | FAIL: routing, lvs (M6 shorts), electrical (3 slew pins), rtl (register names), record; every other check passes | whole sign-off on the routed layout (runs/layout_route.rst) |
+| Sign-off | SIGNOFF PASS in both modes at every corner | FAIL: routing and lvs (M6 shorts at the mouth of bank channel 2), electrical (3 slew pins), record; every other check passes, rtl after a rerun with the resampler registers under [[retimed]] | whole sign-off on the routed layout (runs/layout_route.rst) |
 
 ## What is closed and what is open
 
