@@ -118,21 +118,22 @@ $(CELL_MODEL_DIR)/physical.v:
 	@mkdir -p $(@D)
 	printf 'module %s;\nendmodule\n' $(PHYSICAL_CELLS) > $@
 
+# One simulation of NETLIST with the cell models: bench file, top, log, pass line
+define netlist_sim
+	@mkdir -p $(dir $(3))
+	@$(SIM) -nospecify $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(NETLIST) \
+	  $(1) --top $(2) > $(3) 2>&1; \
+	status=$$?; grep -E '^chain|^(reset check|scan flush):' $(3); \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "$(4)" ]
+endef
+
 .PHONY: reset-check
 reset-check: $(CELL_MODELS) $(NETLIST)
-	@mkdir -p $(RESET_DIR)
-	@$(SIM) -nospecify $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(NETLIST) \
-	  checks/reset_x_tb.sv --top reset_x_tb > $(RESET_DIR)/reset_check.log 2>&1; \
-	status=$$?; tail -n 1 $(RESET_DIR)/reset_check.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_DIR)/reset_check.log)" = "reset check: passed" ]
+	$(call netlist_sim,checks/reset_x_tb.sv,reset_x_tb,$(RESET_DIR)/reset_check.log,reset check: passed)
 
 # Scan flush of a stitched netlist in shift mode, with the kit's cell models
 SCAN_DIR ?= build/scan_flush/$(notdir $(basename $(NETLIST)))
 
 .PHONY: scan-flush
 scan-flush: $(CELL_MODELS) $(NETLIST)
-	@mkdir -p $(SCAN_DIR)
-	@$(SIM) -nospecify $(CELL_MODELS) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv $(NETLIST) \
-	  checks/scan_flush_tb.sv --top scan_flush_tb > $(SCAN_DIR)/scan_flush.log 2>&1; \
-	status=$$?; grep -E '^chain|^scan flush' $(SCAN_DIR)/scan_flush.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/scan_flush.log)" = "scan flush: passed" ]
+	$(call netlist_sim,checks/scan_flush_tb.sv,scan_flush_tb,$(SCAN_DIR)/scan_flush.log,scan flush: passed)
