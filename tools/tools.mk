@@ -8,6 +8,9 @@ PIN      = taskset -c $(CPUS)
 SYNTH   = $(PIN) gatesyn
 PNR     = $(PIN) laypnr -threads $(THREADS) -no_splash
 SIM     = poppy sim
+
+# Routed timing repair, sourced by flow/eco.tcl
+ECO_REPAIR = tools/eco_repair.tcl
 EQCHECK = $(PIN) eqcheck
 
 SYNTH_VERSION   = $(shell gatesyn --version)
