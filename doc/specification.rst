@@ -187,7 +187,9 @@ The first full netlist (45,962 cells, 10,414 flip-flops) came in below the estim
 Floorplan
 ---------
 
-The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7 um, so the band is 4 x (2 x 16.72 + 7), about 165 um wide. The 128-bit write bus runs from the capture logic in the north-west along the north side of the band. The two read returns leave the pair channels and run east.
+The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7.8 um, so the band is 4 x (2 x 16.72 + 7.8), about 165 um wide. The 128-bit write bus runs from the capture logic in the north-west along the north side of the band. The two read returns leave the pair channels and run east.
+
+Every bank is also flipped north to south, so its read data pins, which the macro has on the lower 37 um of its pin edge, come to the north end of the channel. The read returns then leave the channels into the free rows north of the band and run east there. With the banks upright, the returns of the western pairs crossed the band on M6 near the south edge and met the read capture of the third pair at the foot of its channel, where the router could not clear its last shorts (run record, Floorplan with flipped banks). Neighbouring pairs abut, and so do the two coefficient pairs, because their shared edges carry no pins.
 
 The four coefficient macros stand as two facing pairs along the north edge at the east end, one pair for each channel, with each channel's resampler in front of its pair's pins and its output registers near the east pins. Ring, clock and scan logic sits near the north edge, west of the coefficient macros.
 

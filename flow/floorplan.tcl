@@ -131,17 +131,21 @@ proc channel_box {left right} {
 }
 
 # Bank band: four facing pairs along the south edge from the west, the left bank of each
-# pair mirrored so both pin edges face the shared channel.
+# pair mirrored so both pin edges face the shared channel. Every bank is also flipped north to
+# south, which puts its read data pins (the lower 37 um of the pin edge as drawn) at the top of
+# the channel: the read return then leaves each channel into the free rows north of the band
+# and runs east there, not on M6 over the banks at the foot of the die, where it met the
+# other channels' returns at the mouth of channel 2. Neighbouring pairs abut, with no pins on
+# the shared edge, so no sliver is left between them.
 set x $core_lx
 set band_channels {}
 foreach {left right} $banks {
   set channel [channel_width [list $left $right] $bank_height $bank_channel_fill $bank_channel_min \
     $bank_hold_buffers]
   lappend band_channels $channel
-  set x [snap_up $x $site_width]
-  place_macro -macro_name [$left getName] -location [list $x $core_ly] -orientation MY
+  place_macro -macro_name [$left getName] -location [list $x $core_ly] -orientation R180
   set x [snap_up [expr {$x + $bank_width + $channel}] $site_width]
-  place_macro -macro_name [$right getName] -location [list $x $core_ly] -orientation R0
+  place_macro -macro_name [$right getName] -location [list $x $core_ly] -orientation MX
   set x [expr {$x + $bank_width}]
 }
 set band_ux $x
@@ -150,7 +154,7 @@ set pair_channels [lmap {left right} $banks { channel_box $left $right }]
 
 # Coefficient pairs: u_channel1 in the north-east corner, u_channel0 west of it, each
 # pair facing its resampler's channel. The corner macro sits flush with the core edge, so no
-# sliver of row is left beside it.
+# sliver of row is left beside it, and the two pairs abut.
 set coef_y [expr {$core_uy - $coef_height}]
 set x $core_ux
 set coef_lx $core_ux
@@ -162,7 +166,7 @@ foreach channel {1 0} {
   if {[llength $pair] != 2} { error "u_channel$channel owns [llength $pair] $coef_master" }
   lassign $pair left right
   set width [channel_width $pair $coef_height $coef_channel_fill $coef_channel_min $coef_hold_buffers]
-  set x [expr {$x == $core_ux ? $x - $coef_width : [snap_down [expr {$x - $coef_width}] $site_width]}]
+  set x [expr {$x - $coef_width}]
   place_macro -macro_name [$right getName] -location [list $x $coef_y] -orientation R0
   set x [snap_down [expr {$x - $width - $coef_width}] $site_width]
   place_macro -macro_name [$left getName] -location [list $x $coef_y] -orientation MY

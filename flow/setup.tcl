@@ -41,13 +41,13 @@ set grid_y 2.16
 # A pair channel is sized on the cells one net away from its two macros' signal pins and room
 # for hold buffers on every macro input, about five at the fast corner next to a bank. The
 # placer draws about as much again into a bank channel (repair buffers, end caps, the rest of
-# the return network), so that logic is taken at 45% and the channel lands near 60% after hold
-# repair. The coefficient macros' write data comes from far-off registers and needs about one
+# the return network), so that logic is taken at 42%. At 45% the routed channels reached 66%,
+# over their 65% budget, once routing repair had added its buffers. The coefficient macros' write data comes from far-off registers and needs about one
 # hold buffer an input, and their channels fill to 60%.
 set hold_buffer BUFx2_ASAP7_75t_R
 set bank_hold_buffers 5
 set coef_hold_buffers 1
-set bank_channel_fill 0.45
+set bank_channel_fill 0.42
 set coef_channel_fill 0.60
 set bank_channel_min 7.0
 set coef_channel_min 10.0
