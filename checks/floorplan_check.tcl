@@ -4,13 +4,17 @@
 
 source [file dirname [info script]]/../flow/setup.tcl
 
-set target_util 0.51
+# The final revision (CHECK_REVISION=final) carries the correction logic in the same outline.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base final}} { error "CHECK_REVISION $revision, not base or final" }
+set target_util [expr {$revision eq "final" ? 0.55 : 0.51}]
 set target_aspect 1.4
 set util_tolerance 0.02
 set aspect_tolerance 0.1
 set final_growth 0.08
 set final_region_limit 0.65
 set tap_reach 30.0
+set slvt_limit 0.25
 set pin_layers {M4 M5 M6 M7}
 set top_signal_layer M7
 set chains 16
@@ -135,6 +139,15 @@ if {[info exists ::env(CHECK_SCAN_DEF)]} {
   }
 }
 
+# Threshold voltages: SLVT cells, by count, of every standard cell but fillers and taps
+set slvt 0
+foreach inst $cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+set share [expr {[llength $cells] ? double($slvt) / [llength $cells] : 1.0}]
+set message [format "SLVT %d of %d cells (%.1f%%)" $slvt [llength $cells] [expr {100 * $share}]]
+if {$share > $slvt_limit} { fail "$message, limit [expr {100 * $slvt_limit}]%" } else { pass $message }
+
 # Macros: inside the core, on the grid, fixed, apart
 set grid [$tech getManufacturingGrid]
 foreach macro [concat $banks $coefs] {
@@ -157,13 +170,16 @@ set banks [by_x $banks]
 set coefs [by_x $coefs]
 set channels {}
 set index 0
+set m4_pitch [[$tech findLayer M4] getPitch]
 foreach {left right} $banks {
   lassign [box $left] l0 ly0 l1 ly1
   lassign [box $right] r0 ry0 r1 ry1
-  if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
-    fail "bank pair $index faces away ([$left getOrient], [$right getOrient])"
+  # Facing pins, read data pins at the north end (the banks are flipped north to south)
+  if {[$left getOrient] ne "R180" || [$right getOrient] ne "MX"} {
+    fail "bank pair $index faces away or reads south ([$left getOrient], [$right getOrient])"
   }
-  if {$ly0 != $core_ly || $ry0 != $core_ly} { fail "bank pair $index off the south edge" }
+  # Flipped banks are raised by up to one M4 pitch to put their pins on the tracks.
+  if {max($ly0, $ry0) - $core_ly > $m4_pitch || min($ly0, $ry0) < $core_ly} { fail "bank pair $index off the south edge" }
   set width [um [expr {$r0 - $l1}]]
   if {$width < 5.0 || $width > 12.0} { fail [format "bank pair %d channel %.2f um" $index $width] }
   lappend channels [list "bank channel $index" [list $l1 $core_ly $r0 $ly1]]
@@ -208,6 +224,7 @@ foreach macro [concat $banks $coefs] {
 if {$intruders} { fail "$intruders cells inside macro keep-outs" } else { pass "macro keep-outs clear" }
 
 # Region density: cell area over row area, within each region
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 # Every region must stay below final_region_limit at the final drop. That drop adds about
 # final_growth of the logic at the channel outputs and the registers, outside the band and the
 # pair channels, so the strips' budget now is lower by that logic spread over their rows.
@@ -226,16 +243,21 @@ foreach region $regions {
   lappend measured [list $name [um2 $used] [um2 $row_area]]
 }
 set strip_rows [expr {[lindex $measured end-2 2] + [lindex $measured end-1 2]}]
-set strip_budget [expr {$final_region_limit - $final_growth * $cell_area / $strip_rows}]
+set strip_budget [expr {$revision eq "final" ? $final_region_limit
+                        : $final_region_limit - $final_growth * $cell_area / $strip_rows}]
 puts [format "%-24s %10s %10s %8s %8s" region "cells um2" "rows um2" density budget]
 foreach entry $measured {
   lassign $entry name used row_area
   set density [expr {$row_area > 0 ? $used / $row_area : 0.0}]
   set budget [expr {[string match *channel* $name] ? $final_region_limit : $strip_budget}]
   puts [format "  %-22s %10.1f %10.1f %7.1f%% %7.1f%%" $name $used $row_area [expr {100 * $density}] [expr {100 * $budget}]]
-  if {$density > $budget} {
+  if {$density > $budget && !$routed} {
     fail [format "%s at %.1f%%, budget %.1f%%" $name [expr {100 * $density}] [expr {100 * $budget}]]
   }
+}
+if {$routed} {
+  puts "note region densities of a routed layout include the clock tree and routing repair, so they are"
+  puts "note reported only: the budgets hold at placement with hold repair (hold trial)"
 }
 
 # Taps: every cell within reach of a tap in its own row or the row sharing its well
@@ -300,18 +322,29 @@ foreach net {VDD VSS} {
   if {$layers ne {M8 M9}} { fail "$net pins on {$layers}, not M8 and M9" } else { pass "$net pins on M8 and M9" }
 }
 
-# Signal wires no higher than the top signal layer
+# Signal wires no higher than the top signal layer, read from the DEF's regular nets
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-set high 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach layer [lsort -unique [lmap shape [[$net getWire] getShapes] {
-    expr {[$shape isVia] ? "" : [[$shape getTechLayer] getRoutingLevel]}
-  }]] {
-    if {$layer ne "" && $layer > $top_level} { incr high; break }
-  }
+set high [dict create]
+set wires 0
+set in_nets 0
+set file [open $::env(CHECK_DEF)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} break
+  if {!$in_nets} continue
+  if {[regexp {^\s*-\s+(\S+)} $line -> net]} continue
+  if {![regexp {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)} $line -> layer_name]} continue
+  incr wires
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} { fail "unknown layer $layer_name in the wire of $net"; continue }
+  if {[$layer getRoutingLevel] > $top_level} { dict set high $net $layer_name }
 }
-if {$high} { fail "$high nets routed above $top_signal_layer" } else { pass "no signal wire above $top_signal_layer" }
+close $file
+if {[dict size $high]} {
+  fail "[dict size $high] nets routed above $top_signal_layer, such as [lrange [dict keys $high] 0 4]"
+} else {
+  pass "no signal wire above $top_signal_layer ($wires wire segments read)"
+}
 
 # Scan flops and chains
 proc clock_port {net} {
