@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_views {slow fast}
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 set ::clock_tree_built 1
 read_timing $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]

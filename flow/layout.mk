@@ -12,11 +12,11 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 DESIGN_GDS ?= lewisia_zre.gds
 
-LAYOUT_STAGES := floorplan pdn scan place detail clock route
+LAYOUT_STAGES := floorplan pdn scan place detail clock route eco
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-  LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS)
+  LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR)
 
 # Each stage's inputs
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl $(LAYOUT_NETLIST)
@@ -26,7 +26,8 @@ place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan
 detail_inputs := flow/setup.tcl flow/detail.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_CONSTRAINTS)
 clock_inputs := flow/setup.tcl flow/clock.tcl $(LAYOUT_DIR)/detail.odb $(LAYOUT_CONSTRAINTS)
 route_inputs := flow/setup.tcl flow/route.tcl $(LAYOUT_DIR)/clock.odb $(LAYOUT_CONSTRAINTS)
-finish_inputs := flow/setup.tcl flow/finish.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_CONSTRAINTS)
+eco_inputs := flow/setup.tcl flow/eco.tcl $(ECO_REPAIR) $(LAYOUT_DIR)/route.odb $(LAYOUT_CONSTRAINTS)
+finish_inputs := flow/setup.tcl flow/finish.tcl $(LAYOUT_DIR)/eco.odb $(LAYOUT_CONSTRAINTS)
 
 # A stage reruns when the content of its inputs changes, not their dates: the sum file is
 # rewritten only when the checksums differ.
@@ -42,7 +43,8 @@ $(LAYOUT_DIR)/place.sum: | $(LAYOUT_DIR)/scan.odb
 $(LAYOUT_DIR)/detail.sum: | $(LAYOUT_DIR)/place.odb
 $(LAYOUT_DIR)/clock.sum: | $(LAYOUT_DIR)/detail.odb
 $(LAYOUT_DIR)/route.sum: | $(LAYOUT_DIR)/clock.odb
-$(LAYOUT_DIR)/finish.sum: | $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/eco.sum: | $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/finish.sum: | $(LAYOUT_DIR)/eco.odb
 
 .SECONDARY: $(foreach stage,$(LAYOUT_STAGES) finish,$(LAYOUT_DIR)/$(stage).sum)
 
@@ -73,11 +75,11 @@ $(LAYOUT_DIR)/hold_trial.def: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/hold_
 	$(layout_env) $(PNR) -exit flow/hold_trial.tcl > $(LAYOUT_DIR)/hold_trial.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/hold_trial.log; exit 1; }
 
-layout_check = $(layout_env) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
+layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
-  layout-ci-checks layout-clean layout-route layout-final layout-clock-check layout-routed-picture
+  layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -132,6 +134,10 @@ layout-clock-check: $(LAYOUT_DIR)/final.def
 	  grep -E '^(ok|FAIL|clock|slow|fast|      )' $(LAYOUT_DIR)/check_clock.log; exit $$status
 
 layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-check
+
+# Floorplan, utilization, SLVT, pin and layer check of the routed layout, regions reported
+layout-final-check: $(LAYOUT_DIR)/final.def
+	$(call layout_check,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/check_final.log,CHECK_ROUTED=1)
 
 layout-routed-picture: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< \
