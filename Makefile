@@ -35,7 +35,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing synth-taps equiv early validate model
+.PHONY: synth synth-timing synth-taps equiv early validate model signoff
 
 synth: $(SYNTH_DIR)/$(TOP).synth.v
 
@@ -68,6 +68,10 @@ early: $(SYNTH_DIR)/$(TOP).synth.v
 
 validate:
 	signoff validate $(CONFIG)
+
+# The level to GDS, the sign-off command and our own checks (SIGNOFF_RECORD=1 records the figures)
+signoff:
+	scripts/signoff.sh
 
 # Protocol models, outside CI
 model:
