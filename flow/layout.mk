@@ -60,7 +60,7 @@ $(LAYOUT_DIR):
 # Router runs on their own cores, beside synthesis on the first eight
 layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
   $(LAYOUT_DIR)/hold_trial.def layout-ci-checks $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) \
-  layout-clock-check
+  layout-clock-check $(LAYOUT_DIR)/views/done
 $(layout_runs): THREADS = $(LAYOUT_THREADS)
 $(layout_runs): CPUS = $(LAYOUT_CPUS)
 
@@ -79,7 +79,7 @@ layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/sc
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
-  layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture
+  layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -138,6 +138,18 @@ layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-c
 # Floorplan, utilization, SLVT, pin and layer check of the routed layout, regions reported
 layout-final-check: $(LAYOUT_DIR)/final.def
 	$(call layout_check,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/check_final.log,CHECK_ROUTED=1)
+
+# Hand-off views: the abstract and a timing model for each corner, each in a session of its own
+VIEW_CORNERS := slow typical fast
+$(LAYOUT_DIR)/views/done: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/views.tcl $(LAYOUT_CONSTRAINTS)
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  $(layout_env) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -n 30 $(@D)/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+layout-views: $(LAYOUT_DIR)/views/done
 
 layout-routed-picture: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< \

@@ -13,8 +13,9 @@ set macro_masters [list $history_master $coef_master]
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
-# Timing views: the slow corner for placement, the fast one too for hold
-set corner_views {slow SS fast FF}
+# Timing views: the slow corner for placement, the fast one too for hold, all three for the
+# block's own views
+set corner_views {slow SS typical TT fast FF}
 proc kit_libs {view} {
   global platform
   set libs {}

@@ -41,6 +41,7 @@ step "floorplan, SLVT, pin and layer check of the final layout" make layout-fina
 step "four-state reset check of the final netlist" make reset-check NETLIST=build/layout/final.v
 step "scan flush of the final netlist" make scan-flush NETLIST=build/layout/final.v
 step "sign-off" sign_off
+step "hand-off views: abstract and a timing model for each corner" make layout-views
 
 echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with local changes')" | tee -a "$summary"
 echo "$failed failed" | tee -a "$summary"
