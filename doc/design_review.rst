@@ -58,12 +58,12 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - With a 180 um band the coefficient macros did not fit, and the logic outside the band reached 61% at base and 66% at the final drop.
      - high
      - Pair channels sized to their logic, coefficient macros as two facing pairs at the north-east, a density budget per region.
-     - Floorplan check (region density), placement run records
+     - Floorplan check (region density), placement run records, correction logic trial in the frozen outline (final budgets)
    * - R10
      - The outline was to be frozen from the synthesized netlist, whose flip-flops are 0.07 um2 smaller than the placed scan flip-flops.
      - medium
      - Utilization is measured on the placed scan netlist, and the outline comes from the area after the swap.
-     - Floorplan check (utilization)
+     - Floorplan check (utilization), both areas reported with the outline at RTL freeze (README)
    * - R11
      - The idle gate on a resampler stopped its coefficient macros, so coefficient writes were lost.
      - medium

@@ -182,7 +182,7 @@ The macros take 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2` for the banks and 4 x 33.
 
 The outline is frozen at RTL freeze from the area measured after the swap on a trial floorplan, not from the synthesized netlist, whose flip-flops are 0.07 um\ :sup:`2` smaller (R10). At 14,000 flip-flops that difference is about 1,000 um\ :sup:`2`, six points of utilization.
 
-The first full netlist (45,962 cells, 10,414 flip-flops) came in below the estimate. Its swap took the cell area from 6,770 to 7,530 um\ :sup:`2`, which gives a core of 212.54 x 151.20 um (aspect 1.41) at 51.3% (run record, First placement of the full netlist). That outline serves until RTL freeze.
+The first full netlist (45,962 cells, 10,414 flip-flops) came in below the estimate. Its swap took the cell area from 6,770 to 7,530 um\ :sup:`2`, which gives a core of 212.54 x 151.20 um (aspect 1.41) at 51.3% (run record, First placement of the full netlist). That outline was frozen with the RTL: the core is 212.544 x 151.200 um inside a die of 216.864 x 155.520 um (33,727 um\ :sup:`2`), with a 2.16 um margin on every side. A trial of the final drop's correction logic put the scan netlist at 56.0% in it, with every region under its budget after a hold repair trial (run record, Correction logic trial in the frozen outline).
 
 Floorplan
 ---------
