@@ -13,7 +13,16 @@ set block [ord::get_db_block]
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 
 # A buffer on every switching port, which sign-off asks for
+# A port that placement repair has already buffered keeps that buffer, and timing repair later
+# removes buffers that it finds needless (trig_valid lost its own so), so every port buffer is
+# kept from it.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
 detailed_placement
 
 # Clock wires
