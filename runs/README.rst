@@ -77,5 +77,45 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 13 router, 8 sign-off routing items, DRC deck clean
      - not recorded
      - layout_route.rst
+   * - layout with flipped banks, partial sign-off
+     - 02a8e07 with channels at 45%, no ECO stage
+     - detailed route, GDS
+     - -58.4 (scan_out[13], before the ECO stage)
+     - -58.4
+     - +0.5
+     - 0
+     - 0 router, routing passes
+     - not recorded
+     - layout_flipped.rst
+   * - correction-logic trial in the frozen outline
+     - 5b09ba0 (trial RTL)
+     - global route after placement, hold trial
+     - -6.6 (placed)
+     - -11.0
+     - -8.3 (before repair)
+     - 0
+     - none
+     - 7,403.9 synthesized
+     - correction_trial.rst
+   * - make signoff, clean checkout
+     - 46bed3c
+     - GDS, whole sign-off
+     - +33.2
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 8,420.1
+     - layout_flipped.rst
+   * - make signoff, clean checkout, SIGNOFF PASS
+     - 5d20555
+     - GDS, whole sign-off
+     - +25.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 8,435.9
+     - layout_flipped.rst, signoff.csv
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

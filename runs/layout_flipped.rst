@@ -86,3 +86,70 @@ The clock check read SS 288.9 to 313.3 ps, mean 296.6 ps, skew 24.4 ps, and FF s
 trig_valid had been buffered by placement repair, so the port buffering of the clock stage passed it by, and the clock stage's timing repair then removed that buffer as needless. The clock stage now marks every port buffer, new or found, as not to be touched.
 
 The VSS drop was the first reading with real feed points: one point a bump, on the nearest M9 strap, each rail with a bump every 50 um and the rails staggered by 25 um. The worst point lies in the south-west corner, over bank 0, the farthest from any VSS bump.
+
+The static drop was then read with each bump as a 16 um pad that joins every M9 strap of its rail beneath it, fed at the pad's middle and at its edges (``--only ir,electrical`` on the layout before the port buffer fix, build/signoff/ir_try): 1.01% on VDD and 2.26% on VSS.
+
+Second make signoff: SIGNOFF PASS
+---------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean clone of 5d20555 passed every step in 1,627 s (synthesis 12 s, layout to GDS with the clock check 271 s, our own checks 92 s, sign-off 1,235 s, hand-off views 16 s) and wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 254 s
+   PASS  slack        36 of 36 items passed, 256 s
+   PASS  clocks       16 of 16 items passed, 704 s
+   PASS  routing      5 of 5 items passed, 887 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  ir           2 of 2 items passed, 1227 s
+   figures: ... synth_cells=45962 die_area_um2=33727 core_area_um2=32137 cell_area_um2=8435.9
+            wire_length_um=4.7642e+05 power_mw=89.523 period_ns=0.8138 setup_slack_ns=0.025923
+            hold_slack_ns=0.007931 timed_endpoints=46228 ... tap_cycles_per_output=16
+   SIGNOFF PASS lewisia_zre: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func
+     - SS
+     - +25.9
+     - +28.0
+   * - func
+     - TT
+     - +152.9
+     - +17.0
+   * - func
+     - FF
+     - +197.3
+     - +7.9
+   * - shift
+     - SS
+     - +116.5
+     - +28.0
+   * - shift
+     - TT
+     - +346.5
+     - +17.0
+   * - shift
+     - FF
+     - +473.7
+     - +7.9
+
+Static drop 1.04% on VDD and 2.26% on VSS at 89.5 mW (TT, workload run), worst slew 0.240 ns against 0.32 ns, port skew at most 15.0 ps against 40.7 ps. The clock check read SS 288.3 to 313.9 ps, mean 296.4 ps, skew 25.6 ps (macros 293.6 to 310.3 ps) and FF 164.3 to 187.5 ps, skew 23.2 ps. The floorplan check of the final DEF read SLVT at 5,072 of 55,964 cells (9.1%), every pin on its edge and layer, and no signal wire above M7. The routed densities it reports are 61.9 to 75.0% in the bank channels and 59.4, 58.5 and 60.1% in the north strip, east strip and north-west, where the budgets at placement with hold repair are met (58.4 to 60.2% and 56.9 to 57.4%).
+
+Not checked here: the hand-off views were written but not read back into another design, and the flat timing of a top does not apply to this flat block.
+
+New checks seen to fail
+-----------------------
+
+The SLVT share and the top-layer test of the floorplan check are new. Both failed on a copy of the final DEF with every RVT cell named as its SLVT twin and three M7 segments of one net moved to M8 (build/layout/check_final_bad.log):
+
+.. code-block:: text
+
+   FAIL SLVT 50452 of 55877 cells (90.3%), limit 25.0%
+   FAIL 1 nets routed above M7, such as _000002_
+   floorplan check: 2 failures
