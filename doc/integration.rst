@@ -56,4 +56,6 @@ Accesses to this block must be at least 16 ring_clk cycles apart, and the ring m
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. The hand-off views are the GDS, the LEF abstract, Liberty timing views for the slow and fast corners (each written in a session with only its own corner loaded), the final netlist, SPEF and the SDC of both modes.
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. The hand-off views are the GDS, the LEF abstract, Liberty timing views for the SS, TT and FF corners (each written in a session with only its own corner loaded), the final netlist, SPEF and the SDC of both modes. ``make layout-views`` writes the abstract and the timing views into build/layout/views, and ``make layout-final`` the rest into build/layout (lewisia_zre.gds, final.v, final.spef).
+
+The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 300 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree. The final netlist holds the fillers and tap cells, which carry no logic.
