@@ -64,13 +64,13 @@ The sign-off command `signoff` judges every result with `signoff/lewisia_zre.tom
 | Insertion delay, mean arrival and skew at every flip-flop and macro clock pin, each corner | checks/clock_check.tcl | `make layout-clock-check` |
 | Utilization of the placed scan netlist, region density, SLVT share, pin sides and layers, macro orientation, routing layers, chains | checks/floorplan_check.tcl | `make layout-check` (placement and hold trial), `make layout-final-check` (final DEF, region densities reported only) |
 
-Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush.rst, runs/layout_route.rst for the clock check; runs/layout_flipped.rst for the SLVT and routing-layer tests).
+Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush.rst, runs/layout_route.rst for the clock check, runs/layout_first_netlist.rst for macro orientation, keep-outs and pin sides, runs/layout_flipped.rst for the SLVT and routing-layer tests).
 
 `make signoff` rebuilds the level from a clean checkout (synthesis, layout to GDS with the ECO stage, clock check), runs our own checks and the sign-off command, writes the hand-off views, and lists every verdict with the commit in build/signoff/summary.txt. `SIGNOFF_RECORD=1 make signoff` also records the figures in runs/signoff.csv.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which CI runs on every landing in about eight minutes. It runs, in order:
+The test command is `bash .ci/run`, which CI runs on every landing in about ten minutes. It runs, in order:
 
 - the sign-off command's function checks, `signoff run signoff/lewisia_zre.toml --only lock,design,bench,coverage,mutants`
 - every bench run in the four-state simulator, `make sim-bench`
