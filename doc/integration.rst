@@ -53,6 +53,11 @@ To change coefficients later, clear the channel's enable bit and poll STATUS unt
 
 Accesses to this block must be at least 16 ring_clk cycles apart, and the ring master must leave the two slots 6 and 7 cycles after each request header to this block empty, so that the answer can take the slots 8 and 9 cycles after it.
 
+Supplies
+--------
+
+VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by 25 um, each bump's 16 um pad joining the M9 straps of its rail beneath it (1.04% on VDD and 2.26% on VSS at 89.5 mW). A sparser bump map over the block needs a new drop analysis.
+
 Hand-off views
 --------------
 

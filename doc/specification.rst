@@ -210,6 +210,8 @@ Power
 
 M1 rails, straps on the middle layers and a mesh on M8 and M9 whose straps are the block's supply pins. Macros get straps over them that reach their M4 supply pins. Static IR drop is at most 3% per rail, with 3 mW per history macro and 2 mW per coefficient macro.
 
+The drop is judged with the block fed from bumps above it, not over every strap of the mesh. Each rail is taken to have a bump every 50 um in both directions, the two rails staggered by 25 um, and each bump's 16 um pad joins every M9 strap of its rail beneath it. A chip bump map that is sparser than this over the block must be checked again.
+
 Test
 ----
 
