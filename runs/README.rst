@@ -117,5 +117,15 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - 8,435.9
      - layout_flipped.rst, signoff.csv
+   * - make signoff, clean checkout, repeat, SIGNOFF PASS with the record check
+     - 8860ca3
+     - GDS, whole sign-off
+     - +25.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 8,435.9
+     - layout_flipped.rst
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

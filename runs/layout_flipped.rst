@@ -153,3 +153,13 @@ The SLVT share and the top-layer test of the floorplan check are new. Both faile
    FAIL SLVT 50452 of 55877 cells (90.3%), limit 25.0%
    FAIL 1 nets routed above M7, such as _000002_
    floorplan check: 2 failures
+
+Repeat without recording
+------------------------
+
+``make signoff`` on a clean clone of 8860ca3 (documents changed since 5d20555, no design input) passed every step in the same way, with every figure equal to the recorded ones, so the layout rebuilds exactly from the committed files. With no ``--record`` the record check ran and passed:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lewisia_zre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

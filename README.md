@@ -8,7 +8,7 @@ The picture shows the signed-off layout: the bank band of four facing pairs alon
 
 ## Status
 
-The base revision is signed off: `make signoff` on a clean checkout of 5d20555 gave SIGNOFF PASS (27 checks passed) and every one of our own checks passed (runs/layout_flipped.rst, figures in runs/signoff.csv). The final RTL drop has not been started.
+The base revision is signed off: `make signoff` on a clean checkout of 5d20555 gave SIGNOFF PASS (27 checks passed) and every one of our own checks passed (runs/layout_flipped.rst, figures in runs/signoff.csv). A repeat on a clean checkout of 8860ca3 gave the same figures and passed the record check too (28 checks). The final RTL drop has not been started.
 
 RTL freeze: the RTL (rtl/ and the macro models in sim/) is frozen at 94b6a4c, its last change. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
