@@ -1,10 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_views {slow fast}
-read_db $layout_dir/eco.odb
-set ::clock_tree_built 1
-read_timing $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
+load_clocked_stage eco {slow fast} $::env(REPORT_SDC)
 set reports $layout_dir/reports
 file mkdir $reports
 

@@ -2,9 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_views {slow fast}
-read_db $layout_dir/detail.odb
-read_timing
+load_stage detail {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 

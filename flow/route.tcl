@@ -1,10 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_views {slow fast}
-read_db $layout_dir/clock.odb
-set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+load_clocked_stage clock {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set reports $layout_dir/reports

@@ -44,8 +44,9 @@ set grid_y 2.16
 # for hold buffers on every macro input, about five at the fast corner next to a bank. The
 # placer draws about as much again into a bank channel (repair buffers, end caps, the rest of
 # the return network), so that logic is taken at 42%. At 45% the routed channels reached 66%,
-# over their 65% budget, once routing repair had added its buffers. The coefficient macros' write data comes from far-off registers and needs about one
-# hold buffer an input, and their channels fill to 60%.
+# over their 65% budget, once routing repair had added its buffers. The coefficient macros'
+# write data comes from far-off registers and needs about one hold buffer an input, and their
+# channels fill to 60%.
 set hold_buffer BUFx2_ASAP7_75t_R
 set bank_hold_buffers 5
 set coef_hold_buffers 1
@@ -119,11 +120,18 @@ proc read_timing {{sdc ""}} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow} {sdc ""}} {
   global layout_dir
-  read_views
+  read_views $corners
   read_db $layout_dir/$stage.odb
-  read_timing
+  read_timing $sdc
+}
+
+# A stage after the clock tree: the constraints see the built tree, and clocks propagate.
+proc load_clocked_stage {stage corners {sdc ""}} {
+  set ::clock_tree_built 1
+  load_stage $stage $corners $sdc
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {

@@ -3,12 +3,8 @@ source [file dirname [info script]]/setup.tcl
 # One corner a session: with several loaded, a fast view took the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set view [dict get $corner_views $corner]
-read_views [list $corner]
-read_db $layout_dir/final.odb
-set ::clock_tree_built 1
 set ::timing_views 1
-read_timing $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
+load_clocked_stage final [list $corner] $::env(REPORT_SDC)
 read_spef $layout_dir/final.spef
 
 set views $layout_dir/views
