@@ -8,10 +8,10 @@ PIN      = taskset -c $(CPUS)
 SYNTH   = $(PIN) gatesyn
 PNR     = $(PIN) laypnr -threads $(THREADS) -no_splash
 SIM     = poppy sim
+EQCHECK = $(PIN) eqcheck
 
 # Routed timing repair, sourced by flow/eco.tcl
 ECO_REPAIR = tools/eco_repair.tcl
-EQCHECK = $(PIN) eqcheck
 
 SYNTH_VERSION   = $(shell gatesyn --version)
 PNR_VERSION     = $(shell laypnr --version)
