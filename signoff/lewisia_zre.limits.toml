@@ -72,3 +72,8 @@ load_ff = 5.0
 figure = "tap_cycles_per_output"
 value = "bench_output_interval_cycles * bench_taps_per_cycle"
 max = 16.0
+
+# Outline, frozen at RTL freeze for 51% utilization of the placed scan netlist
+[[goal]]
+figure = "die_area_um2"
+max = 33727.0
