@@ -22,7 +22,7 @@ set parameters {}
 foreach setting $::env(SYNTH_PARAMS) {
   lappend parameters -parameter $setting
 }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
+read_rtl -top $top -arrays bits {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
