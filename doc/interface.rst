@@ -3,6 +3,8 @@ Lewisia-ZRE interface
 
 Lewisia-ZRE keeps a circular history of the live IQ stream and replays triggered records out of it. This document gives what is seen at the ports and through the registers, in enough detail to verify the block from it. Internal structure is in the specification.
 
+The block comes in two revisions with the same ports, pins and outline. The base revision is the first stepping. The final revision adds IQ correction on each channel's output samples, with four correction registers per channel (IQ correction, below). Everything in this document holds for both revisions unless a paragraph or table row names one of them.
+
 Ports
 -----
 
@@ -264,10 +266,114 @@ computed exactly (37 bits) for I and for Q separately. The output is rounded hal
 
 Example: with C[phase][7] = 0x4000 (0.5), every other tap and every difference 0, an input I of 1000 gives an output I of 500. With C[phase][7] = 0x7FFF and input 32767 the output is 32766.
 
+IQ correction (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final revision every data beat of a channel is corrected for gain and phase imbalance and for DC offset before it leaves. Header beats are never corrected. Each channel has four 16-bit terms in its own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Term
+     - Register
+     - Format
+     - Use
+   * - a
+     - CHn_CORR_A
+     - signed Q2.14
+     - Weight of I in the new Q. 0x4000 is 1.0, 0x8000 is -2.0 and 0x7FFF is 1.99994.
+   * - b
+     - CHn_CORR_B
+     - signed Q2.14
+     - Weight of Q in the new Q
+   * - offset I
+     - CHn_CORR_OFFSET_I
+     - signed 16-bit
+     - Subtracted from I, in output LSBs
+   * - offset Q
+     - CHn_CORR_OFFSET_Q
+     - signed 16-bit
+     - Subtracted from the new Q, in output LSBs
+
+Let I and Q be the resampler's output sample (the data beat of the base revision), both signed 16-bit. The corrected beat is computed exactly as follows, with every intermediate value exact in the width given.
+
+1. The products a*I and b*Q are exact, 32 bits signed each, and their sum s = a*I + b*Q is exact in 33 bits.
+2. The sum is rounded half up and scaled: q1 = floor((s + 8192) / 16384), 19 bits signed.
+3. q1 is saturated to [-32768, 32767], giving q2.
+4. The offsets are subtracted with saturation: I' = saturate(I - offset I) and Q' = saturate(q2 - offset Q), each difference exact in 17 bits before it is saturated to [-32768, 32767].
+
+The data beat carries I' in [15:0] and Q' in [31:16]. Note that the new Q is formed from the uncorrected I and Q, and that I keeps unit gain. Q is saturated twice, after the gain and after the offset, so a large negative offset Q cannot bring back a value lost at the first saturation.
+
+With the reset values (a = 0, b = 0x4000, offsets 0) every sample passes unchanged, since q1 = floor(Q + 0.5) = Q. Examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 14 14
+
+   * - a
+     - b
+     - offset I
+     - offset Q
+     - I
+     - Q
+     - I'
+     - Q'
+   * - 0x0000
+     - 0x4000
+     - 0
+     - 0
+     - -32768
+     - 32767
+     - -32768
+     - 32767
+   * - 0x2000
+     - 0x4000
+     - 10
+     - -20
+     - 1000
+     - -2000
+     - 990
+     - -1480
+   * - 0x7FFF
+     - 0x7FFF
+     - 0
+     - 0
+     - 32767
+     - 32767
+     - 32767
+     - 32767 (q1 = 131,064, saturated)
+   * - 0x0000
+     - 0x4000
+     - -1
+     - 1
+     - 32767
+     - -32768
+     - 32767 (saturated)
+     - -32768 (saturated)
+   * - 0x0001
+     - 0x0000
+     - 0
+     - 0
+     - 8192
+     - 0
+     - 8192
+     - 1 (0.5 rounds up)
+   * - 0xFFFF
+     - 0x0000
+     - 0
+     - 0
+     - 8192
+     - 0
+     - 8192
+     - 0 (-0.5 rounds up)
+
+A channel latches its four terms when it takes an event, together with OFFSET, STEP and LENGTH, and uses them for every data beat of that record. A term write is performed at once and read back at once, but it takes effect at the next event that the channel takes. A record never mixes old and new terms.
+
 Throughput
 ~~~~~~~~~~
 
-Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header.
+Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header. In the final revision each data beat reaches the output FIFO exactly 5 cycles later than in the base revision, because of the correction pipeline, and the same bounds hold.
 
 When a replay port stalls (tready = 0) the channel's output FIFO fills, its resampler stops, and it keeps its hold on the history. Records are never dropped or cut.
 
@@ -327,8 +433,8 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
    * - 0x0000
      - ID
      - RO
-     - 0x5A524501
-     - Block identification
+     - see fields
+     - Block identification: 0x5A524501 in the base revision, 0x5A524502 in the final revision
    * - 0x0001
      - CONFIG
      - RO
@@ -369,11 +475,33 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
      - RW
      - 1
      - [11:0] LENGTH; 0 or a value above 2,048 is refused with ERROR
+   * - 0x0028 + 4n
+     - CHn_CORR_A
+     - RW
+     - 0x0000
+     - [15:0] a of channel n, signed Q2.14. Final revision only
+   * - 0x0029 + 4n
+     - CHn_CORR_B
+     - RW
+     - 0x4000
+     - [15:0] b of channel n, signed Q2.14. Final revision only
+   * - 0x002A + 4n
+     - CHn_CORR_OFFSET_I
+     - RW
+     - 0x0000
+     - [15:0] offset I of channel n, signed. Final revision only
+   * - 0x002B + 4n
+     - CHn_CORR_OFFSET_Q
+     - RW
+     - 0x0000
+     - [15:0] offset Q of channel n, signed. Final revision only
    * - 0x1000 + 0x400n + 0x200m + 8p + j
      - Coefficient word
      - RW
      - undefined
      - Channel n, memory m (0 coefficients C, 1 differences D), phase p (0 to 63), word j (0 to 7): tap 2j in [15:0], tap 2j+1 in [31:16]
+
+Every value of a correction term is accepted. In the base revision the addresses 0x0028 to 0x002F are outside the map and are refused with ERROR.
 
 A channel is busy (STATUS.CHn_BUSY) from the cycle it takes an event until the last beat of that record has entered its output FIFO. A coefficient word can be read or written only while its channel is both disabled and idle. Any other coefficient access is refused with ERROR and leaves the memory and the running record unchanged. The coefficient memories are not cleared by a reset and must be loaded before a channel is enabled.
 
@@ -398,6 +526,12 @@ Where requests meet
      - Performed. The channel cannot take an event before CTRL is written again, and ring accesses are serialized, so no record sees a partly loaded memory unless software enables it early.
    * - Settings write during a record
      - Performed. The record in progress keeps the latched values.
+   * - Correction term write during a record (final revision)
+     - Performed, and read back at once. The record in progress keeps the terms latched when its event was taken, for every data beat. The next event takes the new terms.
+   * - Correction term write while an event waits in the trigger queue (final revision)
+     - Performed. The event takes the terms that stand when a channel takes it, so a write acknowledged before the take applies to its record.
+   * - Correction term write in the cycle in which the channel takes an event (final revision)
+     - The register is written at the clk edge that ends the register access, and the channel latches at the edge that ends the take. If both are the same edge the record gets the old value. Software that needs a given record corrected with given terms writes them before it releases the trigger.
    * - Channel disable during a record
      - The record completes. No new event is taken.
    * - Ring access while the clk domain is in reset

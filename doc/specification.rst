@@ -212,6 +212,47 @@ M1 rails, straps on the middle layers and a mesh on M8 and M9 whose straps are t
 
 The drop is judged with the block fed from bumps above it, not over every strap of the mesh. Each rail is taken to have a bump every 50 um in both directions, the two rails staggered by 25 um, and each bump's 16 um pad joins every M9 strap of its rail beneath it. A chip bump map that is sparser than this over the block must be checked again.
 
+Final revision
+--------------
+
+The final revision adds IQ gain and phase correction with DC removal to each channel's output (interface document, IQ correction). Outline, pins, clocks, macros and every target stay those of the base revision. Its RTL is the base RTL with one patch, which adds one module and changes the register file, the register crossing, the channel and the top. The patch, and the changes to the testbench and reference model, are kept in eco/ and applied by make to a copy, so the base revision still builds byte for byte from the same checkout.
+
+Correction unit
+~~~~~~~~~~~~~~~
+
+zre_correction (u_correction, inside each channel) sits between the resampler's output and the stream out, so header beats never pass through it. It is a five-stage pipeline with one clock gate, which stalls as a whole while its output waits for the output FIFO, so no sample is lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Input register for I, Q and tlast. The resampler's output comes through its buffer's read multiplexer, so the products start from a register of their own.
+   * - 2
+     - Four partial products, each term times the signed upper or unsigned lower byte of its sample (16 x 8 bits)
+   * - 3
+     - Sum of the partial products with the rounding constant 8192, shifted right by 14 (19 bits)
+   * - 4
+     - Saturation of the new Q to 16 bits, and I minus its offset with saturation
+   * - 5
+     - Q minus its offset with saturation, the output register
+
+A data beat therefore reaches the output FIFO five cycles later than in the base revision, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. The trial of this structure put the slowest stage, the sum, at +1.2 ps after placement at SS with ideal clocks (run record, Correction logic trial in the frozen outline). A sixth stage that split the sum made timing worse, because synthesis built it as a ripple chain.
+
+Terms
+~~~~~
+
+The register file holds the eight terms (two channels of four 16-bit registers) at 0x0028 to 0x002F, reset to a = 0, b = 0x4000 and offsets 0, so the reset state passes samples unchanged. Each channel copies its four terms into its own registers in the cycle in which it takes an event, as it does with OFFSET, STEP and LENGTH, and the correction unit reads only that copy. A term write therefore takes effect at the next record, and a record never mixes old and new terms. The copy also cuts the long wires from the register file in the north to the channels' output logic in the east out of the sample path. Writes to the terms need no channel state, so unlike coefficient writes they are never refused.
+
+The ID register reads 0x5A524502 in the final revision, so software can tell the revisions apart.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The trial unit added 4,500 cells and 9.4% of cell area (770 flip-flops: 128 in the register file and 321 in each channel), which puts the placed scan netlist at about 56% of the frozen core. The copy of the terms in each channel adds 64 flip-flops to that. The correction unit is placed by the floorplan script in a region of each channel beside its output registers near the east pins, so that its logic goes into the east strip and not into the bank channels, whose hold repair sets the tightest density budget (R9). The region density budget at the final drop is below 65% in every region, judged on the placement with hold repair, as for the base.
+
 Test
 ----
 
