@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -109,3 +109,48 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - The specification states the bound of two cycles for writes four cycles apart.
      - Protocol model (bank model, wait_bound_1 variant fails)
+   * - D1
+     - Both channels at STEP 2.0 and LENGTH 2,048, both stalled: each record spans 4,110 input samples (9 or 10 blocks), so together they would hold more than the 16 blocks and the writer would stall.
+     - high
+     - No change. The base revision already gives such a record status invalid, header only and holding nothing, because its span exceeds 2,048 input samples (interface, Status). The plan given to the review left that section out.
+     - Run ``records``
+   * - D2
+     - All of the correction logic (about 766 um2 with the term copies) confined beside the output registers takes the east strip from 57.4% to about 73%, over its 65% budget.
+     - medium
+     - Only the unit's registers are placed in a region beside the output registers, and its logic spreads over the east and north strips.
+     - Floorplan check of the final revision
+   * - D3
+     - The trial put the final scan netlist at 56.0%, and the term copies add about 58 um2 more, about 56.5% against the plan's 55%.
+     - medium
+     - No change of design. The requirements ask for about 55%, and the measured figure is stated. Sharing one multiplier between a*I and b*Q would save area at the cost of a second latency and a burst buffer.
+     - Floorplan check of the final revision
+   * - D4
+     - The trial's stage 3 added five operands and met timing by 1.2 ps with ideal clocks, before OCV and routed wires.
+     - medium
+     - Each product is formed whole in stage 2, so stage 3 adds three operands, like the resampler's accumulator. The latency stays at five cycles.
+     - Sign-off of the final revision
+   * - D5
+     - A channel stays busy 5 cycles longer per record, so "data 5 cycles later than the base" fails from the second record on, and an event arriving in those cycles can go to the other channel.
+     - medium
+     - The interface states the latency from the resampler to the FIFO and that the channel choice can differ between revisions. The bench predicts no channel from cycle timing.
+     - Runs ``workload``, ``correction``
+   * - D6
+     - The outcome of a term write against a take was stated at the take edge, which no port shows.
+     - medium
+     - Restated at the ports: a write answered before the trigger transfer applies, one sent after the first header beat never applies, and either outcome is allowed between, the same for the whole record.
+     - Run ``correction``
+   * - D7
+     - A header-only record has no data beat, so a channel that ends its record on the last beat out of the correction unit would stay busy.
+     - medium
+     - A header-only record ends when its last header beat enters the FIFO, as in the base revision.
+     - Runs ``time_marks``, ``records``
+   * - D8
+     - rst_n for one cycle while the correction pipeline is stalled and its clock gate is off: a synchronously reset valid bit would keep the stale beat.
+     - medium
+     - The gate's enable includes the unit's reset, as for every gate (R7), and the reset is at least 32 clk cycles long.
+     - Run ``resets``, four-state reset check
+   * - D9
+     - 14,000 x 0.36 + 34,000 x 0.09 is 8,100 um2, not the 8,200 that the outline estimate gave.
+     - low
+     - Corrected in the specification. The outline was frozen from the measured area and does not change.
+     - None needed

@@ -373,7 +373,7 @@ A channel latches its four terms when it takes an event, together with OFFSET, S
 Throughput
 ~~~~~~~~~~
 
-Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header. In the final revision each data beat reaches the output FIFO exactly 5 cycles later than in the base revision, because of the correction pipeline, and the same bounds hold.
+Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header. In the final revision each data beat passes the five-stage correction pipeline, so it enters the output FIFO 5 cycles after the resampler produces it, and the channel stays busy until that beat has entered the FIFO. A channel is therefore busy 5 cycles longer for each normal record than in the base revision, and a queued event may go to another channel than in the base revision. The bounds above hold in both revisions.
 
 When a replay port stalls (tready = 0) the channel's output FIFO fills, its resampler stops, and it keeps its hold on the history. Records are never dropped or cut.
 
@@ -503,7 +503,7 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
 
 Every value of a correction term is accepted. In the base revision the addresses 0x0028 to 0x002F are outside the map and are refused with ERROR.
 
-A channel is busy (STATUS.CHn_BUSY) from the cycle it takes an event until the last beat of that record has entered its output FIFO. A coefficient word can be read or written only while its channel is both disabled and idle. Any other coefficient access is refused with ERROR and leaves the memory and the running record unchanged. The coefficient memories are not cleared by a reset and must be loaded before a channel is enabled.
+A channel is busy (STATUS.CHn_BUSY) from the cycle it takes an event until the last beat of that record has entered its output FIFO. For a header-only record that is its third header beat. A coefficient word can be read or written only while its channel is both disabled and idle. Any other coefficient access is refused with ERROR and leaves the memory and the running record unchanged. The coefficient memories are not cleared by a reset and must be loaded before a channel is enabled.
 
 Disabling a channel (CHn_EN to 0) lets it finish its record, and it then takes no new event.
 
@@ -528,10 +528,8 @@ Where requests meet
      - Performed. The record in progress keeps the latched values.
    * - Correction term write during a record (final revision)
      - Performed, and read back at once. The record in progress keeps the terms latched when its event was taken, for every data beat. The next event takes the new terms.
-   * - Correction term write while an event waits in the trigger queue (final revision)
-     - Performed. The event takes the terms that stand when a channel takes it, so a write acknowledged before the take applies to its record.
-   * - Correction term write in the cycle in which the channel takes an event (final revision)
-     - The register is written at the clk edge that ends the register access, and the channel latches at the edge that ends the take. If both are the same edge the record gets the old value. Software that needs a given record corrected with given terms writes them before it releases the trigger.
+   * - Correction term write against an event (final revision)
+     - A term write answered with OK before the event's transfer on trig applies to that event's record. A term write whose request header is sent after the record's first header beat has left never applies to it. Between the two, the record gets either the old or the new terms, the same for all its data beats.
    * - Channel disable during a record
      - The record completes. No new event is taken.
    * - Ring access while the clk domain is in reset

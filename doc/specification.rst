@@ -176,9 +176,9 @@ Both macros have a typical timing view only (218 ps clock to output, 50 ps setup
 Size and outline
 ----------------
 
-The estimate is 48,000 cells at TAPS_PER_CYCLE = 2, mostly in the two resamplers, the sample windows, the read return network and the block tags. For the outline we estimate 8,200 um\ :sup:`2` of placed standard cells (about 14,000 scan flip-flops at 0.36 um\ :sup:`2` and 34,000 other cells at 0.09 um\ :sup:`2`).
+The estimate is 48,000 cells at TAPS_PER_CYCLE = 2, mostly in the two resamplers, the sample windows, the read return network and the block tags. For the outline we estimate 8,100 um\ :sup:`2` of placed standard cells (about 14,000 scan flip-flops at 0.36 um\ :sup:`2` and 34,000 other cells at 0.09 um\ :sup:`2`).
 
-The macros take 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2` for the banks and 4 x 33.25 x 46.8 = 6,224 um\ :sup:`2` for the coefficients, 17,460 um\ :sup:`2` in all. Utilization is standard cell area over the core area left after the macros, measured on the placed scan netlist (after the flip-flop swap, before the clock tree and repair). At 51% the core is 17,460 + 8,200 / 0.51, about 33,500 um\ :sup:`2`, or 217 x 155 um at 1.4:1. The final drop adds about 8% of logic, which takes the same core to about 55%.
+The macros take 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2` for the banks and 4 x 33.25 x 46.8 = 6,224 um\ :sup:`2` for the coefficients, 17,460 um\ :sup:`2` in all. Utilization is standard cell area over the core area left after the macros, measured on the placed scan netlist (after the flip-flop swap, before the clock tree and repair). At 51% the core is 17,460 + 8,100 / 0.51, about 33,300 um\ :sup:`2`, or 216 x 154 um at 1.4:1. The final drop adds about 8% of logic, which takes the same core to about 55%.
 
 The outline is frozen at RTL freeze from the area measured after the swap on a trial floorplan, not from the synthesized netlist, whose flip-flops are 0.07 um\ :sup:`2` smaller (R10). At 14,000 flip-flops that difference is about 1,000 um\ :sup:`2`, six points of utilization.
 
@@ -231,15 +231,17 @@ zre_correction (u_correction, inside each channel) sits between the resampler's 
    * - 1
      - Input register for I, Q and tlast. The resampler's output comes through its buffer's read multiplexer, so the products start from a register of their own.
    * - 2
-     - Four partial products, each term times the signed upper or unsigned lower byte of its sample (16 x 8 bits)
+     - The products a*I and b*Q, 32 bits each
    * - 3
-     - Sum of the partial products with the rounding constant 8192, shifted right by 14 (19 bits)
+     - Their sum with the rounding constant 8192, shifted right by 14 (19 bits)
    * - 4
      - Saturation of the new Q to 16 bits, and I minus its offset with saturation
    * - 5
      - Q minus its offset with saturation, the output register
 
-A data beat therefore reaches the output FIFO five cycles later than in the base revision, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. The trial of this structure put the slowest stage, the sum, at +1.2 ps after placement at SS with ideal clocks (run record, Correction logic trial in the frozen outline). A sixth stage that split the sum made timing worse, because synthesis built it as a ripple chain.
+A data beat enters the output FIFO five cycles after the resampler produces it, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. A header-only record ends when its last header beat enters the FIFO, as in the base revision. The unit's clock gate is enabled while its reset is asserted, like every gate in the block, so a stalled beat is cleared by a reset.
+
+The sizing trial formed each product from four 16 x 8 partial products and added all five operands in stage 3, which was the slowest stage at +1.2 ps after placement at SS with ideal clocks (run record, Correction logic trial in the frozen outline). Each product is now formed whole in stage 2, as the resampler forms its 16 x 17 products, so stage 3 is a three-operand sum of 33 bits, like the resampler's accumulator. A sixth stage that split the sum made timing worse in the trial, because synthesis built it as a ripple chain.
 
 Terms
 ~~~~~
@@ -251,7 +253,7 @@ The ID register reads 0x5A524502 in the final revision, so software can tell the
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The trial unit added 4,500 cells and 9.4% of cell area (770 flip-flops: 128 in the register file and 321 in each channel), which puts the placed scan netlist at about 56% of the frozen core. The copy of the terms in each channel adds 64 flip-flops to that. The correction unit is placed by the floorplan script in a region of each channel beside its output registers near the east pins, so that its logic goes into the east strip and not into the bank channels, whose hold repair sets the tightest density budget (R9). The region density budget at the final drop is below 65% in every region, judged on the placement with hold repair, as for the base.
+The trial unit added 4,500 cells and 9.4% of cell area (770 flip-flops: 128 in the register file and 321 in each channel), which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The copy of the terms in each channel adds 64 flip-flops to that. The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. The floorplan script therefore places each unit's registers in a region beside its channel's output registers near the east pins, and lets its logic spread from there over the east and north strips, away from the bank channels, whose hold repair sets the tightest budget (R9). Every region is held below 65%, judged on the placement with hold repair, as for the base.
 
 Test
 ----
