@@ -120,9 +120,9 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - Only the unit's registers are placed in a region beside the output registers, and its logic spreads over the east and north strips.
      - Floorplan check of the final revision
    * - D3
-     - The trial put the final scan netlist at 56.0%, and the term copies add about 58 um2 more, about 56.5% against the plan's 55%.
+     - The trial put the final scan netlist at 56.0%, and term copies on top of it would add about 58 um2 more, about 56.5% against the plan's 55%.
      - medium
-     - No change of design. The requirements ask for about 55%, and the measured figure is stated. Sharing one multiplier between a*I and b*Q would save area at the cost of a second latency and a burst buffer.
+     - The trial already copied the terms inside the unit, so the channel's copy replaces that one and adds nothing. The requirements ask for about 55%, and the measured figure is stated. Sharing one multiplier between a*I and b*Q would save area at the cost of a second latency and a burst buffer.
      - Floorplan check of the final revision
    * - D4
      - The trial's stage 3 added five operands and met timing by 1.2 ps with ideal clocks, before OCV and routed wires.

@@ -74,7 +74,7 @@ The minimum reset lengths follow from these stages:
 * rst_n: the synchronizer needs up to three edges (two stages plus one for metastability), the distribution two more, and the reset must then be applied for at least one edge, so six clk cycles reach every flip-flop. We specify 32 clk cycles (26 ns). That is more than two ring_clk periods, so the ring side always sees the clk domain in reset and answers RETRY for at least one access slot, which gives software a clean indication.
 * ring_rst_n: three edges through the synchronizer, one through the distribution and one to apply it, so four ring_clk cycles (40 ns) with the metastability edge counted in the first.
 
-Every register that holds control state (valid bits, states, counters, pointers, tags) is reset. Data registers behind a reset valid bit are not. Clock gates sit on the sample windows, the register file and each channel's resampler datapath while idle, and each gate's enable includes the unit's reset, so that gated flip-flops are reset too (R7). The SRAM clock pins are never gated (R11).
+Every register that holds control state (valid bits, states, counters, pointers, tags) is reset. Data registers behind a reset valid bit are not. Clock gates sit on the sample windows, the register file, each channel's resampler datapath while idle and, in the final revision, each correction pipeline, and each gate's enable includes the unit's reset, so that gated flip-flops are reset too (R7). The SRAM clock pins are never gated (R11).
 
 History and sample time
 -----------------------
@@ -215,7 +215,7 @@ The drop is judged with the block fed from bumps above it, not over every strap 
 Final revision
 --------------
 
-The final revision adds IQ gain and phase correction with DC removal to each channel's output (interface document, IQ correction). Outline, pins, clocks, macros and every target stay those of the base revision. Its RTL is the base RTL with one patch, which adds one module and changes the register file, the register crossing, the channel and the top. The patch, and the changes to the testbench and reference model, are kept in eco/ and applied by make to a copy, so the base revision still builds byte for byte from the same checkout.
+The final revision adds IQ gain and phase correction with DC removal to each channel's output (interface document, IQ correction). Outline, pins, clocks, macros and every target stay those of the base revision. Its RTL is the base RTL with one patch, which adds one module and changes the register file, the register crossing, the ring node that holds them, the channel and the top. The patch, and the changes to the testbench and reference model, are kept in eco/ and applied by make to a copy, so the base revision still builds byte for byte from the same checkout.
 
 Correction unit
 ~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ zre_correction (u_correction, inside each channel) sits between the resampler's 
    * - 5
      - Q minus its offset with saturation, the output register
 
-A data beat enters the output FIFO five cycles after the resampler produces it, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. A header-only record ends when its last header beat enters the FIFO, as in the base revision. The unit's clock gate is enabled while its reset is asserted, like every gate in the block, so a stalled beat is cleared by a reset.
+While the output FIFO takes every beat, a data beat enters it five cycles after the resampler produces it, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. A header-only record ends when its last header beat enters the FIFO, as in the base revision. The unit's clock gate is enabled while its reset is asserted, like every gate in the block, so a stalled beat is cleared by a reset.
 
 The sizing trial formed each product from four 16 x 8 partial products and added all five operands in stage 3, which was the slowest stage at +1.2 ps after placement at SS with ideal clocks (run record, Correction logic trial in the frozen outline). Each product is now formed whole in stage 2, as the resampler forms its 16 x 17 products, so stage 3 is a three-operand sum of 33 bits, like the resampler's accumulator. A sixth stage that split the sum made timing worse in the trial, because synthesis built it as a ripple chain.
 
@@ -253,7 +253,7 @@ The ID register reads 0x5A524502 in the final revision, so software can tell the
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The trial unit added 4,500 cells and 9.4% of cell area (770 flip-flops: 128 in the register file and 321 in each channel), which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The copy of the terms in each channel adds 64 flip-flops to that. The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. The floorplan script therefore places each unit's registers in a region beside its channel's output registers near the east pins, and lets its logic spread from there over the east and north strips, away from the bank channels, whose hold repair sets the tightest budget (R9). Every region is held below 65%, judged on the placement with hold repair, as for the base.
+The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The final unit is a little smaller, because whole products need 64 bits of stage 2 where the partial products needed 98, and the term copy replaces the trial's own per-cycle copy: 700 flip-flops in all, 128 in the register file and 286 in each channel (222 in the unit and the 64-bit copy of the terms). The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. The floorplan script therefore places each unit's registers in a region beside its channel's output registers near the east pins, and lets its logic spread from there over the east and north strips, away from the bank channels, whose hold repair sets the tightest budget (R9). Every region is held below 65%, judged on the placement with hold repair, as for the base.
 
 Test
 ----
