@@ -56,7 +56,7 @@ $(SYNTH_DIR)/timing/summary.txt: $(SYNTH_DIR)/timing/inputs.sha256
 # Equivalence
 # The scan outputs are rewired by stitching and scan_en holds the chains off, as in
 # sign-off's functional comparison.
-EQUIV_DIR ?= build/eqcheck/$(notdir $(basename $(NETLIST)))
+EQUIV_DIR ?= $(BUILD)/eqcheck/$(notdir $(basename $(NETLIST)))
 
 $(EQUIV_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py,$(TOP) $(TAPS_PER_CYCLE) \
@@ -79,9 +79,10 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 FORCE:
 
 # Bench runs in the simulator, each plusarg set of design.json, four-state from X
-SIM_DIR    ?= build/sim
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
-SIM_FILES  := -y rtl -y sim rtl/zre_pkg.sv sim/asap7_icg.sv tb/zre_ref_model.sv tb/lewisia_zre_tb.sv
+SIM_DIR    ?= $(BUILD)/sim
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
+SIM_FILES  := -y $(SOURCE)/rtl -y sim $(SOURCE)/rtl/zre_pkg.sv sim/asap7_icg.sv $(SOURCE)/tb/zre_ref_model.sv \
+  $(SOURCE)/tb/lewisia_zre_tb.sv
 
 .PHONY: sim-bench
 sim-bench:
@@ -106,7 +107,7 @@ sim-bench:
 CELL_MODEL_DIR := build/cells
 STDCELL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/,asap7_R.v asap7_L.v asap7_SL.v physical.v)
-RESET_DIR      ?= build/reset_check/$(notdir $(basename $(NETLIST)))
+RESET_DIR      ?= $(BUILD)/reset_check/$(notdir $(basename $(NETLIST)))
 
 $(CELL_MODEL_DIR)/asap7_R.v:
 	@mkdir -p $(@D)
@@ -135,7 +136,7 @@ reset-check: $(CELL_MODELS) $(NETLIST)
 	$(call netlist_sim,checks/reset_x_tb.sv,reset_x_tb,$(RESET_DIR)/reset_check.log,reset check: passed)
 
 # Scan flush of a stitched netlist in shift mode, with the kit's cell models
-SCAN_DIR ?= build/scan_flush/$(notdir $(basename $(NETLIST)))
+SCAN_DIR ?= $(BUILD)/scan_flush/$(notdir $(basename $(NETLIST)))
 
 .PHONY: scan-flush
 scan-flush: $(CELL_MODELS) $(NETLIST)
