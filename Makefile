@@ -2,9 +2,27 @@
 
 TOP            := lewisia_zre
 TAPS_PER_CYCLE ?= 2
-CONFIG         := signoff/$(TOP).toml
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Revisions
+# The base revision builds from the checkout. The final revision builds from a copy of its RTL,
+# testbench and design.json with eco/final.patch applied (make final-source), in build/final.
+# Any target of the final revision is reached as final-TARGET.
+REVISION ?= base
+ifeq ($(REVISION),base)
+BUILD  := build
+DESIGN := design.json
+SOURCE := .
+CONFIG := signoff/$(TOP).toml
+else ifeq ($(REVISION),final)
+BUILD  := build/final
+DESIGN := $(BUILD)/design.json
+SOURCE := $(BUILD)/source
+CONFIG := signoff/$(TOP)_final.toml
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
 # Kit views at the slow corner, macros last
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -23,7 +41,7 @@ SDC_FILES       := $(wildcard constraints/*.sdc)
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Synthesis
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 UNITS     := u_capture u_history u_trigger u_channel0 u_channel1 u_ring
 
 # Equivalence
@@ -64,7 +82,7 @@ equiv: $(EQUIV_DIR)/passed
 
 # Constraints and taps before routing, on the synthesized netlist
 early: $(SYNTH_DIR)/$(TOP).synth.v
-	$(PIN) signoff run $(CONFIG) --early $< --out build/signoff/early -j $(THREADS)
+	$(PIN) signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
 validate:
 	signoff validate $(CONFIG)
@@ -73,6 +91,45 @@ validate:
 signoff:
 	scripts/signoff.sh
 
+# Hand-off views of both revisions, from their signed-off layouts
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory final-handoff-views
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# Final revision
+# The copy is made afresh whenever the base sources or the patch change. Paths in the copy's
+# design.json are given from the checkout's root, as sign-off reads them.
+FINAL_INPUTS := eco/final.patch design.json $(shell git ls-files rtl tb 2>/dev/null)
+
+.PHONY: final-source
+final-source: build/final/design.json
+
+build/final/design.json: $(FINAL_INPUTS)
+	rm -rf build/final/source
+	mkdir -p build/final/source
+	cp -r rtl tb design.json build/final/source/
+	patch -d build/final/source -p1 --no-backup-if-mismatch --quiet < eco/final.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+	  d["model"] = sys.argv[2] + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  build/final/source/design.json build/final/source/ $@
+
+# After an edit of the copy, its difference from the checkout becomes the patch again.
+.PHONY: final-patch
+final-patch:
+	rm -rf build/final/patch
+	mkdir -p build/final/patch/a build/final/patch/b
+	cp -r rtl tb design.json build/final/patch/a/
+	cp -r build/final/source/rtl build/final/source/tb build/final/source/design.json build/final/patch/b/
+	cd build/final/patch && { diff -ruN a b > raw.patch; test $$? -le 1; }
+	sed -E '/^(---|\+\+\+) /s/\t.*$$//' build/final/patch/raw.patch > eco/final.patch
+
+final-%: build/final/design.json
+	@$(MAKE) --no-print-directory REVISION=final $*
