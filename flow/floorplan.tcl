@@ -210,6 +210,42 @@ dict for {edge patterns} $pin_edges {
 foreach group {cap_* trig_* rep0_* rep1_* ring_in_* ring_out_* {clk rst_n ring_clk ring_rst_n} scan_in* scan_out*} {
   set_io_pin_constraint -group -order -pin_names [get_ports $group]
 }
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2
+
+# The pin placer follows the netlist's connections, so the final revision would move pins. It
+# takes every signal pin's layer and shape from the base revision's floorplan DEF instead.
+if {$::env(LAYOUT_PINS_DEF) eq ""} {
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2
+} else {
+  set tech [$db getTech]
+  set def_text [read [open $::env(LAYOUT_PINS_DEF)]]
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pin_section]} {
+    error "no PINS section in $::env(LAYOUT_PINS_DEF)"
+  }
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set kept 0
+  foreach {match name use layer_name x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $pin_section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $::env(LAYOUT_PINS_DEF) is not in the netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] \
+      [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr kept
+  }
+  set signal_pins [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+  if {$kept != $signal_pins} { error "$kept pins taken from $::env(LAYOUT_PINS_DEF), $signal_pins in the netlist" }
+  puts "pins: $kept taken from $::env(LAYOUT_PINS_DEF)"
+
+  # The macros are placed by the same rules, and must land where the base has them.
+  foreach inst [concat $banks $coefs] {
+    lassign [$inst getLocation] x y
+    set place "- [$inst getName] [[$inst getMaster] getName] + FIXED ( $x $y ) "
+    if {[string first $place $def_text] < 0} {
+      error "[$inst getName] at ( $x $y ) is not where $::env(LAYOUT_PINS_DEF) has it"
+    }
+  }
+  puts "macros: [llength [concat $banks $coefs]] where $::env(LAYOUT_PINS_DEF) has them"
+}
 
 save_stage floorplan

@@ -1,8 +1,8 @@
 # Layout rules, included by the top-level Makefile; the router is $(PNR) from tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_DIR ?= build/layout
-LAYOUT_NETLIST ?= build/synth/lewisia_zre.synth.v
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/lewisia_zre.synth.v
 LAYOUT_SDC ?= constraints/lewisia_zre.layout.sdc
 REPORT_SDC ?= constraints/lewisia_zre.func.sdc
 CHECK_SDCS ?= $(LAYOUT_SDC) $(REPORT_SDC) constraints/lewisia_zre.shift.sdc
@@ -15,11 +15,15 @@ DESIGN_GDS ?= lewisia_zre.gds
 LAYOUT_STAGES := floorplan pdn scan place detail clock route eco
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
+# The final revision keeps the base revision's pins, from the base floorplan in the same kind of run.
+LAYOUT_PINS_DEF := $(if $(filter final,$(REVISION)),$(patsubst $(BUILD)/%,build/%,$(LAYOUT_DIR))/floorplan.def)
+
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-  LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+  LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
+  LAYOUT_REVISION=$(REVISION) CHECK_REVISION=$(REVISION) LAYOUT_PINS_DEF=$(LAYOUT_PINS_DEF)
 
 # Each stage's inputs
-floorplan_inputs := flow/setup.tcl flow/floorplan.tcl $(LAYOUT_NETLIST)
+floorplan_inputs := flow/setup.tcl flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_PINS_DEF)
 pdn_inputs := flow/setup.tcl flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb
 scan_inputs := flow/setup.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.odb
 place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
@@ -60,7 +64,7 @@ $(LAYOUT_DIR):
 # Router runs on their own cores, beside synthesis on the first eight
 layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
   $(LAYOUT_DIR)/hold_trial.def layout-ci-checks $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) \
-  layout-clock-check $(LAYOUT_DIR)/views/done
+  layout-clock-check $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/reports/paths.txt handoff-views
 $(layout_runs): THREADS = $(LAYOUT_THREADS)
 $(layout_runs): CPUS = $(LAYOUT_CPUS)
 
@@ -79,7 +83,8 @@ layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/sc
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
-  layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views
+  layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views \
+  layout-paths handoff-views
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -90,14 +95,17 @@ layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
 
 layout: layout-report layout-check
 
-layout-picture: $(LAYOUT_DIR)/detail.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/detail.def \
-	  PICTURE_PNG=doc/layout_placed.png $(OPENROAD) -exit flow/picture.tcl
+# Pictures for the documents, one set for each revision
+picture = doc/layout_$(1)$(if $(filter final,$(REVISION)),_final).png
+
+layout-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
+	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
+	  -rd def_file=$(LAYOUT_DIR)/detail.def -rd out_file=$(call picture,placed)
 
 # CI subset: through global placement on four threads, into its own folder
-ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=build/layout_ci LAYOUT_THREADS=4 LAYOUT_CPUS=11-14
+ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(BUILD)/layout_ci LAYOUT_THREADS=4 LAYOUT_CPUS=11-14
 layout-ci:
-	$(ci_make) build/layout_ci/place.odb
+	$(ci_make) $(BUILD)/layout_ci/place.odb
 	$(ci_make) layout-ci-checks
 
 layout-ci-checks:
@@ -153,4 +161,40 @@ layout-views: $(LAYOUT_DIR)/views/done
 
 layout-routed-picture: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< \
-	  PICTURE_PNG=doc/layout_routed.png $(OPENROAD) -exit flow/picture.tcl
+	  PICTURE_PNG=$(call picture,routed) $(OPENROAD) -exit flow/picture.tcl
+
+# Worst paths of the final layout on the sign-off's extracted wires: func and shift at the slow
+# corner, func at the fast one, each in a session of its own
+PATHS_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+PATHS_RUNS := func:slow:SS shift:slow:SS func:fast:FF
+$(LAYOUT_DIR)/reports/paths.txt: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/paths.tcl scripts/path_summary.py \
+  $(LAYOUT_CONSTRAINTS) $(wildcard $(PATHS_SPEF_DIR)/*.spef)
+	for run in $(PATHS_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); mode=$$1; corner=$$2; view=$$3; \
+	  $(layout_env) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_SPEF_DIR)/$$view.spef \
+	    $(PNR) -exit flow/paths.tcl > $(LAYOUT_DIR)/paths_$${mode}_$$view.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/paths_$${mode}_$$view.log; exit 1; }; \
+	done
+	python3 scripts/path_summary.py $(foreach run,$(PATHS_RUNS),$(LAYOUT_DIR)/reports/paths_$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run))).rpt) > $@
+	cat $@
+
+layout-paths: $(LAYOUT_DIR)/reports/paths.txt
+
+# Hand-off views of the revision in one folder, with a manifest that ties them to the sign-off
+# run of the same layout
+HANDOFF_DIR ?= build/handoff/$(REVISION)
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+HANDOFF_VIEWS := lewisia_zre.lef lewisia_zre_SS.lib lewisia_zre_TT.lib lewisia_zre_FF.lib lewisia_zre.v \
+  lewisia_zre_physical.v
+
+handoff-views: $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/$(DESIGN_GDS) flow/handoff_sdc.tcl scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/$(DESIGN_GDS) $(addprefix $(LAYOUT_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	for view in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$view.spef $(HANDOFF_DIR)/lewisia_zre_$$view.spef || exit 1; done
+	for mode in func shift; do \
+	  $(layout_env) HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff_sdc.tcl \
+	    > $(LAYOUT_DIR)/handoff_$$mode.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/handoff_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/handoff_manifest.py --revision $(REVISION) --report $(SIGNOFF_OUT)/report.json \
+	  --layout $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) $(HANDOFF_DIR)

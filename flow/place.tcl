@@ -7,8 +7,14 @@ set_dont_use $dont_use
 # Global placement, with the placer's own buffering and sizing on late paths
 # The cap keeps the room that the placer makes for crowded routes from raising the density
 # past the strips' budget.
+# The bank channels' density cap of the final revision holds during global placement only,
+# since the legalizer would take the fixed end caps under it for overlaps.
+set caps [lmap channel [expr {$bank_channel_density > 0 ? [bank_channels] : {}}] {
+  create_blockage -region $channel -max_density $bank_channel_density
+}]
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
   -routability_max_density $place_density_cap
+foreach cap $caps { odb::dbBlockage_destroy $cap }
 
 # Scan chains, then legal places for everything
 source [file dirname [info script]]/stitch.tcl

@@ -47,6 +47,21 @@ set grid_y 2.16
 # over their 65% budget, once routing repair had added its buffers. The coefficient macros'
 # write data comes from far-off registers and needs about one hold buffer an input, and their
 # channels fill to 60%.
+# The final revision places at 56% where the base places at 51%, and the placer then fills the
+# bank channels as densely as the rest: 57% against the base's 53%, which hold repair took to
+# 65%, the edge of their budget. In that revision the bank channels get a density cap during
+# global placement. Caps of 80, 85 and 90% left them at 55, 58 and 60% after hold repair, and
+# the strips at 64.3, 63.9 and 63.3%: 90% keeps the channels at the base's level and the
+# strips with the most room.
+set revision $::env(LAYOUT_REVISION)
+set bank_channel_density [dict get {base 0 final 90} $revision]
+
+# Extraction in the routed repair. It prices only the nets near the worst slack exactly unless
+# told otherwise, and in the final revision it read the path from u_channel0's correction unit
+# to scan_out[11] at +18.5 ps where sign-off read -1.8 ps, so that revision's repair prices
+# every net.
+set eco_extract_options [dict get {base {} final {-exact}} $revision]
+
 set hold_buffer BUFx2_ASAP7_75t_R
 set bank_hold_buffers 5
 set coef_hold_buffers 1
@@ -132,6 +147,23 @@ proc load_clocked_stage {stage corners {sdc ""}} {
   set ::clock_tree_built 1
   load_stage $stage $corners $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Pair channels of the bank band, as {x0 y0 x1 y1} in microns from the placed banks
+proc bank_channels {} {
+  global history_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $history_master} continue
+    list [[$inst getBBox] xMin] $inst
+  }]
+  set channels {}
+  foreach {left right} [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }] {
+    set box [list [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]]
+    lappend channels [lmap coordinate $box { expr {double($coordinate) / $dbu} }]
+  }
+  return $channels
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,9 @@
+# Constraints of one mode for the chip, with the clock arrival and port budgets as the built
+# tree gives them, written flat so that they need none of our scripts
+
+source [file dirname [info script]]/setup.tcl
+
+set mode $::env(HANDOFF_MODE)
+load_clocked_stage final {slow} constraints/lewisia_zre.$mode.sdc
+read_spef $layout_dir/final.spef
+write_sdc -no_timestamp -digits 4 $::env(HANDOFF_DIR)/lewisia_zre.$mode.sdc
