@@ -1,48 +1,46 @@
 #!/usr/bin/env bash
-# make signoff: the level from a clean checkout to GDS, the sign-off command and our own checks.
-# Every step runs, whatever came before it, and the summary lists each verdict.
+# make signoff: both revisions from a clean checkout to GDS, base first, each with the sign-off
+# command, our own checks and the hand-off views. The summary lists every verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff/full
-summary=build/signoff/summary.txt
 mkdir -p build/signoff
+summary=build/signoff/summary.txt
 : > "$summary"
-
-failed=0
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@"; then
-    echo "passed  $name ($((SECONDS - start)) s)" | tee -a "$summary"
-  else
-    failed=$((failed + 1))
-    echo "FAILED  $name ($((SECONDS - start)) s)" | tee -a "$summary"
-  fi
-}
+source scripts/steps.sh
 
 record=()
 [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
 
+# One whole sign-off run; it passes only on SIGNOFF PASS.
 sign_off() {
-  signoff run signoff/lewisia_zre.toml --out "$out" -j "${SIGNOFF_JOBS:-8}" "${record[@]}" > "$out.log" 2>&1
+  local config=$1 out=$2
+  mkdir -p "$(dirname "$out")"
+  signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" "${record[@]}" > "$out.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|PARTIAL|SKIP|figures:|SIGNOFF)' "$out.log"
+  grep -E '^SIGNOFF' "$out.log" | sed "s|^|$config: |" >> "$summary"
   grep -q '^SIGNOFF PASS' "$out.log" && return 0
   return $(( status == 0 ? 1 : status ))
 }
 
-step "synthesis" make synth
-step "layout to GDS, with the clock check" make layout-final
-step "floorplan, utilization and region check of the placement and the hold trial" make layout-check
-step "floorplan, SLVT, pin and layer check of the final layout" make layout-final-check
-step "four-state reset check of the final netlist" make reset-check NETLIST=build/layout/final.v
-step "scan flush of the final netlist" make scan-flush NETLIST=build/layout/final.v
-step "sign-off" sign_off
-step "hand-off views: abstract and a timing model for each corner" make layout-views
+revision() {
+  local name=$1 prefix=$2 build=$3 config=$4
+  echo "--- $name revision" | tee -a "$summary"
+  step "$name: synthesis" make ${prefix}synth
+  step "$name: layout to GDS, with the clock check" make ${prefix}layout-final
+  step "$name: floorplan, utilization and region check of the placement and the hold trial" make ${prefix}layout-check
+  step "$name: floorplan, SLVT, pin, layer and region check of the final layout" make ${prefix}layout-final-check
+  step "$name: equivalence of the final netlist with the RTL" make ${prefix}equiv NETLIST=$build/layout/final.v
+  step "$name: four-state reset check of the final netlist" make ${prefix}reset-check NETLIST=$build/layout/final.v
+  step "$name: scan flush of the final netlist" make ${prefix}scan-flush NETLIST=$build/layout/final.v
+  step "$name: sign-off" sign_off "$config" "$build/signoff/full"
+  step "$name: worst paths on the sign-off's wires" make ${prefix}layout-paths
+  step "$name: hand-off views" make ${prefix}layout-views
+}
+
+revision base "" build signoff/lewisia_zre.toml
+revision final final- build/final signoff/lewisia_zre_final.toml
 
 echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with local changes')" | tee -a "$summary"
-echo "$failed failed" | tee -a "$summary"
-((failed == 0))
+steps_end
