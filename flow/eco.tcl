@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-load_clocked_stage route {slow fast}
+load_clocked_stage route {slow fast} $eco_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set reports $layout_dir/reports

@@ -56,11 +56,12 @@ set grid_y 2.16
 set revision $::env(LAYOUT_REVISION)
 set bank_channel_density [dict get {base 0 final 90} $revision]
 
-# Extraction in the routed repair. It prices only the nets near the worst slack exactly unless
-# told otherwise, and in the final revision it read the path from u_channel0's correction unit
-# to scan_out[11] at +18.5 ps where sign-off read -1.8 ps, so that revision's repair prices
-# every net.
-set eco_extract_options [dict get {base {} final {-exact}} $revision]
+# Constraints of the routed repair. The layout SDC gives the scan outputs a shift budget of
+# 6 ns (set_max_delay), which hides their functional budget of 40% of the clock outside. The base
+# revision's repair met that budget anyway. The final's left scan_out[11], fed from u_channel0's
+# correction unit 200 um away, 1.8 ps short at sign-off, so that revision's repair works on the
+# functional constraints. Shift paths keep the hold repair of the earlier stages.
+set eco_sdc [dict get [list base $::env(LAYOUT_SDC) final $::env(REPORT_SDC)] $revision]
 
 set hold_buffer BUFx2_ASAP7_75t_R
 set bank_hold_buffers 5
