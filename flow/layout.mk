@@ -64,7 +64,7 @@ $(LAYOUT_DIR):
 # Router runs on their own cores, beside synthesis on the first eight
 layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
   $(LAYOUT_DIR)/hold_trial.def layout-ci-checks $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) \
-  layout-clock-check $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/reports/paths.txt handoff-views
+  layout-clock-check $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/reports/paths.txt handoff-views views-check
 $(layout_runs): THREADS = $(LAYOUT_THREADS)
 $(layout_runs): CPUS = $(LAYOUT_CPUS)
 
@@ -84,7 +84,7 @@ layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/sc
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
   layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views \
-  layout-paths handoff-views
+  layout-paths handoff-views views-check
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -198,3 +198,19 @@ handoff-views: $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/$(DESIGN_GDS) flow/handoff
 	done
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --report $(SIGNOFF_OUT)/report.json \
 	  --layout $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) $(HANDOFF_DIR)
+
+# Read-back of the hand-off views: abstract, GDS and the final revision's pins against the base,
+# and each corner's timing view in a small top against the flat sign-off timing. The tolerance
+# is derived in the integration notes (Hand-off views).
+VIEWS_TOLERANCE_NS := 0.040
+views-check:
+	python3 checks/views_check.py --lef $(HANDOFF_DIR)/lewisia_zre.lef --def $(LAYOUT_DIR)/final.def \
+	  --gds $(HANDOFF_DIR)/$(DESIGN_GDS) $(if $(filter final,$(REVISION)),--other build/handoff/base/lewisia_zre.lef)
+	for view in SS TT FF; do \
+	  $(PIN) python3 checks/views_timing.py --lib $(HANDOFF_DIR)/lewisia_zre_$$view.lib \
+	    --lef $(HANDOFF_DIR)/lewisia_zre.lef --netlist $(HANDOFF_DIR)/lewisia_zre.v \
+	    --table $(SIGNOFF_OUT)/timing/func/$$view/sta.tsv \
+	    --kit-lib $$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$${view}_nldm_*.lib*) \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance $(VIEWS_TOLERANCE_NS) \
+	    --work $(BUILD)/views_check/$$view --openroad $(OPENROAD) || exit 1; \
+	done

@@ -34,7 +34,7 @@ set file [open $reports/$name.derate w]
 foreach path $paths endpoint $endpoints {
   puts $file [format "%s %.1f" $endpoint [get_property $path slack]]
 }
-reset_timing_derate
+unset_timing_derate
 foreach endpoint $endpoints {
   set path [lindex [find_timing_paths -path_delay $side -to [endpoint_object $endpoint]] 0]
   puts $file [format "%s %.1f no_derate" $endpoint [get_property $path slack]]

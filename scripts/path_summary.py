@@ -9,6 +9,16 @@ POINT = re.compile(r"^\s*(?P<numbers>(?:-?\d+\.\d+\s+)+)(?P<edge>[\^v])\s+(?P<pi
 MACROS = ("fakeram",)
 
 
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+
+
+def is_output(pin, cell):
+    name = pin.rsplit("/", 1)[-1]
+    if "/" not in pin:
+        return cell == "in"
+    return name in OUTPUT_PINS or (cell.startswith(MACROS) and name.startswith("rd_out"))
+
+
 def numbers(text):
     return [float(value) for value in text.split()]
 
@@ -65,13 +75,13 @@ def breakdown(path, name):
         raise SystemExit(f"{name}: end {path['end']} is not the last point")
     arc = data[0]
     cells = wires = 0.0
-    # With input pins shown, an output point carries its cell's arc and an input point the
-    # wire before it.
-    for index, (pin, cell, delay, time) in enumerate(data[1:]):
-        if index % 2 == 0:
-            wires += delay
-        else:
+    # With input pins shown, an output point carries its cell's arc and an input point or an
+    # output port the wire before it.
+    for pin, cell, delay, time in data[1:]:
+        if is_output(pin, cell):
             cells += delay
+        else:
+            wires += delay
     capture = 0.0
     for line in path["required"]:
         match = POINT.match(line)
@@ -88,7 +98,7 @@ def breakdown(path, name):
         "macro": any(arc[1].startswith(prefix) for prefix in MACROS),
         "cells": cells,
         "wires": wires,
-        "stages": (len(data) - 1) // 2,
+        "stages": sum(1 for pin, cell, delay, time in data[1:] if is_output(pin, cell) and "/" in pin),
         "capture": capture - period if capture else 0.0,
         "check": required_value(path, "library setup time") or required_value(path, "library hold time"),
         "uncertainty": required_value(path, "clock uncertainty"),
@@ -123,7 +133,10 @@ def main(reports):
         for path in paths:
             parts = breakdown(path, report)
             end = path["end"]
-            cost = plain[end] - slack[end] if end in plain and end in slack else float("nan")
+            keys = [key for key in slack if key == end or key.startswith(end + "/")]
+            if len(keys) != 1 or keys[0] not in plain:
+                raise SystemExit(f"{report}: no derate figures for {end}")
+            cost = plain[keys[0]] - slack[keys[0]]
             arc = f"{parts['arc'][2]:.1f}" + ("m" if parts["macro"] else "")
             print(f"{path['slack']:7.1f} {parts['launch']:7.1f} {parts['capture']:7.1f} {arc:>7} {parts['cells']:7.1f} "
                   f"{parts['wires']:7.1f} {parts['stages']:6d} {cost:7.1f}  {end} ({path['start']})")

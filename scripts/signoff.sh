@@ -36,7 +36,8 @@ revision() {
   step "$name: scan flush of the final netlist" make ${prefix}scan-flush NETLIST=$build/layout/final.v
   step "$name: sign-off" sign_off "$config" "$build/signoff/full"
   step "$name: worst paths on the sign-off's wires" make ${prefix}layout-paths
-  step "$name: hand-off views" make ${prefix}layout-views
+  step "$name: hand-off views in build/handoff/$name" make ${prefix}handoff-views
+  step "$name: read-back of the hand-off views" make ${prefix}views-check
 }
 
 revision base "" build signoff/lewisia_zre.toml
