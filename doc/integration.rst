@@ -1,7 +1,7 @@
 Lewisia-ZRE integration notes
 =============================
 
-These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring.
+These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction).
 
 Neighbours and port timing
 --------------------------
@@ -35,32 +35,96 @@ Neighbours and port timing
      - 4.0 ns each way
      - Shift mode only. Hold scan_en and test_mode at 0 in functional operation.
 
-Budgets count from the mean clock arrival at the registers. The neighbours on clk are balanced to the same insertion delay (at most 350 ps), and this block keeps its mean arrival at SS within 270 to 350 ps, so the difference between the two ends of a port path stays within the skew that the budgets allow. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The minimum input and output delay is 0 ps, so a neighbour's output must hold for the port's hold requirement on its own.
+Budgets count from the mean clock arrival at the registers. The neighbours on clk are balanced to the same insertion delay (at most 350 ps), and this block keeps its mean arrival at SS within 270 to 350 ps in both revisions, so the difference between the two ends of a port path stays within the skew that the budgets allow. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The minimum input and output delay is 0 ps, so a neighbour's output must hold for the port's hold requirement on its own.
 
-rst_n and ring_rst_n are asynchronous and are synchronized inside. Give rst_n at least 32 clk cycles and ring_rst_n at least 4 ring_clk cycles.
+Hold inside the block is signed off with a few ps of margin at FF (run records, Final revision). A flat top reads block hold 4 to 6 ps worse than the block alone, so the chip's own hold repair must look at the port paths of this block.
+
+Resets
+------
+
+rst_n and ring_rst_n are asynchronous and are synchronized inside. Give rst_n at least 32 clk cycles and ring_rst_n at least 4 ring_clk cycles. The lengths are the same in both revisions: the correction pipeline is cleared within the clk reset, since its clock gate is open while its reset is asserted.
 
 Using the block
 ---------------
 
 A typical start-up over the ring:
 
-1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset.
-2. With both channels disabled, load the coefficient and difference memories of each channel (0x1000 onwards), then write OFFSET, STEP and LENGTH of each channel.
+1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset. ID tells the revisions apart: 0x5A524501 is the base, 0x5A524502 the final revision.
+2. With both channels disabled, load the coefficient and difference memories of each channel (0x1000 onwards), then write OFFSET, STEP and LENGTH of each channel. On the final revision write the four correction terms of each channel too (0x0028 + 4n to 0x002B + 4n), or leave their reset values, which pass samples unchanged.
 3. Write TIME_LOAD and set CTRL to enable capture and the channels. The capture front end then sends a time mark (cap_tuser) with the sample that takes TIME_LOAD, and the trigger sources count from the same mark.
 4. Events are accepted on trig_* and records leave on rep0_* and rep1_*.
 
-To change coefficients later, clear the channel's enable bit and poll STATUS until the channel is idle. A coefficient access to an enabled or busy channel is refused with status ERROR.
+To change coefficients later, clear the channel's enable bit and poll STATUS until the channel is idle. A coefficient access to an enabled or busy channel is refused with status ERROR. Correction terms can be written at any time. A channel latches them when it takes an event, so a new set applies from the next record, and a record never mixes two sets.
 
 Accesses to this block must be at least 16 ring_clk cycles apart, and the ring master must leave the two slots 6 and 7 cycles after each request header to this block empty, so that the answer can take the slots 8 and 9 cycles after it.
+
+The two revisions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - ID register
+     - 0x5A524501
+     - 0x5A524502
+   * - 0x0028 to 0x002F
+     - outside the map, answered ERROR
+     - CHn_CORR_A, CHn_CORR_B, CHn_CORR_OFFSET_I, CHn_CORR_OFFSET_Q of each channel
+   * - Data beats
+     - resampler output
+     - corrected as the interface document gives it, header beats unchanged
+   * - Data beat to output FIFO
+     - at the resampler's output
+     - 5 clk cycles later, while the FIFO takes every beat
+   * - Busy per normal record
+     - until the last beat enters the FIFO
+     - 5 cycles longer, so a queued event may go to the other channel
+   * - Ports, pins, outline, clocks, port budgets
+     - the same
+     - the same, checked pin by pin against the base
+   * - Latency bounds of the interface document (header within 64 cycles of the take, first data beat within 64 of the header)
+     - met
+     - met
+
+The chip swaps one revision for the other by replacing the block's views: the GDS, abstract, timing views and netlist come in one folder for each revision, with the same cell name ``lewisia_zre``, and the abstract of the final revision equals the base's in outline and every pin (checked by the sign-off's frozen table and by our own read-back of the views). Nothing at the top changes but the views. Software tells the revision by ID. With the correction terms at their reset values the final revision's records equal the base's bit for bit, only five cycles later.
 
 Supplies
 --------
 
-VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by 25 um, each bump's 16 um pad joining the M9 straps of its rail beneath it (1.04% on VDD and 2.26% on VSS at 89.5 mW). A sparser bump map over the block needs a new drop analysis.
+VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by half a pitch, each bump's 16 um pad joining the M9 straps of its rail beneath it. Both revisions read about 2.3% on VSS there. With the same arrangement the drop still meets 3% at a bump pitch of 55 um and misses at 60 um (3.03% on VSS), in runs of the drop check alone on the base layout (run record, Static drop against the bump pitch). The worst point lies at the west edge of the bank band, so VSS bumps near that edge matter most. A sparser map needs a new analysis.
 
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. The hand-off views are the GDS, the LEF abstract, Liberty timing views for the SS, TT and FF corners (each written in a session with only its own corner loaded), the final netlist, SPEF and the SDC of both modes. ``make layout-views`` writes the abstract and the timing views into build/layout/views, and ``make layout-final`` the rest into build/layout (lewisia_zre.gds, final.v, final.spef).
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of both revisions, base then final, each from its signed-off layout, into build/handoff/base and build/handoff/final. make signoff builds them too.
 
-The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 300 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree. The final netlist holds the fillers and tap cells, which carry no logic.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - lewisia_zre.gds
+     - Layout, cells as instances of the kit's cells
+   * - lewisia_zre.lef
+     - Abstract: outline, pins, obstructions
+   * - lewisia_zre_SS.lib, _TT.lib, _FF.lib
+     - Timing views, each written in a session with only its own corner loaded
+   * - lewisia_zre.v
+     - Final netlist without the physical-only cells (fillers and tap cells), for timing and simulation
+   * - lewisia_zre_physical.v
+     - Final netlist with the physical-only cells and supply connections, for the chip's LVS
+   * - lewisia_zre_SS.spef, _TT.spef, _FF.spef
+     - Extracted parasitics of each corner that sign-off timed
+   * - lewisia_zre.func.sdc, lewisia_zre.shift.sdc
+     - Constraints of each mode, written flat from the built tree: port delays refer to the clock pin of the register whose arrival is nearest the mean (``-reference_pin``)
+   * - manifest.txt
+     - Revision, commit, the sign-off verdict of the layout and the checksum of every file. It is written only if the final DEF and GDS are the ones that sign-off judged
+
+The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 300 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree.
+
+make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.

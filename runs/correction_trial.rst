@@ -1,6 +1,8 @@
 Correction logic trial in the frozen outline
 ============================================
 
+This record is kept as history. The trial ran at cdba9a0 with the files of trial/correction, which were removed once the final drop landed as eco/final.patch, and can be read at 10a226e. Its unit and register plumbing differ from the final revision's (runs/final_revision.rst).
+
 The final drop adds IQ correction to each channel's output samples: Q becomes a*I + b*Q, and I and Q each lose a programmable offset. Before the drop is written we sized it with a trial unit, which we put through synthesis and placement at full size in the outline frozen at 212.544 x 151.200 um. The trial is a sizing exercise only. The final drop will come as a patch in eco/ with its own tests.
 
 The trial unit
