@@ -8,17 +8,11 @@ module scan_flush_tb;
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        scan_en = 1'b1;
+  logic        test_mode = 1'b1;
   logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-  logic [31:0] rep0_tdata;
-  logic [31:0] rep1_tdata;
-  logic [31:0] ring_out_data;
-  logic        trig_ready;
-  logic        rep0_tvalid;
-  logic        rep1_tvalid;
-  logic        rep0_tlast;
-  logic        rep1_tlast;
-  logic        ring_out_valid;
 
   // Both clocks at the shift period, ring_clk a quarter period behind
   always #5 clk = ~clk;
@@ -28,34 +22,7 @@ module scan_flush_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
-  lewisia_zre dut (
-    .clk            (clk),
-    .rst_n          (1'b1),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (1'b1),
-    .cap_tvalid     (1'b0),
-    .cap_tuser      (1'b0),
-    .cap_tdata      (32'd0),
-    .trig_valid     (1'b0),
-    .trig_data      (64'd0),
-    .trig_ready     (trig_ready),
-    .rep0_tvalid    (rep0_tvalid),
-    .rep0_tready    (1'b1),
-    .rep0_tdata     (rep0_tdata),
-    .rep0_tlast     (rep0_tlast),
-    .rep1_tvalid    (rep1_tvalid),
-    .rep1_tready    (1'b1),
-    .rep1_tdata     (rep1_tdata),
-    .rep1_tlast     (rep1_tlast),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   (32'd0),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  `include "checks/lewisia_zre_idle.svh"
 
   // Streams in and out, one bit a chain each shift cycle
   logic [CYCLES-1:0] sent     [CHAINS];
