@@ -197,7 +197,7 @@ handoff-views: $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/$(DESIGN_GDS) flow/handoff
 	    > $(LAYOUT_DIR)/handoff_$$mode.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/handoff_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --report $(SIGNOFF_OUT)/report.json \
-	  --layout $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) $(HANDOFF_DIR)
+	  --layout $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) --folder $(HANDOFF_DIR)
 
 # Read-back of the hand-off views: abstract, GDS and the final revision's pins against the base,
 # and each corner's timing view in a small top against the flat sign-off timing. The tolerance

@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--revision", required=True)
 parser.add_argument("--report", required=True, help="report.json of the sign-off run of this layout")
 parser.add_argument("--layout", nargs="+", required=True, help="final DEF and GDS that the views came from")
-parser.add_argument("folder")
+parser.add_argument("--folder", required=True)
 args = parser.parse_args()
 
 
@@ -32,7 +32,8 @@ for path in args.layout:
         problems.append(f"{path} differs from the one that {args.report} judged")
 
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-clean = subprocess.run(["git", "diff", "--quiet", "HEAD"]).returncode == 0
+# A recording sign-off run rewrites runs/signoff.csv, which is no change of the design.
+clean = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", ".", ":!runs/signoff.csv"]).returncode == 0
 views = sorted(p for p in Path(args.folder).iterdir() if p.is_file() and p.name != "manifest.txt")
 for view in views:
     if view.stat().st_size == 0:

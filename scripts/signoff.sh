@@ -43,5 +43,7 @@ revision() {
 revision base "" build signoff/lewisia_zre.toml
 revision final final- build/final signoff/lewisia_zre_final.toml
 
-echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with local changes')" | tee -a "$summary"
+# A recording run rewrites runs/signoff.csv, which is no change of the design.
+echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with local changes')" \
+  | tee -a "$summary"
 steps_end
