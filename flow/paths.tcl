@@ -5,8 +5,14 @@ source [file dirname [info script]]/setup.tcl
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set side [dict get {slow max fast min} $corner]
-load_clocked_stage final [list $corner] constraints/lewisia_zre.$mode.sdc
+# The wires come before the constraints, since the port budgets count from the register whose
+# clock arrival is nearest the mean when the constraints are read, as in sign-off.
+set ::clock_tree_built 1
+read_views [list $corner]
+read_db $layout_dir/final.odb
 read_spef $::env(PATHS_SPEF)
+read_timing constraints/lewisia_zre.$mode.sdc
+set_propagated_clock [all_clocks]
 
 set reports $layout_dir/reports
 file mkdir $reports

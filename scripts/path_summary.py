@@ -82,10 +82,12 @@ def breakdown(path, name):
             cells += delay
         else:
             wires += delay
+    # The capture clock ends at the end's clock pin, or for a port at the register pin that its
+    # budget refers to: the last point of the required time.
     capture = 0.0
     for line in path["required"]:
         match = POINT.match(line)
-        if match and (match["pin"].startswith(path["end"] + "/") or match["pin"] == path["end"]):
+        if match:
             capture = numbers(match["numbers"])[-1]
     period = 0.0
     for line in path["required"]:
@@ -124,10 +126,16 @@ def main(reports):
     for report in reports:
         text = Path(report).read_text()
         title = text.splitlines()[0]
-        paths = split_paths(text, report)
-        if not paths:
-            raise SystemExit(f"{report}: no path")
         slack, plain = derates(report)
+        # A report to one end lists a path for each path group: keep the one that find_timing_paths
+        # took, whose slack the derate file holds.
+        paths = []
+        for path in split_paths(text, report):
+            keys = [key for key in slack if key == path["end"] or key.startswith(path["end"] + "/")]
+            if len(keys) == 1 and abs(slack[keys[0]] - path["slack"]) < 0.06:
+                paths.append(path)
+        if len(paths) != len(slack):
+            raise SystemExit(f"{report}: {len(paths)} reported paths match the {len(slack)} worst ends")
         print(title)
         print(f"{'slack':>7} {'launch':>7} {'capture':>7} {'clk>out':>7} {'cells':>7} {'wires':>7} {'stages':>6} {'derate':>7}  endpoint (start)")
         for path in paths:
