@@ -3,7 +3,12 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# The wires come first, so that the budgets refer to the register that sign-off takes.
 set mode $::env(HANDOFF_MODE)
-load_clocked_stage final {slow} constraints/lewisia_zre.$mode.sdc
-read_spef $layout_dir/final.spef
+set ::clock_tree_built 1
+read_views {slow}
+read_db $layout_dir/final.odb
+read_spef $::env(HANDOFF_SPEF)
+read_timing constraints/lewisia_zre.$mode.sdc
+set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_DIR)/lewisia_zre.$mode.sdc

@@ -193,7 +193,8 @@ handoff-views: $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/$(DESIGN_GDS) flow/handoff
 	cp $(LAYOUT_DIR)/$(DESIGN_GDS) $(addprefix $(LAYOUT_DIR)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 	for view in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$view.spef $(HANDOFF_DIR)/lewisia_zre_$$view.spef || exit 1; done
 	for mode in func shift; do \
-	  $(layout_env) HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff_sdc.tcl \
+	  $(layout_env) HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    $(PNR) -exit flow/handoff_sdc.tcl \
 	    > $(LAYOUT_DIR)/handoff_$$mode.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/handoff_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --report $(SIGNOFF_OUT)/report.json \
