@@ -117,7 +117,7 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - D2
      - All of the correction logic (about 766 um2 with the term copies) confined beside the output registers takes the east strip from 57.4% to about 73%, over its 65% budget.
      - medium
-     - Only the unit's registers are placed in a region beside the output registers, and its logic spreads over the east and north strips.
+     - No region confines the unit. It sits in the data flow beside its channel's output registers, where the placer puts its registers, and its logic spreads over the east and north strips. The bank channels get a density cap during global placement instead, which keeps them at the base's level.
      - Floorplan check of the final revision
    * - D3
      - The trial put the final scan netlist at 56.0%, and term copies on top of it would add about 58 um2 more, about 56.5% against the plan's 55%.

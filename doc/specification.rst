@@ -253,7 +253,7 @@ The ID register reads 0x5A524502 in the final revision, so software can tell the
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The final unit is a little smaller, because whole products need 64 bits of stage 2 where the partial products needed 98, and the term copy replaces the trial's own per-cycle copy: 700 flip-flops in all, 128 in the register file and 286 in each channel (222 in the unit and the 64-bit copy of the terms). The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. The floorplan script therefore places each unit's registers in a region beside its channel's output registers near the east pins, and lets its logic spread from there over the east and north strips, away from the bank channels, whose hold repair sets the tightest budget (R9). Every region is held below 65%, judged on the placement with hold repair, as for the base.
+The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The final unit is a little smaller, because whole products need 64 bits of stage 2 where the partial products needed 98, and the term copy replaces the trial's own per-cycle copy: 700 flip-flops in all, 128 in the register file and 286 in each channel (222 in the unit and the 64-bit copy of the terms). The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. Each unit sits in the data flow between its channel's resampler and output FIFO, so the placer puts its registers beside the channel's output registers near the east pins and spreads its logic from there over the east and north strips. What crowds the bank channels is the higher utilization itself: uncapped, the placer fills them to 57% like every other region, and hold repair then takes them to 65%, the edge of their budget (R9). So in the final revision the bank channels get a density cap of 90% during global placement, which keeps them at the base's 58 to 60% after hold repair (run record, Final revision). Every region is held below 65%, judged on the placement with hold repair, as for the base.
 
 Test
 ----
