@@ -127,5 +127,55 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - 8,435.9
      - layout_flipped.rst
+   * - base, register names as the RTL read gives them, whole sign-off
+     - working tree after 399b4dd
+     - GDS, whole sign-off
+     - +39.5
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 8,324.9
+     - register_names.rst
+   * - drop at the base's feed pitch and coarser (55, 60, 70 um), ``--only ir``
+     - working tree, same base layout
+     - static drop only
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 8,324.9
+     - feed_pitch.rst
+   * - final revision, bank channel caps of none, 50, 70, 80, 85 and 90%
+     - working tree
+     - placement and hold repair trial
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - not recorded
+     - final_revision.rst
+   * - final revision, first routed layout, ``--only slack``
+     - working tree
+     - GDS
+     - -1.8 (scan_out[11] port budget)
+     - -1.8
+     - not recorded
+     - 0
+     - 0 router
+     - 9,037.7
+     - final_revision.rst
+   * - make signoff, clean checkout, both revisions, recorded
+     - 10a226e
+     - GDS, whole sign-off of each
+     - base +39.5, final +24.1
+     - 0
+     - base +2.8, final +9.4 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,324.9, final 9,037.7
+     - final_revision.rst, signoff.csv
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

@@ -1,97 +1,85 @@
 # Lewisia-ZRE
 
-Lewisia-ZRE is the triggered zoom replay engine of a real-time signal analyzer's acquisition ASIC. It writes the live IQ stream (one complex 16-bit sample per cycle at 1.2288 GHz) into a circular history of eight 256x128 SRAM banks, takes trigger events on a 64-bit valid/ready port, and replays each triggered record on one of two channels through a 16-tap, 64-phase polyphase resampler (ratio 1 to 2) to a 32-bit AXI4-Stream port. Setup and coefficients arrive over the chip's register ring. It is one flat block in ASAP7 with 12 SRAM macros.
+Lewisia-ZRE is the triggered zoom replay engine of a real-time signal analyzer's acquisition ASIC. It writes the live IQ stream (one complex 16-bit sample per cycle at 1.2288 GHz) into a circular history of eight 256x128 SRAM banks, takes trigger events on a 64-bit valid/ready port, and replays each triggered record on one of two channels through a 16-tap, 64-phase polyphase resampler (ratio 1 to 2) to a 32-bit AXI4-Stream port. Setup and coefficients arrive over the chip's register ring. It is one flat block in ASAP7 with 12 SRAM macros, delivered in two revisions with one outline and one set of pins: the base revision, the first stepping, and the final revision, which adds IQ gain and phase correction with DC removal on each channel's output.
 
-![Routed layout](doc/layout_routed.png)
+This is release 1.0.
 
-The picture shows the signed-off layout: the bank band of four facing pairs along the south edge, each bank flipped so that its read data leaves at the north end of its channel, the four coefficient macros along the north edge at the east end, and the logic between them.
+![Placed layout of the final revision](doc/layout_placed_final.png)
+
+The placed final revision: the bank band of four facing pairs along the south edge, the four coefficient macros along the north edge at the east end, replay pins on the east edge, capture and trigger pins on the west, ring, clock and scan pins on the north. Registers are coloured by unit (capture red, history green, trigger orange, channel 0 blue, channel 1 cyan, ring purple, correction units yellow). Synthesis names the logic between registers flat, so it is grey. doc/layout_placed.png shows the base revision, doc/layout_routed.png its routed layout.
 
 ## Status
 
-The base revision is signed off: `make signoff` on a clean checkout of 5d20555 gave SIGNOFF PASS (27 checks passed) and every one of our own checks passed (runs/layout_flipped.rst, figures in runs/signoff.csv). A repeat on a clean checkout of 8860ca3 gave the same figures and passed the record check too (28 checks). The final RTL drop has not been started.
+Neither revision is signed off. `make signoff` on a clean checkout of the release commit rebuilt both revisions to GDS and gave SIGNOFF OPEN for each: every check passed but one item of the RTL comparison, which stands in signoff/pending as a fault of the sign-off command ('tool:'). The comparison's own RTL read joins the rows of one array (tag_index in zre_channel) in an order that synthesis cannot foretell, so 30 registers of each revision do not pair by name. Our own equivalence run (eqcheck, `make equiv`) proves the final netlist of each revision equal to its RTL, and make signoff runs it (runs/register_names.rst). Every other own check passed in that run, for both revisions.
 
-RTL freeze: the RTL (rtl/ and the macro models in sim/) is frozen at 94b6a4c, its last change. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-
-The outline is frozen with it. It was sized on the placed scan netlist, not on the synthesized one (R10):
-
-| Item | Value |
-|---|---|
-| Die | 216.864 x 155.520 um, die_area_um2 = 33,727 |
-| Core | 212.544 x 151.200 um (32,137 um2), 2.16 um inside the die on every side |
-| Macros | 17,460.2 um2, so 14,676.4 um2 of core is left for cells |
-| Synthesized cell area | 6,770.3 um2 (46.1% of that) |
-| Scan netlist cell area, after the flop swap | 7,529.5 um2 (51.3%) |
-| Final drop, correction-logic trial | 8,219.3 um2 (56.0%), every region under its budget (runs/correction_trial.rst) |
+The RTL of the base revision is frozen at 94b6a4c. The final revision is that RTL and its testbench with the patch eco/final.patch, which make applies to a copy in build/final, so both revisions build from one checkout.
 
 ## Targets and results
 
-Figures are from the run named in each row. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty. "make signoff" means the run on a clean checkout of 5d20555.
+Figures are from `make signoff` on a clean checkout of the release commit, the release run (runs/final_revision.rst), unless the row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Main clock | 1.2288 GHz (813.8 ps) | setup WNS +25.9 ps func SS, +116.5 ps shift SS; hold WNS +7.9 ps at FF; TNS 0 | make signoff |
-| Size | about 48,000 cells | 45,962 cells synthesized at TAPS_PER_CYCLE 2 (42,807 at 1, 55,600 at 4) | `make synth-taps`, 9e2078e (runs/synth_taps.rst), same count in make signoff |
-| Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | 8.0 cycles per output at TAPS_PER_CYCLE 2, so 16 tap-cycles per output | make signoff (bench run `workload`) |
-| Records bit-exact to the reference model | every record of the sustained two-channel workload | all 11 bench runs pass on the RTL and on the synthesized and final netlists | make signoff (bench, gatesim) |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run --only coverage`, ce0eadf; passes in make signoff |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), 20 of 20 (100%); the three left cannot be seen at the ports (tb/README.rst) | make signoff |
-| Utilization of the placed scan netlist | 51% | 51.3% | make signoff (floorplan check) |
-| Region density (R9) | each region below 65% at the final drop | base: 58.4 to 60.2% in the bank channels and 56.9 to 57.4% in the strips with a hold repair trial; final drop trial: at most 64.8% | make signoff (floorplan check of the hold trial); runs/correction_trial.rst |
-| Insertion delay and skew | at most 350 ps and 80 ps at every flip-flop and macro clock pin, mean at SS 270 to 350 ps | SS 288.3 to 313.9 ps, mean 296.4 ps, skew 25.6 ps; FF 164.3 to 187.5 ps, skew 23.2 ps; macros included | make signoff (clock check) |
-| SLVT share | at most 25% of cells | 9.1% (5,072 of 55,964 cells of the final layout) | make signoff (floorplan check of the final DEF) |
-| Global-route overflow | none | none | make signoff |
-| Routing, DRC and LVS | no violation | none | make signoff |
-| Pins | capture and trigger west, replay east, ring, clocks and scan north, M4 to M7 | met | make signoff (floorplan check of the final DEF) |
-| Static IR drop | 3% per rail | 1.04% on VDD, 2.26% on VSS at 89.5 mW, fed at bumps 50 um apart on each rail | make signoff |
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS | make signoff |
+| Main clock | 1.2288 GHz (813.8 ps) | setup +39.5 ps func, +207.8 ps shift; hold +2.8 ps; TNS 0 | setup +24.1 ps func, +110.3 ps shift; hold +9.4 ps; TNS 0 |
+| Size | about 48,000 cells, final about 8% more | 46,484 cells synthesized | 50,896 cells (+9.5%) |
+| Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | 8.0 cycles per output at TAPS_PER_CYCLE 2 (bench run `workload`) | 8.0, the same |
+| Records bit-exact to the reference model | the sustained two-channel workload | all 11 bench runs pass on the RTL and on the synthesized and final netlists | all 12 runs pass (correction terms non-trivial in the workload) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.3% |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (the draw holds two mutants of the correction) |
+| Outline | die at most 33,727 um2, final equal to base pin by pin | 33,727 um2 | the same die, core and every pin (sign-off frozen check and our read-back) |
+| Utilization of the placed scan netlist | base 51%, final about 55% | 51.1% | 55.9% |
+| Region density (R9) | each region below 65% at placement with hold repair | bank channels 58.9 to 60.4%, strips 56.7 to 57.3% | bank channels 58.4 to 59.9%, strips 62.6 to 63.3% |
+| Insertion delay and skew | at most 350 ps and 80 ps at every flip-flop and macro clock pin, mean at SS 270 to 350 ps | SS 284.9 to 314.0 ps, mean 297.8 ps, skew 29.1 ps; FF skew 26.9 ps | SS 290.0 to 322.8 ps, mean 301.5 ps, skew 32.8 ps; FF skew 24.4 ps |
+| SLVT share | at most 25% of cells | 9.6% of the final layout | 12.1% |
+| Routing, DRC and LVS | no violation | none | none |
+| Pins | capture and trigger west, replay east, ring, clocks and scan north, M4 to M7 | met | met, equal to the base |
+| Static IR drop | 3% per rail | 1.05% VDD, 2.28% VSS at 89.2 mW | 1.03% VDD, 2.29% VSS at 89.7 mW |
+| Sign-off | SIGNOFF PASS in both modes at every corner | OPEN (rtl, tool row) | OPEN (rtl, tool row) |
+
+The static drop assumes a bump every 50 um on each rail. It still meets 3% at 55 um and misses at 60 um (runs/feed_pitch.rst, drop check alone on the base layout).
 
 ## What is closed and what is open
 
-Closed for the base revision: the specification (doc/), the protocol models, the RTL at full size and its freeze, the testbench with its reference model, coverage and the mutant check, synthesis and the choice of TAPS_PER_CYCLE, the constraints of both modes, the whole flow from floorplan to GDS with scan, clock tree, routing and an ECO stage on the extracted layout, the frozen outline, our own checks, the hand-off views (`make layout-views`) and a signed-off layout.
+Closed: the specification of both revisions, the design reviews (doc/design_review.rst, D rows for the final drop), the RTL, testbench and reference model of both revisions, the flow from synthesis to GDS with scan, clock tree, routing and an ECO stage, the final revision in the base's outline and pins, our own checks on both revisions, the worst-path reports, the hand-off views of both revisions with their read-back (`make handoff`), and CI for both revisions.
 
-Open: the final RTL drop (IQ correction, to come as a patch in eco/ with its own sign-off configuration), and the hand-off of both revisions. signoff/pending lists one item, a locked limit that misstates the specification (cells = 96000 against about 48,000).
+Open:
 
-The block is flat, so no timing across a hierarchy of hardened partitions applies.
+- SIGNOFF PASS for either revision: the RTL comparison's tag_index pairing ('tool:' row in signoff/pending, with our equivalence run standing in).
+- A locked limit that misstates the specification: cells = 96000 against about 48,000 (signoff/pending, locked_limit_cells).
+- `signoff run --release` gives FAIL on both configurations, because nothing may be open there (runs/final_revision.rst).
+- Hold at FF is +2.8 ps in the base and +9.4 ps in the final revision. A flat top reads block hold a few ps worse, so the chip's hold repair must cover this block's port paths (doc/integration.rst).
 
 ## Sign-off and our own checks
 
-The sign-off command `signoff` judges every result with `signoff/lewisia_zre.toml`. Our own scripts cover only what it does not measure:
+The sign-off command `signoff` judges every result, with signoff/lewisia_zre.toml for the base and signoff/lewisia_zre_final.toml for the final revision, which share signoff/lewisia_zre.common.toml and the locked limits. Our own scripts cover only what it does not measure, and make signoff runs each of them on both revisions:
 
 | Check | Script | Target |
 |---|---|---|
 | Scan flush through all 16 chains in shift mode | checks/scan_flush_tb.sv | `make scan-flush NETLIST=...` |
 | Four-state reset: no control output unknown after reset | checks/reset_x_tb.sv | `make reset-check NETLIST=...` |
 | Insertion delay, mean arrival and skew at every flip-flop and macro clock pin, each corner | checks/clock_check.tcl | `make layout-clock-check` |
-| Utilization of the placed scan netlist, region density, SLVT share, pin sides and layers, macro orientation, routing layers, chains | checks/floorplan_check.tcl | `make layout-check` (placement and hold trial), `make layout-final-check` (final DEF, region densities reported only) |
+| Utilization of the placed scan netlist, region density, SLVT share, pin sides and layers, macro orientation, routing layers, chains | checks/floorplan_check.tcl | `make layout-check`, `make layout-final-check` |
+| Equivalence of the final netlist with the RTL, standing in for the open RTL comparison | tools/eqcheck.py | `make equiv NETLIST=...` |
+| Read-back of the hand-off views: abstract and GDS against the final DEF, final pins against the base, each timing view in a small top within 40 ps of the flat sign-off | checks/views_check.py, checks/views_timing.py | `make views-check` |
 
-Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush.rst, runs/layout_route.rst for the clock check, runs/layout_first_netlist.rst for macro orientation, keep-outs and pin sides, runs/layout_flipped.rst for the SLVT and routing-layer tests).
+Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush.rst, runs/layout_route.rst for the clock check, runs/layout_first_netlist.rst and runs/layout_flipped.rst for the floorplan check, runs/final_revision.rst for the read-back). The final revision's targets are reached as final-TARGET (`make final-layout-check`, and so on).
 
-`make signoff` rebuilds the level from a clean checkout (synthesis, layout to GDS with the ECO stage, clock check), runs our own checks and the sign-off command, writes the hand-off views, and lists every verdict with the commit in build/signoff/summary.txt. `SIGNOFF_RECORD=1 make signoff` also records the figures in runs/signoff.csv.
+`make signoff` (scripts/signoff.sh) rebuilds both revisions from a clean checkout, base first: synthesis, layout to GDS with the ECO stage, our own checks, the sign-off command, the worst-path reports (`make layout-paths`), the hand-off views and their read-back. It lists every verdict with the commit in build/signoff/summary.txt. `SIGNOFF_RECORD=1 make signoff` also records the figures of both revisions in runs/signoff.csv.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which CI runs on every landing in about ten minutes. It runs, in order:
+The test command is `bash .ci/run`, which CI runs on every landing in about 17 minutes. For each revision, base first, it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, synthesis, the layout through global placement with its checks, the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. It ends with a line of passed and failed steps. The layout beyond global placement, the whole sign-off and the hand-off run in make signoff only.
 
-- the sign-off command's function checks, `signoff run signoff/lewisia_zre.toml --only lock,design,bench,coverage,mutants`
-- every bench run in the four-state simulator, `make sim-bench`
-- synthesis, `make synth`
-- the layout through global placement with its checks, `make layout-ci`
-- the equivalence proof of the placed netlist, `make equiv NETLIST=build/layout_ci/place.v`
-- the four-state reset check and the scan flush of the placed netlist, `make reset-check` and `make scan-flush` with the same NETLIST
-- the early sign-off on the placed DEF, `signoff run signoff/lewisia_zre.toml --early build/layout_ci/place.def`
-
-and ends with a line of passed and failed steps.
-
-Other targets: `make signoff` (above), `make synth-taps`, `make synth-timing`, `make layout` (floorplan to detailed placement with reports and checks), `make layout-final` (clock tree, routing, the ECO stage, final DEF, GDS and the clock check), `make layout-final-check`, `make layout-views` (abstract LEF and a timing model for SS, TT and FF, each corner in a session of its own), `make model` (the protocol models, outside CI), `make early`.
+Other targets: `make handoff` (the views of both revisions in build/handoff), `make final-source` and `make final-patch` (the final revision's sources from the patch and back), `make synth-taps`, `make synth-timing`, `make layout`, `make layout-final`, `make layout-picture`, `make model` (the protocol models, outside CI), `make early`.
 
 The project needs the installed sign-off command `signoff`, which judges every result, and the tools listed in tools/README.rst, which says which tool runs each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. build/ holds every generated file and is not committed.
 
 ## Documents
 
-- doc/specification.rst: the design, its sizes and margins, floorplan and clocking
-- doc/interface.rst: ports, resets, records, the ring protocol and the register map
-- doc/integration.rst: notes for the chip team
+- doc/specification.rst: the design, its sizes and margins, floorplan, clocking and the final revision
+- doc/interface.rst: ports, resets, records, IQ correction, the ring protocol and the register map
+- doc/integration.rst: notes for the chip team, the two revisions and the hand-off views
 - doc/design_review.rst: the review table
 - doc/protocol_model.rst: the protocol models and what they found
-- tb/README.rst: the test plan
+- tb/README.rst: the test plan (the final revision's is in the patch)
 - runs/: the table of runs and a record of each run that decided something
