@@ -173,6 +173,64 @@ The clock figures are our clock check's, the SLVT share and utilization the floo
 
 The budget of 65% holds at placement with hold repair, as R9 defines it, in both revisions. The routed figures include the clock tree, routing repair and the ECO stage's buffers and are reported, not judged. Bank channel 2 of the final revision reaches 70.7% routed, against 67.1% in the base's worst channel.
 
+Worst paths
+-----------
+
+The sign-off's timing tables give the worst endpoints. ``make layout-paths`` (flow/paths.tcl, scripts/path_summary.py) times the same layout on the sign-off's extracted wires and splits each path's time: launch and capture are the clock arrivals at the two registers, clk>out the start register's clock-to-output (or a macro's arc), cells the cell arcs, wires the wire delays, and derate what the 5% on-chip variation costs (the slack with the derates taken off, less the slack). The figures are in ps, from the release run. Our report reads the same slack as sign-off within 4 ps on register paths, and 0.2 ps at FF hold. On port paths it can differ, since the port budgets count from a register picked for its clock arrival nearest the mean, and our session picks another one (scan_out[13] below).
+
+Base revision, func at SS:
+
+.. code-block:: text
+
+   sign-off slack  endpoint (start)
+      39.5  u_channel0.u_resampler.product[0][57] (u_channel0.u_resampler.tap_coef[0][10])
+      40.0  scan_out[13] (u_channel1.u_resampler.select_diff[0][2])
+      40.1  u_channel1.u_resampler.product[1][55] (u_channel1.u_resampler.tap_coef[0][18])
+      40.8  u_channel1.u_resampler.product[1][58] (u_channel1.u_resampler.tap_coef[0][18])
+      41.1  u_channel1.u_resampler.product[1][65] (u_channel1.u_resampler.tap_coef[0][19])
+
+     slack  launch capture clk>out   cells   wires stages  derate
+      35.6   324.5   278.2    66.1   634.0     7.2     23    42.5  product[0][57]
+      14.5   315.3   274.9    90.4   304.8    33.1      6    36.6  scan_out[13] (our reference register)
+
+The worst register path is the resampler's 16 x 17 product, from the interpolated coefficient tap_coef through the partial product rows and a chain of full adders (FAx1, MAJx2) to the 33-bit product register. Cells take 634 ps of the 813.8 ps period and wires 7 ps, so the path is limited by its logic depth (23 stages). The derate costs 42.5 ps, more than the slack. Both clocks come through the resampler's clock gate, and the launch arrives 46 ps later than the capture's early, derated arrival. scan_out[13] is the last flop of chain 13 under the coefficient macros, whose output runs 200 um to its pin in the north-west: wires and the repair's inverter string (70.9 and 78.8 ps on two INVx1 and INVx2 stages) limit it.
+
+Base revision, hold at FF and shift at SS:
+
+.. code-block:: text
+
+     slack  launch capture clk>out   cells   wires stages  derate
+       2.6     0.0   196.1     0.7    36.2    11.8      2    20.6  u_trigger.input_data[32] (trig_data[32])   hold, sign-off +2.8
+     207.0     0.0     0.0    98.2   468.7    10.7     13    27.5  u_ring.u_bridge.result_rdata[31] (u_ring.u_bridge.request_address[12])   shift, sign-off +207.8
+
+The worst hold is a port path: trig_data[32] reaches its input register through the input buffer (36 ps of cells, 12 ps of wire) while the register's clock arrives 196 ps after the edge, against a minimum input delay of 0 ps at the mean arrival. The derate costs 20.6 ps of the margin. The worst shift path is the register crossing's answer (ring_clk to clk), timed under its delay limit without clock latency: 469 ps of cells in the register file's read multiplexer.
+
+Final revision, func at SS:
+
+.. code-block:: text
+
+   sign-off slack  endpoint (start)
+      24.1  u_channel0.u_resampler.product[1][30] (u_channel0.u_resampler.tap_coef[0][18])
+
+     slack  launch capture clk>out   cells   wires stages  derate
+      23.9   320.2   275.8    51.2   668.6     5.5     25    38.3  u_channel0.u_resampler.product[1][30]
+      26.6   320.7   275.6    53.6   661.4     6.2     24    38.1  u_channel0.u_resampler.product[0][62]
+      26.7   320.2   275.9    51.2   668.0     3.6     25    38.1  u_channel0.u_resampler.product[1][25]
+      26.9   338.4   283.6    74.1   613.4     4.0     20    51.1  u_channel0.u_correction.product_q[27] (u_channel0.copy_b[4])
+      27.4   320.2   275.9    51.2   666.2     3.6     24    38.1  u_channel0.u_resampler.product[1][26]
+
+The same resampler product limits the final revision, 15 ps closer to the period than in the base, with 669 ps of cells in 25 stages and 5.5 ps of wire. The correction unit's worst is its product stage, b * Q from the channel's copy of b, fourth at +26.9 ps: 613 ps of cells, and the largest derate of the five (51.1 ps), because its clock gate puts the launch 55 ps after the capture.
+
+Final revision, hold at FF and shift at SS:
+
+.. code-block:: text
+
+     slack  launch capture clk>out   cells   wires stages  derate
+       9.4   166.8   191.9    29.8     0.0     0.0      0     5.1  u_channel1.event_time[2] (u_channel1.event_time[0])   hold, sign-off +9.4
+     104.2     0.0     0.0   111.6   555.6    12.3     15    32.4  u_ring.u_bridge.result_rdata[6] (u_ring.u_bridge.request_address[12])   shift, sign-off +110.3
+
+The worst hold is a scan hop with no cell between QN and SI, limited by 25 ps of clock skew between the two flops against 30 ps of clock-to-output. The trigger inputs of the base's worst hold are not among the five worst here, so they read +10.4 ps or more. The shift path is the same answer path, 87 ps longer than in the base, because the register file's read multiplexer now also selects the eight correction terms.
+
 Read-back of the views
 ----------------------
 

@@ -43,6 +43,8 @@ One array does not pair: ``tag_index`` in zre_channel, sixteen 3-bit rows writte
 
 The other 24 differing registers are ``tag_present`` and ``tag_block``, whose inputs come from those rows. A packed vector in the RTL would avoid the join, but the base RTL is frozen. We tried naming the registers after a list from our own plain Yosys read of the RTL (``set_register_policy -like``): the join then came out differently again, and 94 registers differed, with 48 of the RTL and 54 of the netlist unpaired, so the list was dropped. The row joining of the comparison's own read cannot be foretold by synthesis, so the item stands in signoff/pending as a 'tool:' row for both revisions. Our own equivalence run (eqcheck, ``make equiv``) proves the final netlist of each revision equal to its RTL with registers free, and make signoff runs it for both (base: "Verdict: EQUIVALENT" on build/layout/final.v of the layout below).
 
+To see the stand-in fail, we swapped one AND2x2 for an OR2x2 (instance _050579_) in a copy of the base's final netlist. ``make equiv`` on the copy ended with "Verdict: INCONCLUSIVE (exit 2)", 1,608 registers without partner, and failed, since only exit 0 passes.
+
 The new names also moved two register names that a crossing entry used: synthesis now names the answer registers of the register crossing after the crossing's output ports that copy them (``u_ring.u_bridge.result_rdata``, ``result_status``, where the RTL writes ``ack_rdata`` and ``ack_status``). The first sign-off run on the new netlist failed crossings on them, and the qualified entry now names ``result_*``; ``--only crossings`` then passed 5 of 5.
 
 The base layout
