@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Read-back of a revision's hand-off views against its final layout: the abstract's size and
-every pin's edge, layer and shape against the final DEF, the GDS top cell against the die, and,
-with --other, the outline and pins of two revisions' abstracts against each other."""
+"""Read-back of a revision's abstract and GDS against its final layout and the other revision."""
 
 import argparse
 import re

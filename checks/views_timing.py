@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Port timing of a revision's Liberty view, read with its abstract into a small top that holds
-the block alone, against the flat sign-off timing of the same layout at the same corner.
+"""Port timing of a revision's Liberty view in a small top against the flat sign-off timing."""
 
-Each port's worst setup slack in the top must lie within the tolerance of the sign-off's slack
-for that port (integration notes, Hand-off views). The top takes the sign-off's own port delays,
-loads and driving cells from its timing table, with the delays moved from the register clock pin
-that they refer to onto the ideal clock at the port."""
+# Each port's worst setup slack in the top must lie within the tolerance of the sign-off's
+# slack for that port (integration notes, Hand-off views). The top takes the sign-off's own port
+# delays, loads and driving cells from its timing table, with the delays moved from the register
+# clock pin that they refer to onto the ideal clock at the port.
 
 import argparse
 import re
