@@ -177,5 +177,15 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,324.9, final 9,037.7
      - final_revision.rst, signoff.csv
+   * - release 1.0, make signoff, clean checkout, both revisions, recorded
+     - c4b957d
+     - GDS, whole sign-off of each, hand-off views
+     - base +39.5, final +24.1
+     - 0
+     - base +2.8, final +9.4 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,324.9, final 9,037.7
+     - final_revision.rst, signoff.csv
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

@@ -35,7 +35,7 @@ The specification expected about 48,000 cells for the base and about 8% more for
 What the layout needed
 ----------------------
 
-Pins. The pin placer follows the netlist's connections, and on the final netlist it moved 207 of 274 pins. The floorplan script now takes every signal pin's layer and shape from the base revision's floorplan DEF when it is given one (the final revision's make rule gives it), and checks that each macro lands where that DEF has it. The sign-off's frozen check then compares outline, pins and pin order with the base's final DEF and passes.
+Pins. The pin placer follows the netlist's connections, and on the final netlist it moved 207 of 274 pins. The floorplan script now takes every signal pin's layer and shape from the base revision's floorplan DEF when it is given one (the final revision's make rule gives it), and checks that each macro lands where that DEF has it. On a copy of that DEF with one coefficient macro moved down by 0.56 um, the floorplan stage stopped with "u_channel0.u_resampler.u_coef_mem.u_macro at ( 61668 106560 ) is not where /tmp/fpbad/floorplan.def has it". The sign-off's frozen check then compares outline, pins and pin order with the base's final DEF and passes.
 
 Bank channels. The final netlist places at 55.9% of the core where the base places at 51.1%, and the placer filled the bank channels as densely as the rest: 57.5% before hold repair against the base's 53%, and 63.1 to 64.9% after the hold repair trial, at the edge of the 65% budget (R9). The correction unit itself stays out of them: its registers are placed next to their channel's output registers in the east (means at x = 185 and 192 um). So the final revision caps the bank channels' density during global placement only. We tried six caps on the same netlist, each through the hold repair trial:
 
@@ -230,6 +230,34 @@ Final revision, hold at FF and shift at SS:
      104.2     0.0     0.0   111.6   555.6    12.3     15    32.4  u_ring.u_bridge.result_rdata[6] (u_ring.u_bridge.request_address[12])   shift, sign-off +110.3
 
 The worst hold is a scan hop with no cell between QN and SI, limited by 25 ps of clock skew between the two flops against 30 ps of clock-to-output. The trigger inputs of the base's worst hold are not among the five worst here, so they read +10.4 ps or more. The shift path is the same answer path, 87 ps longer than in the base, because the register file's read multiplexer now also selects the eight correction terms.
+
+Release run
+-----------
+
+Release 1.0 is commit c4b957d. ``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of it passed 20 of its 22 steps and gave the same figures as the run at 10a226e above, with the same final DEFs, so runs/signoff.csv did not change. The two steps that failed are the two sign-offs, each OPEN on the RTL comparison's tool row alone:
+
+.. code-block:: text
+
+   signoff/lewisia_zre.toml: SIGNOFF OPEN lewisia_zre (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   signoff/lewisia_zre_final.toml: SIGNOFF OPEN lewisia_zre_final (not signed off): 27 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+   commit c4b957d
+   20 passed, 2 failed
+
+The hand-off views of both revisions were built into build/handoff/base and build/handoff/final with their manifests, and read back. Lock is not applicable in a checkout outside the project's folder, where no locked copy lies beside it, and record is not applicable in a recording run. The release bars (``signoff run --release``) were run on both configurations after make signoff, on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/lewisia_zre.toml --release --out build/signoff/release
+   FAIL  rtl          5 of 6 items passed, 938 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL lewisia_zre (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/lewisia_zre_final.toml --release --out build/final/signoff/release
+   FAIL  rtl          5 of 6 items passed, 1182 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL lewisia_zre_final (not signed off): 28 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults
+
+At a release nothing may stay open, so the RTL comparison's tool row counts as a failure there, and it is the only one in both runs. The record check passes against the recorded figures. Checks that were not applicable: lock (no locked copy beside the clean checkout), frozen in the base (nothing frozen), antenna (the kit has no antenna rules), rebuilt (no committed view is compared with a rebuilt one, since no view is committed), levels (one flat level) and faults (none listed).
 
 Read-back of the views
 ----------------------

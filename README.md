@@ -2,7 +2,7 @@
 
 Lewisia-ZRE is the triggered zoom replay engine of a real-time signal analyzer's acquisition ASIC. It writes the live IQ stream (one complex 16-bit sample per cycle at 1.2288 GHz) into a circular history of eight 256x128 SRAM banks, takes trigger events on a 64-bit valid/ready port, and replays each triggered record on one of two channels through a 16-tap, 64-phase polyphase resampler (ratio 1 to 2) to a 32-bit AXI4-Stream port. Setup and coefficients arrive over the chip's register ring. It is one flat block in ASAP7 with 12 SRAM macros, delivered in two revisions with one outline and one set of pins: the base revision, the first stepping, and the final revision, which adds IQ gain and phase correction with DC removal on each channel's output.
 
-This is release 1.0.
+This is release 1.0, built from commit c4b957d and run through sign-off there.
 
 ![Placed layout of the final revision](doc/layout_placed_final.png)
 
@@ -10,13 +10,13 @@ The placed final revision: the bank band of four facing pairs along the south ed
 
 ## Status
 
-Neither revision is signed off. `make signoff` on a clean checkout of the release commit rebuilt both revisions to GDS and gave SIGNOFF OPEN for each: every check passed but one item of the RTL comparison, which stands in signoff/pending as a fault of the sign-off command ('tool:'). The comparison's own RTL read joins the rows of one array (tag_index in zre_channel) in an order that synthesis cannot foretell, so 30 registers of each revision do not pair by name. Our own equivalence run (eqcheck, `make equiv`) proves the final netlist of each revision equal to its RTL, and make signoff runs it (runs/register_names.rst). Every other own check passed in that run, for both revisions.
+Neither revision is signed off. `make signoff` on a clean checkout of the release commit, c4b957d, rebuilt both revisions to GDS and gave SIGNOFF OPEN for each: every check passed but one item of the RTL comparison, which stands in signoff/pending as a fault of the sign-off command ('tool:'). The comparison's own RTL read joins the rows of one array (tag_index in zre_channel) in an order that synthesis cannot foretell, so 30 registers of each revision do not pair by name. Our own equivalence run (eqcheck, `make equiv`) proves the final netlist of each revision equal to its RTL, and make signoff runs it (runs/register_names.rst). Every other own check passed in that run, for both revisions.
 
 The RTL of the base revision is frozen at 94b6a4c. The final revision is that RTL and its testbench with the patch eco/final.patch, which make applies to a copy in build/final, so both revisions build from one checkout.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of the release commit, the release run (runs/final_revision.rst), unless the row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF.
+Figures are from `make signoff` on a clean checkout of c4b957d, the release run of 1.0 (runs/final_revision.rst), unless the row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -68,7 +68,7 @@ Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which CI runs on every landing in about 17 minutes. For each revision, base first, it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, synthesis, the layout through global placement with its checks, the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. It ends with a line of passed and failed steps. The layout beyond global placement, the whole sign-off and the hand-off run in make signoff only.
+The test command is `bash .ci/run`, which CI runs on every landing in about 17 minutes (1,034 s on a fresh clone of c4b957d). For each revision, base first, it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, synthesis, the layout through global placement with its checks, the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. It ends with a line of passed and failed steps. The layout beyond global placement, the whole sign-off and the hand-off run in make signoff only.
 
 Other targets: `make handoff` (the views of both revisions in build/handoff), `make final-source` and `make final-patch` (the final revision's sources from the patch and back), `make synth-taps`, `make synth-timing`, `make layout`, `make layout-final`, `make layout-picture`, `make model` (the protocol models, outside CI), `make early`.
 
