@@ -5,14 +5,7 @@ source [file dirname [info script]]/setup.tcl
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set side [dict get {slow max fast min} $corner]
-# The wires come before the constraints, since the port budgets count from the register whose
-# clock arrival is nearest the mean when the constraints are read, as in sign-off.
-set ::clock_tree_built 1
-read_views [list $corner]
-read_db $layout_dir/final.odb
-read_spef $::env(PATHS_SPEF)
-read_timing constraints/lewisia_zre.$mode.sdc
-set_propagated_clock [all_clocks]
+load_clocked_stage final [list $corner] constraints/lewisia_zre.$mode.sdc $::env(PATHS_SPEF)
 
 set reports $layout_dir/reports
 file mkdir $reports

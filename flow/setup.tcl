@@ -136,17 +136,20 @@ proc read_timing {{sdc ""}} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc load_stage {stage {corners slow} {sdc ""}} {
+# Extracted wires, when given, come before the constraints: the port budgets count from the
+# register whose clock arrival is nearest the mean when the constraints are read, as in sign-off.
+proc load_stage {stage {corners slow} {sdc ""} {spef ""}} {
   global layout_dir
   read_views $corners
   read_db $layout_dir/$stage.odb
+  if {$spef ne ""} { read_spef $spef }
   read_timing $sdc
 }
 
 # A stage after the clock tree: the constraints see the built tree, and clocks propagate.
-proc load_clocked_stage {stage corners {sdc ""}} {
+proc load_clocked_stage {stage corners {sdc ""} {spef ""}} {
   set ::clock_tree_built 1
-  load_stage $stage $corners $sdc
+  load_stage $stage $corners $sdc $spef
   set_propagated_clock [all_clocks]
 }
 
