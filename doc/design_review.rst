@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -154,3 +154,8 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - Corrected in the specification. The outline was frozen from the measured area and does not change.
      - None needed
+   * - C1
+     - Sign-off's RTL comparison read zre_channel's tag_index, sixteen 3-bit rows written at constant indexes, as two 24-bit rows in an order of its own. 30 registers then differed from the RTL and 6 had no partner, in both revisions. Synthesis warned that another reader may join such rows, for tag_index, word_buffer and the ring node's pending_address and pending_data.
+     - medium
+     - The four arrays are packed vectors in both revisions, so every reader names their bits alike. The function is unchanged. Synthesis gives no such warning since.
+     - Sign-off's RTL comparison of both revisions, every bench run

@@ -209,7 +209,9 @@ module zre_channel
   // A range covers at most six tags, so a tag is in range when its upper 36 bits equal the
   // first tag's, or those plus one when the low three bits borrow.
   logic [BLOCKS-1:0] in_range;
-  logic [2:0]        tag_index [BLOCKS];
+  // Packed, so that every reader names its bits alike. Tools may join the rows of an array
+  // that is written at constant indexes, each in its own order.
+  logic [3*BLOCKS-1:0] tag_index;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BLOCKS; b++) begin
@@ -222,7 +224,7 @@ module zre_channel
       high_match = borrow ? (tag[38:3] == first_high_tag_next) : (tag[38:3] == first_high_tag);
       index      = tag[2:0] - first_low_tag;
       in_range[b]  <= tag_valid[b] & high_match & (index <= tag_span);
-      tag_index[b] <= index;
+      tag_index[3*b +: 3] <= index;
     end
   end
 
@@ -260,7 +262,7 @@ module zre_channel
         block = '0;
         found = 1'b0;
         for (int b = 0; b < BLOCKS; b++) begin
-          if (in_range[b] && tag_index[b] == 3'(j)) begin
+          if (in_range[b] && tag_index[3*b +: 3] == 3'(j)) begin
             block = block | BLOCK_BITS'(b);
             found = 1'b1;
           end
@@ -376,7 +378,8 @@ module zre_channel
   end
 
   // word buffer
-  logic [WORD_BITS-1:0] word_buffer [WORD_SLOTS];
+  // Packed for the same reason as tag_index: slot k holds bits WORD_BITS*k and up.
+  logic [WORD_SLOTS*WORD_BITS-1:0] word_buffer;
   logic [2:0]           words_held;
   logic [1:0]           lane;
   logic [4:0]           available;
@@ -394,9 +397,9 @@ module zre_channel
   always_ff @(posedge word_clk) begin
     for (int k = 0; k < WORD_SLOTS; k++) begin
       if (rd_valid && 3'(k) == words_held - 3'(word_pop)) begin
-        word_buffer[k] <= rd_data;
+        word_buffer[WORD_BITS*k +: WORD_BITS] <= rd_data;
       end else if (word_pop && k < WORD_SLOTS - 1) begin
-        word_buffer[k] <= word_buffer[k+1];
+        word_buffer[WORD_BITS*k +: WORD_BITS] <= word_buffer[WORD_BITS*(k+1) +: WORD_BITS];
       end
     end
   end
@@ -431,10 +434,10 @@ module zre_channel
 
   assign lane_sum      = 3'(lane) + 3'(insert);
   assign word_pop      = lane_sum[2];
-  assign staged_first  = word_buffer[0][SAMPLE_BITS*lane +: SAMPLE_BITS];
+  assign staged_first  = word_buffer[SAMPLE_BITS*lane +: SAMPLE_BITS];
   assign lane_next     = lane + 2'd1;
-  assign staged_second = (lane == 2'd3) ? word_buffer[1][SAMPLE_BITS-1:0]
-                                        : word_buffer[0][SAMPLE_BITS*lane_next +: SAMPLE_BITS];
+  assign staged_second = (lane == 2'd3) ? word_buffer[WORD_BITS +: SAMPLE_BITS]
+                                        : word_buffer[SAMPLE_BITS*lane_next +: SAMPLE_BITS];
 
   always_ff @(posedge clk) begin
     if (rst_local || state == IDLE) begin

@@ -92,8 +92,10 @@ module zre_ring_node
   logic [ANSWER_STAGE:1] pending_valid;
   logic [ANSWER_STAGE:1] pending_write;
   logic [ANSWER_STAGE:1] pending_started;
-  logic [15:0]           pending_address [ANSWER_STAGE:1];
-  logic [31:0]           pending_data [ANSWER_STAGE:1];
+  // Packed, so that every reader names their bits alike: stage s holds bits 16*(s-1) and up
+  // of the address, 32*(s-1) and up of the data.
+  logic [16*ANSWER_STAGE-1:0] pending_address;
+  logic [32*ANSWER_STAGE-1:0] pending_data;
 
   // One access at a time: a request that finds an earlier one still unanswered is refused,
   // even when that one's handshake has already finished.
@@ -110,11 +112,11 @@ module zre_ring_node
   always_ff @(posedge ring_clk) begin
     pending_write      <= {pending_write[ANSWER_STAGE-1:1], in_data[30]};
     pending_started    <= {pending_started[ANSWER_STAGE-1:1], start};
-    pending_address[1] <= in_data[15:0];
-    pending_data[1]    <= ring_in_data;
+    pending_address[15:0] <= in_data[15:0];
+    pending_data[31:0]    <= ring_in_data;
     for (int stage = 2; stage <= ANSWER_STAGE; stage++) begin
-      pending_address[stage] <= pending_address[stage-1];
-      pending_data[stage]    <= pending_data[stage-1];
+      pending_address[16*(stage-1) +: 16] <= pending_address[16*(stage-2) +: 16];
+      pending_data[32*(stage-1) +: 32]    <= pending_data[32*(stage-2) +: 32];
     end
   end
 
@@ -132,9 +134,9 @@ module zre_ring_node
       answer_status = result_status;
     end
     answer_header = {1'b1, pending_write[ANSWER_STAGE], answer_status, 4'd0, NODE_ID,
-                     pending_address[ANSWER_STAGE]};
+                     pending_address[16*(ANSWER_STAGE-1) +: 16]};
     if (pending_write[ANSWER_STAGE]) begin
-      answer_data = pending_data[ANSWER_STAGE];
+      answer_data = pending_data[32*(ANSWER_STAGE-1) +: 32];
     end else if (answer_status == RING_OK) begin
       answer_data = result_rdata;
     end else begin
