@@ -13,6 +13,7 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--other", help="the other revision's abstract")
+parser.add_argument("--pins", help="the pin assignment table")
 args = parser.parse_args()
 
 failures = []
@@ -133,6 +134,38 @@ if args.other:
         fail(f"{len(changed)} pins differ from {args.other}: {shown}")
     if other_size == size and not changed:
         print(f"ok   outline and all {len(lef_pins)} pins equal to {args.other}")
+
+# Every pin against the pin assignment table
+if args.pins:
+    table = {}
+    table_die = None
+    for line in Path(args.pins).read_text().splitlines():
+        if line.startswith("# die "):
+            table_die = [round(float(value) * 1000) for value in line.split()[2:]]
+        if line.startswith("#") or line.startswith("pin,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 8:
+            sys.exit(f"FAIL unread line of {args.pins}: {line}")
+        name, direction, side, layer = fields[:4]
+        table[name] = (side, {(layer, tuple(round(float(value) * 1000) for value in fields[4:]))})
+    if not table or table_die is None:
+        sys.exit(f"FAIL no pins or no die line in {args.pins}")
+    if table_die != [0, 0, *size]:
+        fail(f"abstract size {size} nm, die of {args.pins} {table_die} nm")
+    moved = []
+    for name in sorted(set(table) | set(signal_pins)):
+        if name not in signal_pins or name not in table:
+            moved.append(f"{name} ({'not in the abstract' if name in table else 'not in the table'})")
+        elif signal_pins[name] != table[name][1]:
+            moved.append(f"{name} (abstract {sorted(signal_pins[name])}, table {sorted(table[name][1])})")
+        elif edge(next(iter(table[name][1]))[1], *size) != table[name][0]:
+            moved.append(f"{name} (table gives the {table[name][0]} edge)")
+    if moved:
+        fail(f"{len(moved)} pins differ from {args.pins}: " + ", ".join(moved[:4])
+             + (f" and {len(moved) - 4} more" if len(moved) > 4 else ""))
+    else:
+        print(f"ok   all {len(table)} signal pins of the abstract where {args.pins} puts them")
 
 print("views check: " + ("passed" if not failures else f"{len(failures)} failures"))
 sys.exit(1 if failures else 0)

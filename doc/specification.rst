@@ -200,6 +200,8 @@ Pins
 
 Capture and trigger pins (100) are on the west edge, the replay streams (70) on the east, and the ring, clocks, resets and scan (104) on the north, all on M4 to M7. Signals route on M1 to M7.
 
+The pins stand where release 1.0 placed them, because the chip was built around its abstracts. The floorplan of each revision places every pin from a pin assignment table (``flow/lewisia_zre.pins.csv``), which was generated from the final layout of the base revision at release 1.0, and the hand-off read-back compares every pin of the abstract with that table.
+
 Clock tree
 ----------
 

@@ -195,57 +195,39 @@ foreach box $pair_channels {
   odb::dbBlockage_create $block [expr {$middle - $width / 2}] $y0 [expr {$middle + $width / 2}] $y1
 }
 
-# Pins by edge, grouped by interface
-# West pins stay above the band, whose macros block M4 beneath them, east pins below the
-# coefficient pairs, and north pins over the north-west, where ring, clock and scan logic sits.
-set west_low [expr {$band_uy + $macro_halo_y}]
-set east_high [expr {$coef_y - $macro_halo_y}]
-set edge_regions [dict create \
-  west left:$west_low-$core_uy \
-  east right:$core_ly-$east_high \
-  north top:$core_lx-$coef_lx]
-dict for {edge patterns} $pin_edges {
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region [dict get $edge_regions $edge]
-}
-foreach group {cap_* trig_* rep0_* rep1_* ring_in_* ring_out_* {clk rst_n ring_clk ring_rst_n} scan_in* scan_out*} {
-  set_io_pin_constraint -group -order -pin_names [get_ports $group]
-}
-
-# The pin placer follows the netlist's connections, so the final revision would move pins. It
-# takes every signal pin's layer and shape from the base revision's floorplan DEF instead.
-if {$::env(LAYOUT_PINS_DEF) eq ""} {
-  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2
-} else {
-  set tech [$db getTech]
-  set def_text [read [open $::env(LAYOUT_PINS_DEF)]]
-  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pin_section]} {
-    error "no PINS section in $::env(LAYOUT_PINS_DEF)"
+# Pins
+# Every signal pin keeps the layer and shape that release 1.0 gave it, because the chip was
+# built around those abstracts. The pin placer follows the netlist's connections and moved most
+# pins whenever register names changed, so the pins come from a table made from that layout.
+set tech [$db getTech]
+set table [open $pin_table]
+set kept 0
+while {[gets $table line] >= 0} {
+  if {[regexp {^# die (\S+) (\S+) (\S+) (\S+)$} $line -> x0 y0 x1 y1]} {
+    set die [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    set area [$block getDieArea]
+    set actual [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    if {$die ne $actual} { error "die $actual is not the die $die of $pin_table" }
   }
-  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
-  set kept 0
-  foreach {match name use layer_name x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $pin_section] {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "pin $name of $::env(LAYOUT_PINS_DEF) is not in the netlist" }
-    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] \
-      [expr {$x + $x1}] [expr {$y + $y1}]
-    $bpin setPlacementStatus PLACED
-    incr kept
-  }
-  set signal_pins [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
-  if {$kept != $signal_pins} { error "$kept pins taken from $::env(LAYOUT_PINS_DEF), $signal_pins in the netlist" }
-  puts "pins: $kept taken from $::env(LAYOUT_PINS_DEF)"
-
-  # The macros are placed by the same rules, and must land where the base has them.
-  foreach inst [concat $banks $coefs] {
-    lassign [$inst getLocation] x y
-    set place "- [$inst getName] [[$inst getMaster] getName] + FIXED ( $x $y ) "
-    if {[string first $place $def_text] < 0} {
-      error "[$inst getName] at ( $x $y ) is not where $::env(LAYOUT_PINS_DEF) has it"
-    }
-  }
-  puts "macros: [llength [concat $banks $coefs]] where $::env(LAYOUT_PINS_DEF) has them"
+  if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name direction edge layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pin $name of $pin_table is not in the netlist" }
+  if {[string tolower [$bterm getIoType]] ne $direction} { error "pin $name is [$bterm getIoType], not $direction" }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+  $bpin setPlacementStatus PLACED
+  incr kept
 }
+close $table
+if {![info exists die]} { error "no die line in $pin_table" }
+set signal_pins [llength [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bterm
+}]]
+if {$kept != $signal_pins} { error "$kept pins in $pin_table, $signal_pins in the netlist" }
+puts "pins: $kept placed from $pin_table"
 
 save_stage floorplan

@@ -15,15 +15,12 @@ DESIGN_GDS ?= lewisia_zre.gds
 LAYOUT_STAGES := floorplan pdn scan place detail clock route eco
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-# The final revision keeps the base revision's pins, from the base floorplan in the same kind of run.
-LAYOUT_PINS_DEF := $(if $(filter final,$(REVISION)),$(patsubst $(BUILD)/%,build/%,$(LAYOUT_DIR))/floorplan.def)
-
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
-  LAYOUT_REVISION=$(REVISION) CHECK_REVISION=$(REVISION) LAYOUT_PINS_DEF=$(LAYOUT_PINS_DEF)
+  LAYOUT_REVISION=$(REVISION) CHECK_REVISION=$(REVISION)
 
 # Each stage's inputs
-floorplan_inputs := flow/setup.tcl flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_PINS_DEF)
+floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)
 pdn_inputs := flow/setup.tcl flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb
 scan_inputs := flow/setup.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.odb
 place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
@@ -84,7 +81,7 @@ layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/sc
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
   layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views \
-  layout-paths handoff-views views-check
+  layout-paths handoff-views views-check pin-table
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -120,6 +117,13 @@ layout-ci-checks:
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# Pin assignment table, from the final DEF of the layout that fixed the pins (PIN_TABLE_DEF), which
+# for release 1.0 is the base revision's build/layout/final.def of make signoff at c4b957d
+PIN_TABLE_SOURCE ?= the base revision's final DEF at release 1.0 (commit c4b957d)
+pin-table:
+	test -n "$(PIN_TABLE_DEF)"
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --source "$(PIN_TABLE_SOURCE)" --out flow/lewisia_zre.pins.csv
 
 # Clock tree, routing and the final views
 
@@ -200,13 +204,14 @@ handoff-views: $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/$(DESIGN_GDS) flow/handoff
 	python3 scripts/handoff_manifest.py --revision $(REVISION) --report $(SIGNOFF_OUT)/report.json \
 	  --layout $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) --folder $(HANDOFF_DIR)
 
-# Read-back of the hand-off views: abstract, GDS and the final revision's pins against the base,
-# and each corner's timing view in a small top against the flat sign-off timing. The tolerance
-# is derived in the integration notes (Hand-off views).
+# Read-back of the hand-off views: abstract, GDS, every pin against the pin assignment table, the
+# final revision's pins against the base, and each corner's timing view in a small top against
+# the flat sign-off timing. The tolerance is derived in the integration notes (Hand-off views).
 VIEWS_TOLERANCE_NS := 0.040
 views-check:
 	python3 checks/views_check.py --lef $(HANDOFF_DIR)/lewisia_zre.lef --def $(LAYOUT_DIR)/final.def \
-	  --gds $(HANDOFF_DIR)/$(DESIGN_GDS) $(if $(filter final,$(REVISION)),--other build/handoff/base/lewisia_zre.lef)
+	  --gds $(HANDOFF_DIR)/$(DESIGN_GDS) --pins flow/lewisia_zre.pins.csv \
+	  $(if $(filter final,$(REVISION)),--other build/handoff/base/lewisia_zre.lef)
 	for view in SS TT FF; do \
 	  $(PIN) python3 checks/views_timing.py --lib $(HANDOFF_DIR)/lewisia_zre_$$view.lib \
 	    --lef $(HANDOFF_DIR)/lewisia_zre.lef --netlist $(HANDOFF_DIR)/lewisia_zre.v \

@@ -78,6 +78,9 @@ set macro_halo_x 0.27
 set macro_halo_y 0.54
 
 # Pins
+# Each pin's place comes from the pin assignment table. Edges and layers are what the floorplan
+# check holds the pins to.
+set pin_table [file join [file dirname [info script]] lewisia_zre.pins.csv]
 set pin_layers_hor {M4 M6}
 set pin_layers_ver {M5 M7}
 set pin_edges {
