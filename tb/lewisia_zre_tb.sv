@@ -597,6 +597,7 @@ module lewisia_zre_tb;
   bit ring_planning = 0;
   int noise_percent = 0;
   longint ring_driven = 0;
+  bit ring_header_driven = 0;
   int forwarded_flits = 0;
   int own_accesses = 0;
   int retries = 0;
@@ -620,9 +621,12 @@ module lewisia_zre_tb;
     ring_expect[cycle] = e;
   endfunction
 
+  // A packet whose header is already on ring_in keeps its data flit, so the ring never carries half a packet
   function automatic void ring_domain_reset();
     ring_expect.delete();
-    foreach (ring_plan[cycle]) if (cycle > ring_cycle) ring_plan.delete(cycle);
+    foreach (ring_plan[cycle]) begin
+      if (cycle > ring_cycle && !(cycle == ring_driven + 1 && ring_header_driven && !ring_plan[cycle].header)) ring_plan.delete(cycle);
+    end
     foreach (accesses[id]) if (!accesses[id].got_data) accesses[id].aborted = 1;
   endfunction
 
@@ -713,6 +717,7 @@ module lewisia_zre_tb;
     ring_plan_t p;
     int fate;
     ring_driven = u;
+    ring_header_driven = 0;
     fate = ring_fate(u);
     if (!ring_plan.exists(u)) ring_noise(u, fate);
     if (!ring_plan.exists(u)) begin
@@ -722,6 +727,7 @@ module lewisia_zre_tb;
     end
     p = ring_plan[u];
     ring_plan.delete(u);
+    ring_header_driven = p.header;
     ring_in_valid = 1;
     ring_in_data = p.data;
     if (p.own) begin
@@ -1485,9 +1491,10 @@ module lewisia_zre_tb;
     rst_n = 1;
     fork
       begin
+        // The first slot that the planner finds free; a forced cycle could cut into a packet already planned
         @(posedge ring_clk);
         #1;
-        ring_try(0, REG_ID, 0, ring_cycle + 1, status, rdata, early, late);
+        ring_try(0, REG_ID, 0, -1, status, rdata, early, late);
         if (status != RETRY && !(status == OK && rdata == ID_VALUE)) fail($sformatf("read after rst_n: %0d %08h", status, rdata));
       end
     join_none
@@ -1557,7 +1564,8 @@ module lewisia_zre_tb;
       end
       begin
         wait_ring(random_range(1, 6));
-        #(real'(random_range(0, 99)) / 10.0);
+        // Never on a falling ring_clk edge, where the bench samples ring_out
+        #(real'(random_range(0, 99)) / 10.0 + 0.05);
         ring_rst_n = 0;
         #(ring_period_ns * 4.0 + 0.01);
         @(posedge ring_clk);
@@ -1648,7 +1656,7 @@ module lewisia_zre_tb;
         ring_try(1, REG_TIME_HI, 32'h0000_1200 + 32'(k), r, status, rdata, early, late);
         begin
           while (ring_cycle < r + k) @(posedge ring_clk);
-          #(real'(random_range(5, 95)) / 10.0);
+          #(real'(random_range(5, 95)) / 10.0 + 0.05);
           ring_rst_n = 0;
           #(ring_period_ns * 4.0 + 0.01);
           ring_rst_n = 1;
