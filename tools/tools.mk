@@ -101,6 +101,27 @@ sim-bench:
 	echo "simulator bench runs: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# One bench run over a list of seeds, e.g. make sim-seeds TEST=resets SEEDS="$(seq 1 20)"
+.PHONY: sim-seeds
+sim-seeds:
+	@if [ -z "$(strip $(TEST))" ] || [ -z "$(strip $(SEEDS))" ]; then \
+	  echo "sim-seeds needs TEST and SEEDS"; exit 1; \
+	fi
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	for seed in $(strip $(SEEDS)); do \
+	  log=$(SIM_DIR)/test-$(TEST)_seed-$$seed.log; \
+	  $(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 +test=$(TEST) +seed=$$seed +period_ns=0.8138 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass +test=$(TEST) +seed=$$seed"; \
+	  else \
+	    echo "FAIL +test=$(TEST) +seed=$$seed (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "simulator runs of $(TEST) over $(words $(SEEDS)) seeds: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Four-state reset check of a netlist, with the kit's cell models
 # The kit ships RVT models only, so the LVT and SLVT cells get renamed run-time copies,
 # without the shared primitives. Tap and filler cells get empty modules.
