@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
-load_clocked_stage eco {slow fast} $::env(REPORT_SDC)
+read_views {slow fast}
+read_db $layout_dir/eco.odb
 set reports $layout_dir/reports
 file mkdir $reports
 
@@ -20,19 +21,24 @@ write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 
-# Timing on extracted wires, each corner
+# Timing on extracted wires, each corner, with the constraints read after the wires as in
+# sign-off
 # Extraction refuses a layout with shorts. The reports then fall back on placement estimates,
 # and say so in their first line, so that an unclean route still gets its timing looked at.
+set ::clock_tree_built 1
 set wires extracted
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "extraction refused: $message"
   set wires "estimated from placement"
+  read_timing $::env(REPORT_SDC)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   write_spef $layout_dir/final.spef
   read_spef $layout_dir/final.spef
+  read_timing $::env(REPORT_SDC)
 }
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   foreach side {max min} {
     set file [open $reports/final_${side}_$corner.rpt w]

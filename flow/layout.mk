@@ -17,7 +17,7 @@ LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
-  LAYOUT_REVISION=$(REVISION) CHECK_REVISION=$(REVISION)
+  CHECK_REVISION=$(REVISION)
 
 # Each stage's inputs
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)

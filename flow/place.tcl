@@ -4,14 +4,16 @@ load_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# Global placement, with the placer's own buffering and sizing on late paths
-# The cap keeps the room that the placer makes for crowded routes from raising the density
-# past the strips' budget.
-# The bank channels' density cap of the final revision holds during global placement only,
-# since the legalizer would take the fixed end caps under it for overlaps.
-set caps [lmap channel [expr {$bank_channel_density > 0 ? [bank_channels] : {}}] {
+# Bank channel caps
+# The caps hold during global placement only, since the legalizer would take the fixed end caps
+# under them for overlaps.
+set caps [lmap channel [bank_channels] {
   create_blockage -region $channel -max_density $bank_channel_density
 }]
+
+# Global placement, with the placer's own buffering and sizing on late paths
+# The routability cap keeps the room that the placer makes for crowded routes from raising the
+# density past the strips' budget.
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
   -routability_max_density $place_density_cap
 foreach cap $caps { odb::dbBlockage_destroy $cap }

@@ -47,22 +47,6 @@ set grid_y 2.16
 # over their 65% budget, once routing repair had added its buffers. The coefficient macros'
 # write data comes from far-off registers and needs about one hold buffer an input, and their
 # channels fill to 60%.
-# The final revision places at 56% where the base places at 51%, and the placer then fills the
-# bank channels as densely as the rest: 57% against the base's 53%, which hold repair took to
-# 65%, the edge of their budget. In that revision the bank channels get a density cap during
-# global placement. Caps of 80, 85 and 90% left them at 55, 58 and 60% after hold repair, and
-# the strips at 64.3, 63.9 and 63.3%: 90% keeps the channels at the base's level and the
-# strips with the most room.
-set revision $::env(LAYOUT_REVISION)
-set bank_channel_density [dict get {base 0 final 90} $revision]
-
-# Constraints of the routed repair. The layout SDC gives the scan outputs a shift budget of
-# 6 ns (set_max_delay), which hides their functional budget of 40% of the clock outside. The base
-# revision's repair met that budget anyway. The final's left scan_out[11], fed from u_channel0's
-# correction unit 200 um away, 1.8 ps short at sign-off, so that revision's repair works on the
-# functional constraints. Shift paths keep the hold repair of the earlier stages.
-set eco_sdc [dict get [list base $::env(LAYOUT_SDC) final $::env(REPORT_SDC)] $revision]
-
 set hold_buffer BUFx2_ASAP7_75t_R
 set bank_hold_buffers 5
 set coef_hold_buffers 1
@@ -71,6 +55,12 @@ set coef_channel_fill 0.60
 set bank_channel_min 7.0
 set coef_channel_min 10.0
 set hold_room 0.10
+
+# The final revision places at 56% where the base places at 51%, and without a cap the placer
+# fills the bank channels as densely as the rest: 57%, which hold repair took to 65%, the edge
+# of their budget. Caps of 80, 85 and 90% during global placement left them at 55, 58 and 60%
+# after hold repair, and the strips at 64.3, 63.9 and 63.3%, so both revisions place with 90%.
+set bank_channel_density 90
 
 # Five sites of halo on the pin edges keep cell pins clear of the M4 pin stubs, and two rows
 # above and below keep the rails' via stacks off the macro edge.

@@ -4,8 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set corner $::env(VIEW_CORNER)
 set view [dict get $corner_views $corner]
 set ::timing_views 1
-load_clocked_stage final [list $corner] $::env(REPORT_SDC)
-read_spef $layout_dir/final.spef
+load_clocked_stage final [list $corner] $::env(REPORT_SDC) $layout_dir/final.spef
 
 set views $layout_dir/views
 file mkdir $views
