@@ -187,7 +187,7 @@ The first full netlist (45,962 cells, 10,414 flip-flops) came in below the estim
 Floorplan
 ---------
 
-The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7.8 um, so the band is 4 x (2 x 16.72 + 7.8), about 165 um wide. The 128-bit write bus runs from the capture logic in the north-west along the north side of the band. The two read returns leave the pair channels and run east.
+The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7.8 um, so the band is 4 x (2 x 16.72 + 7.8), about 165 um wide. The capture unit's port and word registers sit in the first pair channel, below the capture pins, and the 128-bit write bus runs east from there across the band, through the pair channels, to the write data registers of each pair. The north end of each channel is left to the read capture and the read return. The rest of the capture unit (block tags, block search and sample time) sits in the south-east beside the channels' record control, which compares every block tag in every cycle (run record, Capture unit placement). The two read returns leave the pair channels and run east.
 
 Every bank is also flipped north to south, so its read data pins, which the macro has on the lower 37 um of its pin edge, come to the north end of the channel. The read returns then leave the channels into the free rows north of the band and run east there. With the banks upright, the returns of the western pairs crossed the band on M6 near the south edge and met the read capture of the third pair at the foot of its channel, where the router could not clear its last shorts (run record, Floorplan with flipped banks). Neighbouring pairs abut, and so do the two coefficient pairs, because their shared edges carry no pins.
 

@@ -61,7 +61,7 @@ $(LAYOUT_DIR):
 # Router runs on their own cores, beside synthesis on the first eight
 layout_runs := $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/reports/done \
   $(LAYOUT_DIR)/hold_trial.def layout-ci-checks $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) \
-  layout-clock-check $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/reports/paths.txt handoff-views views-check
+  layout-clock-check $(LAYOUT_DIR)/views/done $(LAYOUT_DIR)/reports/paths.txt $(LAYOUT_DIR)/reports/capture.txt handoff-views views-check
 $(layout_runs): THREADS = $(LAYOUT_THREADS)
 $(layout_runs): CPUS = $(LAYOUT_CPUS)
 
@@ -81,7 +81,7 @@ layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/sc
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
   layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views \
-  layout-paths handoff-views views-check pin-table
+  layout-paths layout-capture handoff-views views-check pin-table
 
 layout-floorplan: $(LAYOUT_DIR)/pdn.odb
 layout-place: $(LAYOUT_DIR)/detail.odb
@@ -183,6 +183,22 @@ $(LAYOUT_DIR)/reports/paths.txt: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/pat
 	cat $@
 
 layout-paths: $(LAYOUT_DIR)/reports/paths.txt
+
+# Capture interface of the final layout on the sign-off's extracted wires: setup at the slow
+# corner, hold at the fast one, each in a session of its own
+CAPTURE_RUNS := slow:SS fast:FF
+$(LAYOUT_DIR)/reports/capture.txt: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/capture_report.tcl \
+  scripts/capture_summary.py $(LAYOUT_CONSTRAINTS) $(wildcard $(PATHS_SPEF_DIR)/*.spef)
+	for run in $(CAPTURE_RUNS); do \
+	  corner=$${run%:*}; view=$${run#*:}; \
+	  $(layout_env) CAPTURE_CORNER=$$corner CAPTURE_SPEF=$(PATHS_SPEF_DIR)/$$view.spef \
+	    $(PNR) -exit flow/capture_report.tcl > $(LAYOUT_DIR)/capture_$$view.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/capture_$$view.log; exit 1; }; \
+	done
+	python3 scripts/capture_summary.py $(REVISION)=$(LAYOUT_DIR)/reports > $@
+	cat $@
+
+layout-capture: $(LAYOUT_DIR)/reports/capture.txt
 
 # Hand-off views of the revision in one folder, with a manifest that ties them to the sign-off
 # run of the same layout

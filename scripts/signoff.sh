@@ -36,6 +36,7 @@ revision() {
   step "$name: scan flush of the final netlist" make ${prefix}scan-flush NETLIST=$build/layout/final.v
   step "$name: sign-off" sign_off "$config" "$build/signoff/full"
   step "$name: worst paths on the sign-off's wires" make ${prefix}layout-paths
+  step "$name: capture interface on the sign-off's wires" make ${prefix}layout-capture
   step "$name: hand-off views in build/handoff/$name" make ${prefix}handoff-views
   step "$name: read-back of the hand-off views" make ${prefix}views-check
 }
