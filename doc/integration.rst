@@ -37,7 +37,7 @@ Neighbours and port timing
 
 Budgets count from the mean clock arrival at the registers. The neighbours on clk are balanced to the same insertion delay (at most 350 ps), and this block keeps its mean arrival at SS within 270 to 350 ps in both revisions, so the difference between the two ends of a port path stays within the skew that the budgets allow. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The minimum input and output delay is 0 ps, so a neighbour's output must hold for the port's hold requirement on its own.
 
-Hold inside the block is signed off with a few ps of margin at FF (run records, Final revision). A flat top reads block hold 4 to 6 ps worse than the block alone, so the chip's own hold repair must look at the port paths of this block.
+Every port path keeps at least 23 ps of hold at FF in both revisions, because the layout flow repairs the input paths against 15 ps less than the 0 ps minimum delay. Hold inside the block is signed off with about 7.5 ps of margin at FF (run record, Release 1.1). A flat top reads block hold 4 to 6 ps worse than the block alone, which the port paths cover.
 
 Resets
 ------
@@ -97,6 +97,72 @@ Supplies
 
 VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by half a pitch, each bump's 16 um pad joining the M9 straps of its rail beneath it. Both revisions read about 2.3% on VSS there. With the same arrangement the drop still meets 3% at a bump pitch of 55 um and misses at 60 um (3.03% on VSS), in runs of the drop check alone on the base layout (run record, Static drop against the bump pitch). The worst point lies at the west edge of the bank band, so VSS bumps near that edge matter most. A sparser map needs a new analysis.
 
+Changes from release 1.0
+------------------------
+
+Nothing changes at the pins. Every pin keeps the layer and shape of release 1.0, because both floorplans place the pins from a table made from the 1.0 layout, and the abstracts of 1.1 are byte for byte those of 1.0 for both revisions. The function, the register map, the ID values and the reset lengths are unchanged.
+
+The netlists change. Four arrays of registers are now packed vectors, and their registers are named by one index over the vector, in which row k holds the bits from W x k up: tag_index in each channel (W = 3, so row 1, bit 2 is u_channel0.tag_index[5]), word_buffer in each channel (W = 128), and u_ring.pending_address and u_ring.pending_data (W = 16 and 32, row 0 for the first stage). In 1.0 they had two indexes. A chip-level ECO or a simulation that names these registers must use the new names. Synthesis and layout were run again, so cell and net names differ throughout.
+
+The timing views and SDC change with the new layouts. Worst slack of each port group at SS (setup) and FF (hold), from sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Base 1.0
+     - Base 1.1
+     - Final 1.0
+     - Final 1.1
+   * - cap_* in, setup / hold (ps)
+     - 153.0 / 10.5
+     - 129.6 / 35.2
+     - 152.5 / 14.0
+     - 140.3 / 35.6
+   * - trig_valid, trig_data in
+     - 91.2 / 2.8
+     - 102.3 / 23.0
+     - 91.1 / 16.5
+     - 73.9 / 28.7
+   * - trig_ready out
+     - 115.2 / 128.2
+     - 138.9 / 110.8
+     - 114.6 / 126.0
+     - 156.2 / 112.7
+   * - rep0_tready, rep1_tready in
+     - 83.6 / 8.0
+     - 63.0 / 34.1
+     - 78.5 / 14.5
+     - 34.0 / 44.6
+   * - rep0_*, rep1_* out
+     - 215.5 / 61.2
+     - 243.4 / 49.0
+     - 232.2 / 56.0
+     - 247.5 / 47.6
+   * - ring_in_* in
+     - 5624.9 / 11.8
+     - 5588.7 / 27.6
+     - 5601.2 / 30.3
+     - 5631.9 / 26.9
+   * - ring_out_* out
+     - 5485.2 / 64.0
+     - 5557.4 / 73.1
+     - 5491.1 / 64.1
+     - 5638.9 / 66.8
+   * - scan_in in
+     - 129.1 / 10.4
+     - 86.7 / 24.5
+     - 71.4 / 13.3
+     - 150.1 / 28.8
+   * - scan_out out
+     - 40.0 / 64.8
+     - 61.7 / 62.7
+     - 65.2 / 57.6
+     - 98.6 / 56.8
+
+The clock's mean arrival at SS is 309.5 ps in the base and 322.2 ps in the final revision (297.8 and 301.5 ps in 1.0), still within the 270 to 350 ps window that the neighbours are balanced to. A chip that balanced its tree to the 1.0 views should check its port paths to this block again with the 1.1 views.
+
 Hand-off views
 --------------
 
@@ -127,4 +193,4 @@ The block is flat, so its timing is signed off on the flat layout with extracted
 
 The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 300 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree.
 
-make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.
+make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, every pin must stand where the pin assignment table puts it, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.

@@ -187,5 +187,55 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,324.9, final 9,037.7
      - final_revision.rst, signoff.csv
+   * - resets run, seeds 1 to 200, bench before and after its three fixes
+     - fd6b791
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not recorded
+     - bench_resets.rst
+   * - capture guide in the north-west, release 1.0 netlist, with a control
+     - working tree after c0d6ffd
+     - GDS, router left 36 violations (guide), 0 (control)
+     - guide -66.6 (scan_out[14]), control +11.5, placement estimates
+     - not recorded
+     - not recorded
+     - not recorded
+     - 36 / 0 router
+     - not recorded
+     - capture_placement.rst
+   * - 1.1 trial, both revisions, whole sign-off
+     - working tree after fae11ae, flow of 5151030
+     - GDS, whole sign-off of each
+     - base +30.4, final +34.0
+     - 0
+     - base +7.8, final +7.5 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,295.6, final 9,058.1
+     - release_1_1.rst
+   * - make signoff, clean checkout, both revisions, recorded
+     - 0bb7a28
+     - GDS, whole sign-off of each, hand-off views
+     - base +30.4, final +34.0
+     - 0
+     - base +7.8, final +7.5 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,295.6, final 9,058.1
+     - release_1_1.rst, signoff.csv
+   * - release 1.1, make signoff, clean checkout beside the locked limits, both revisions
+     - 57e384c
+     - GDS, whole sign-off of each, hand-off views
+     - base +30.4, final +34.0
+     - 0
+     - base +7.8, final +7.5 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,295.6, final 9,058.1
+     - release_1_1.rst
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
