@@ -32,7 +32,7 @@ The 303 undecided registers are the outputs of the resampler's multipliers (``pr
 What still does not pair
 ------------------------
 
-One array does not pair: ``tag_index`` in zre_channel, sixteen 3-bit rows written and read at constant indexes. Both the sign-off's RTL read and synthesis join its rows into two 24-bit rows, ``tag_index[0]`` and ``tag_index[1]``, but not in the same order. Synthesis warns of this array alone (SEQ-016: "another synthesis tool may join or add rows of it"). The rtl check reports:
+One array does not pair: ``tag_index`` in zre_channel, sixteen 3-bit rows written and read at constant indexes. Both the sign-off's RTL read and synthesis join its rows into two 24-bit rows, ``tag_index[0]`` and ``tag_index[1]``, but not in the same order. Synthesis warns that another tool may join or add rows of this array, and of three more arrays, which did pair (runs/release_1_1.rst). The rtl check reports:
 
 .. code-block:: text
 
