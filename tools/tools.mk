@@ -84,19 +84,26 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ","
 SIM_FILES  := -y $(SOURCE)/rtl -y sim $(SOURCE)/rtl/zre_pkg.sv sim/asap7_icg.sv $(SOURCE)/tb/zre_ref_model.sv \
   $(SOURCE)/tb/lewisia_zre_tb.sv
 
+# One simulator run of the bench: plusargs, log, name in the verdict line. It passes on exit 0
+# with BENCH PASS as the last line and no BENCH FAIL. A failure adds one to the shell variable
+# failed.
+define bench_run
+$(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 $(1) +period_ns=0.8138 > $(2) 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then \
+  echo "pass $(3)"; \
+else \
+  echo "FAIL $(3) (exit $$status, $(2))"; failed=$$((failed + 1)); \
+fi
+endef
+
 .PHONY: sim-bench
 sim-bench:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	  $(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 $$(echo $$run | tr , ' ') +period_ns=0.8138 > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "pass $$run"; \
-	  else \
-	    echo "FAIL $$run (exit $$status, $$log)"; failed=$$((failed + 1)); \
-	  fi; \
+	  $(call bench_run,$$(echo $$run | tr , ' '),$$log,$$run); \
 	done; \
 	echo "simulator bench runs: $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -110,14 +117,7 @@ sim-seeds:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; \
 	for seed in $(strip $(SEEDS)); do \
-	  log=$(SIM_DIR)/test-$(TEST)_seed-$$seed.log; \
-	  $(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 +test=$(TEST) +seed=$$seed +period_ns=0.8138 > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "pass +test=$(TEST) +seed=$$seed"; \
-	  else \
-	    echo "FAIL +test=$(TEST) +seed=$$seed (exit $$status, $$log)"; failed=$$((failed + 1)); \
-	  fi; \
+	  $(call bench_run,+test=$(TEST) +seed=$$seed,$(SIM_DIR)/test-$(TEST)_seed-$$seed.log,+test=$(TEST) +seed=$$seed); \
 	done; \
 	echo "simulator runs of $(TEST) over $(words $(SEEDS)) seeds: $$failed failed"; \
 	[ $$failed -eq 0 ]
