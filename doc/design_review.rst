@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -67,7 +67,7 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - R11
      - The idle gate on a resampler stopped its coefficient macros, so coefficient writes were lost.
      - medium
-     - Macro clock pins are never gated.
+     - Macro clock pins were left ungated up to release 1.1. Since release 1.2 each macro's clock is gated by its own ce_in, which covers the coefficient writes (C2).
      - Run ``coefficients``
    * - S1
      - An event stamped 1,000,000 waits in the queue when a time mark loads 0. The plan left queued events alone, so the channel later waited for 0.8 ms and sent unrelated samples as normal.
@@ -159,3 +159,38 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - medium
      - The four arrays are packed vectors in both revisions, so every reader names their bits alike. The function is unchanged. Synthesis gives no such warning since.
      - Sign-off's RTL comparison of both revisions, every bench run
+   * - C2
+     - Every macro clock pin ran on every edge, and the macro's Liberty charges the pin on every edge. On the sustained workload the twelve macros drew 41.3 mW of the base's 98.9 mW, while each bank is accessed on 4.1% of the cycles and each coefficient macro on 8.9 to 11.2% (run record, Power recovery).
+     - medium
+     - Each SRAM wrapper gates its macro's clock with the macro's own ce_in through zre_clock_gate, with the test enable tied low. ce_in covers the coefficient writes of R11.
+     - Assertion in each wrapper in every bench run, clock check, sign-off power of both revisions
+   * - C3
+     - The review of C2 found that the layout's clock step still took each macro clock pin off its net and fed it from a free-running buffer, so the new gates drove nothing and the macros ran on every edge. Equivalence of the clock step's netlist failed at u_history.u_bank0.u_sram.u_macro clk.
+     - high
+     - The clock step takes each macro's gate, not its pin, off the tree and hangs the gate where the buffer stood. The clock check fails unless every macro clock pin is driven by a gate whose enable is that macro's ce_in, traced through buffers.
+     - Clock check of both revisions (it failed on every macro of the release 1.1 layout), equivalence of the final netlists
+   * - C4
+     - The wrappers' first assertion only checked that an access gets a clock edge. With both gates tied open, the runs ``workload``, ``coefficients`` and ``resets`` passed.
+     - medium
+     - The assertion checks both ways: at each falling edge of clk the macro clock equals ce_in of the cycle before, whenever that is known.
+     - Every bench run. It failed with a gate tied open (``workload``) and tied shut (``coefficients``).
+   * - C5
+     - C2 said that each gate's enable comes from the access register beside the macro. For the coefficient macros ce_in is a combinational cone through up to 8 cells from the fetch and access logic.
+     - low
+     - Specification corrected. The enable's setup at each gate is read at SS in both modes (run record, Power recovery).
+     - Sign-off timing of both revisions
+   * - C6
+     - The specification said that every gate's enable includes the unit's reset. The macro gates take none, because their enable is the access itself.
+     - low
+     - The rule now covers the gates in front of flip-flops.
+     - None needed
+   * - C7
+     - In a four-state simulation of the synthesized netlist, the coefficient macros' ce_in, and with C2 their clock pins, stay unknown for 9 cycles after the resamplers leave reset. The cone holds two unreset data registers (coef_memory_latched, coef_write_latched). No access is lost.
+     - low
+     - None. It is four-state pessimism, and the coefficient macros hold nothing that a reset must clear.
+     - Four-state reset check of both revisions
+   * - C8
+     - The review of C2 found no fault in these cases: an access in the first cycle after each reset, writer and reader and both readers at one bank, accesses on consecutive cycles and after a long idle (280,745 cycles of the gated wrappers against ungated macros, in a comparison bench that was not kept), a coefficient write to a disabled idle channel, the read data held between accesses, and a zero-delay simulation of the synthesized netlist. Scan shift and the first capture after it were worked through by reasoning only.
+     - none
+     - None needed
+     - Runs ``resets``, ``workload``, ``records``, ``held_blocks``, ``random``, ``coefficients``

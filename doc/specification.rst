@@ -74,7 +74,13 @@ The minimum reset lengths follow from these stages:
 * rst_n: the synchronizer needs up to three edges (two stages plus one for metastability), the distribution two more, and the reset must then be applied for at least one edge, so six clk cycles reach every flip-flop. We specify 32 clk cycles (26 ns). That is more than two ring_clk periods, so the ring side always sees the clk domain in reset and answers RETRY for at least one access slot, which gives software a clean indication.
 * ring_rst_n: three edges through the synchronizer, one through the distribution and one to apply it, so four ring_clk cycles (40 ns) with the metastability edge counted in the first.
 
-Every register that holds control state (valid bits, states, counters, pointers, tags) is reset. Data registers behind a reset valid bit are not. Clock gates sit on the sample windows, the register file, each channel's resampler datapath while idle and, in the final revision, each correction pipeline, and each gate's enable includes the unit's reset, so that gated flip-flops are reset too (R7). The SRAM clock pins are never gated (R11).
+Every register that holds control state (valid bits, states, counters, pointers, tags) is reset. Data registers behind a reset valid bit are not.
+
+Register clock gates sit on the sample windows, the register file, each channel's resampler datapath while idle and output FIFO rows, the history's write data, pair capture and read return, the block tags and, in the final revision, each correction pipeline. The enable of every gate in front of flip-flops includes the unit's reset, so that gated flip-flops are reset too (R7), and its test enable is scan_en, so every chain shifts. Each bank's write data registers are clocked only on that bank's write hit. The pair capture registers are clocked while any bank returns a word and in the cycle after, and the merge and output registers while a word is in either of their stages and in the cycle after. The extra cycle clears the last word, so these registers hold zero whenever their valid bits are clear, as the AND-OR merge needs, and they hold exactly the values that they held on a free clock. The block tags are clocked when the writer enters or restarts a block, and the FIFO rows on a push.
+
+Each SRAM wrapper gates its macro's clock with the macro's own access, its ce_in, so a macro is clocked exactly in the cycles in which it reads or writes. ce_in covers every access, the coefficient writes to an idle or disabled channel among them, which the resampler's idle gate would lose (R11). The macro's read data then holds between accesses by construction, which the resampler relies on. The history banks' ce_in comes from the bank's access register beside the pins. The coefficient macros' ce_in is a combinational cone from the fetch and coefficient access logic, and it must meet setup at the gate, whose clock arrives a gate delay ahead of the macro's clock pin. These gates take no reset, because the enable is the access itself. Their test enable is tied low, so in scan shift and test mode a macro is also clocked only on its ce_in, and the wrapper's assertion (below) holds in every mode. The macros are on no scan chain. While the chains shift, the access registers in front of them carry scan data, so a macro may be written with any data then, as it could before the gate.
+
+An assertion in each SRAM wrapper checks in every simulation that the macro gets a clock edge in exactly the cycles in which its ce_in is set.
 
 History and sample time
 -----------------------
@@ -187,9 +193,9 @@ The first full netlist (45,962 cells, 10,414 flip-flops) came in below the estim
 Floorplan
 ---------
 
-The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7.8 um, so the band is 4 x (2 x 16.72 + 7.8), about 165 um wide. The capture unit's port and word registers sit in the first pair channel, below the capture pins, and the 128-bit write bus runs east from there across the band, through the pair channels, to the write data registers of each pair. The north end of each channel is left to the read capture and the read return. The rest of the capture unit (block tags, block search and sample time) sits in the south-east beside the channels' record control, which compares every block tag in every cycle (run record, Capture unit placement). The two read returns leave the pair channels and run east.
+The eight banks form a band along the south edge, 84 um tall, in four facing pairs. One bank of each pair is mirrored, so the pair's pins face a shared access channel. Each channel is sized to its own logic (the pair's address, write data and read capture registers and its part of the return merge), about 7.8 um, so the band is 4 x (2 x 16.72 + 7.8), about 165 um wide. The capture unit's port and word registers sit in the first pair channel, below the capture pins, and the 128-bit write bus runs east from there across the band, through the pair channels, to the write data registers of each pair. The north end of each channel is left to the read capture and the read return. The rest of the capture unit (block tags, block search and sample time) sits in the south-east beside the channels' record control, which compares every block tag in every cycle (run record, Capture unit placement). The two read returns leave the pair channels to the north and run west, to the merge and output registers and the channels' word buffers in the north-west (run record, Power recovery, Placed read return).
 
-Every bank is also flipped north to south, so its read data pins, which the macro has on the lower 37 um of its pin edge, come to the north end of the channel. The read returns then leave the channels into the free rows north of the band and run east there. With the banks upright, the returns of the western pairs crossed the band on M6 near the south edge and met the read capture of the third pair at the foot of its channel, where the router could not clear its last shorts (run record, Floorplan with flipped banks). Neighbouring pairs abut, and so do the two coefficient pairs, because their shared edges carry no pins.
+Every bank is also flipped north to south, so its read data pins, which the macro has on the lower 37 um of its pin edge, come to the north end of the channel. The read returns then leave the channels into the free rows north of the band and run west there. With the banks upright, the returns of the western pairs crossed the band on M6 near the south edge and met the read capture of the third pair at the foot of its channel, where the router could not clear its last shorts (run record, Floorplan with flipped banks). Neighbouring pairs abut, and so do the two coefficient pairs, because their shared edges carry no pins.
 
 The four coefficient macros stand as two facing pairs along the north edge at the east end, one pair for each channel, with each channel's resampler in front of its pair's pins and its output registers near the east pins. Ring, clock and scan logic sits near the north edge, west of the coefficient macros.
 
@@ -205,7 +211,7 @@ The pins stand where release 1.0 placed them, because the chip was built around 
 Clock tree
 ----------
 
-One tree serves clk, with its root at the clk pin on the north edge. The 12 macro clock pins are balanced with the registers, and insertion delay is at most 350 ps at every flip-flop and macro clock pin, with at most 80 ps of skew. The neighbours on clk are balanced to the same insertion delay, and port budgets count from the mean arrival at the registers, so the tree must also keep its mean arrival at SS within 270 to 350 ps: a tree that is much faster than the neighbours' would pass block sign-off and still miss setup at the neighbours by the difference. The tree is built with its wires on the upper layers, because the 350 ps cap is tight for this die. ring_clk gets its own small tree.
+One tree serves clk, with its root at the clk pin on the north edge. The 12 macro clock pins are balanced with the registers. Each macro's clock gate stands at its clock pin and is fed from the net ahead of the nearest free-running leaf buffer, so the gate takes the place of a leaf buffer. Insertion delay is at most 350 ps at every flip-flop and macro clock pin, with at most 80 ps of skew. The neighbours on clk are balanced to the same insertion delay, and port budgets count from the mean arrival at the registers, so the tree must also keep its mean arrival at SS within 270 to 350 ps: a tree that is much faster than the neighbours' would pass block sign-off and still miss setup at the neighbours by the difference. The tree is built with its wires on the upper layers, because the 350 ps cap is tight for this die. ring_clk gets its own small tree.
 
 Power
 -----
@@ -241,7 +247,7 @@ zre_correction (u_correction, inside each channel) sits between the resampler's 
    * - 5
      - Q minus its offset with saturation, the output register
 
-While the output FIFO takes every beat, a data beat enters it five cycles after the resampler produces it, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. A header-only record ends when its last header beat enters the FIFO, as in the base revision. The unit's clock gate is enabled while its reset is asserted, like every gate in the block, so a stalled beat is cleared by a reset.
+While the output FIFO takes every beat, a data beat enters it five cycles after the resampler produces it, and the channel ends a record when its last beat leaves the correction unit, so the next record's header can never overtake the last samples. A header-only record ends when its last header beat enters the FIFO, as in the base revision. The unit's clock gate is enabled while its reset is asserted, like every gate in front of flip-flops, so a stalled beat is cleared by a reset.
 
 The sizing trial formed each product from four 16 x 8 partial products and added all five operands in stage 3, which was the slowest stage at +1.2 ps after placement at SS with ideal clocks (run record, Correction logic trial in the frozen outline). Each product is now formed whole in stage 2, as the resampler forms its 16 x 17 products, so stage 3 is a three-operand sum of 33 bits, like the resampler's accumulator. A sixth stage that split the sum made timing worse in the trial, because synthesis built it as a ripple chain.
 
