@@ -1,4 +1,4 @@
-# Clock tree check of a DEF: insertion and skew at every register and macro clock pin
+# Clock tree check of a DEF: insertion and skew at every register and macro clock pin, and the macros' clock gates
 
 source [file dirname [info script]]/../flow/setup.tcl
 
@@ -109,6 +109,42 @@ foreach corner {slow fast} {
     }
   }
 }
+
+# Macro clock gates
+# Each macro clock pin must be driven by a clock gate whose enable is that macro's own ce_in,
+# or the macro runs on every edge again. Hold and repair buffers may stand on either branch,
+# so both are traced back through buffers to the net they start from.
+proc unbuffered {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set gated 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_net [[$inst findITerm clk] getNet]
+  set enable_net [unbuffered [[$inst findITerm ce_in] getNet]]
+  set driver ""
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    fail "[$inst getName]: clock pin not driven by a clock gate"
+  } elseif {[unbuffered [[$driver findITerm ENA] getNet]] ne $enable_net || $enable_net eq "NULL"} {
+    fail "[$inst getName]: its clock gate [$driver getName] is not enabled by its ce_in"
+  } else {
+    incr gated
+  }
+}
+if {$gated == 12} { pass "12 macro clock pins, each behind a gate enabled by its ce_in" }
 
 if {[llength $failures]} {
   puts "clock check: [llength $failures] failures"

@@ -28,14 +28,22 @@ detailed_placement
 # the platform's mean clock wire, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5
 
-# Macro clock pins off the tree
-# The tree builder puts macros on a tree of their own, balanced apart from the registers. We
-# take their clock pins off now and feed them from the register tree once it is built.
-set macros {}
+# Macro clock gates off the tree
+# Each macro's clock pin is driven by its own clock gate, and the tree builder puts such
+# gates on a tree of their own, balanced apart from the registers. We take the gates' clock
+# pins off now and feed them from the register tree once it is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  lappend macros $inst
-  [$inst findITerm clk] disconnect
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "macro [$inst getName] has no clock gate at its clock pin"
+  }
+  lappend macro_gates [list $inst $gate]
+  [$gate findITerm CLK] disconnect
 }
 
 # Trees for clk and ring_clk
@@ -107,18 +115,22 @@ proc leaf_nets {port} {
   return $leaves
 }
 
-# Macro clock pins on leaves of their own
-# A macro clock pin loads as much as 40 register pins. Each macro gets a strong buffer at its
-# pin, fed from the net that feeds the nearest free-running leaf buffer, so it is clocked a
-# little before the registers beside it. Its inputs then need fewer hold buffers for the 50 ps
-# hold time, and its outputs still have 218 ps of clock-to-output for theirs.
-set macro_buffer BUFx12f_ASAP7_75t_L
+# Macro clock gates on leaves of their own
+# A macro clock pin loads as much as 40 register pins. Each macro's gate is placed at the pin
+# and fed from the net that feeds the nearest free-running leaf buffer, so the macro is
+# clocked a little before the registers beside it. Its inputs then need fewer hold buffers
+# for the 50 ps hold time, and its outputs still have 218 ps of clock-to-output for theirs.
+# The gate is resized to the strongest SLVT gate, which drives the pin in about 31 ps at SS.
+# An LVT ICGx5 took about 60 ps, a leaf buffer's delay, and put the banks' clock pins 1.5 ps
+# over the insertion limit.
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 set leaves [leaf_nets clk]
 puts "clk leaves without a gate: [llength $leaves]"
 set dbu [$block getDbUnitsPerMicron]
-foreach inst $macros {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
+set fed_nets {}
+foreach pair $macro_gates {
+  lassign $pair inst gate
+  set box [[$inst findITerm clk] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -133,17 +145,29 @@ foreach inst $macros {
     }
   }
   set parent [[$best findITerm A] getNet]
-  set name [string map {. _ / _} [$inst getName]]_clk
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $px $py
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clk from %s, which feeds %s at %.1f um" [$inst getName] [$parent getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  $gate swapMaster [$db findMaster $macro_gate_master]
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $px $py
+  $gate setPlacementStatus PLACED
+  puts [format "%s clk gated by %s, fed from %s, which feeds %s at %.1f um" [$inst getName] \
+    [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  dict set fed_nets [$parent getName] $parent
+}
+
+# Feeding buffers one size up
+# Each gate adds 6 fF and its wire to a tree net that was sized without it. On a BUFx4 net
+# that raised the slew to 96 ps and made the leaves beside the banks 13 ps late.
+set next_size {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
+dict for {name net} $fed_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor]} continue
+    if {![dict exists $next_size $size]} continue
+    $driver swapMaster [$db findMaster [dict get $next_size $size]_$flavor]
+    puts "$name: [$driver getName] $master to [[$driver getMaster] getName]"
+  }
 }
 global_connect
 detailed_placement

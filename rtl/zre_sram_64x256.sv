@@ -8,13 +8,29 @@ module zre_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  // Clocked only on its own accesses, as the history macros are
+  logic macro_clk;
+
+  zre_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
+
+  // a clock edge in exactly the cycles of an access
+`ifndef SYNTHESIS
+  assert property (@(negedge clk) !$isunknown($past(enable)) |-> macro_clk == $past(enable))
+    else $error("zre_sram_64x256: macro clock edge and access differ");
+`endif
 
 endmodule
