@@ -130,6 +130,7 @@ module lewisia_zre
   zre_capture u_capture (
     .clk            (clk),
     .rst            (rst_q),
+    .scan_en        (scan_en),
     .cap_tvalid     (cap_tvalid),
     .cap_tuser      (cap_tuser),
     .cap_tdata      (cap_tdata),
@@ -150,6 +151,7 @@ module lewisia_zre
   zre_history u_history (
     .clk        (clk),
     .rst        (rst_q),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),

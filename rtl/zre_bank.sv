@@ -12,6 +12,7 @@ module zre_bank
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      wr_valid,
   input  logic [WORD_ADDR_BITS-1:0] wr_addr,
@@ -94,9 +95,18 @@ module zre_bank
     end
   end
 
-  // The write data follows the bus in every cycle and is used only in the cycle after a
-  // write hit. A load enable here would cost a mux on 128 bits in each of the eight banks.
-  always_ff @(posedge clk) begin
+  // The write data is taken only on a write hit, by a clock gate rather than a load enable,
+  // which would cost a mux on 128 bits in each of the eight banks.
+  logic write_clk;
+
+  zre_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_hit | rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     sram_write_data <= wr_data;
   end
 

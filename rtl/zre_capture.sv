@@ -10,6 +10,7 @@ module zre_capture
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          cap_tvalid,
   input  logic                          cap_tuser,
@@ -307,7 +308,18 @@ module zre_capture
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tags change only when the writer enters or restarts a block, which is once every
+  // 512 samples and at time marks.
+  logic tag_clk;
+
+  zre_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (rst_q | enter | restart),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     for (int b = 0; b < BLOCKS; b++) begin
       if ((enter | restart) & entered_onehot[b]) begin
         tags[TAG_BITS*b +: TAG_BITS] <= entered_tag;

@@ -663,7 +663,8 @@ module zre_channel
     .rep_tvalid (rep_tvalid),
     .rep_tready (rep_tready),
     .rep_tdata  (rep_tdata),
-    .rep_tlast  (rep_tlast)
+    .rep_tlast  (rep_tlast),
+    .scan_en    (scan_en)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module zre_history
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      wr_valid,
   input  logic [WORD_ADDR_BITS-1:0] wr_addr,
@@ -50,6 +51,7 @@ module zre_history
   zre_bank #(.BANK(0)) u_bank0 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -65,6 +67,7 @@ module zre_history
   zre_bank #(.BANK(1)) u_bank1 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -80,6 +83,7 @@ module zre_history
   zre_bank #(.BANK(2)) u_bank2 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -95,6 +99,7 @@ module zre_history
   zre_bank #(.BANK(3)) u_bank3 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -110,6 +115,7 @@ module zre_history
   zre_bank #(.BANK(4)) u_bank4 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -125,6 +131,7 @@ module zre_history
   zre_bank #(.BANK(5)) u_bank5 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -140,6 +147,7 @@ module zre_history
   zre_bank #(.BANK(6)) u_bank6 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -155,6 +163,7 @@ module zre_history
   zre_bank #(.BANK(7)) u_bank7 (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr_valid   (wr_valid),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -197,7 +206,18 @@ module zre_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pair data registers are clocked only to take a word or to clear the last one, so
+  // each holds zero whenever its valid bit is clear, as the merge below needs.
+  logic pair_clk;
+
+  zre_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (rst_q | (|bank_owner) | (|pair_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     for (int p = 0; p < PAIRS; p++) begin
       for (int k = 0; k < READERS; k++) begin
         pair_data[p][k] <= ({WORD_BITS{bank_owner[2*p][k]}} & bank_data[2*p])
@@ -229,7 +249,18 @@ module zre_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The merge and output data are clocked the same way, so they too are zero while their
+  // valid bits are clear.
+  logic return_clk;
+
+  zre_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (rst_q | (|merge_valid_next) | (|merge_valid) | rd_valid_0 | rd_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     merge_data <= merge_data_next;
   end
 
@@ -244,7 +275,7 @@ module zre_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge return_clk) begin
     rd_data_0 <= merge_data[0];
     rd_data_1 <= merge_data[1];
   end

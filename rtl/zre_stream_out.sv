@@ -6,6 +6,7 @@ module zre_stream_out #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        hdr_valid,
   input  logic [31:0] hdr_data,
@@ -68,7 +69,17 @@ module zre_stream_out #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // The FIFO rows are clocked only on a push, about one cycle in eight of a busy channel.
+  logic memory_clk;
+
+  zre_clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (push | rst_local),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (push) begin
       memory[write_pointer] <= push_word;
     end
