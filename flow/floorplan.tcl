@@ -199,6 +199,7 @@ foreach box $pair_channels {
 # Every signal pin keeps the layer and shape that release 1.0 gave it, because the chip was
 # built around those abstracts. The pin placer follows the netlist's connections and moved most
 # pins whenever register names changed, so the pins come from a table made from that layout.
+# They are FIRM (FIXED in the DEF), so that no later stage can move one.
 set tech [$db getTech]
 set table [open $pin_table]
 set kept 0
@@ -218,7 +219,7 @@ while {[gets $table line] >= 0} {
   set bpin [odb::dbBPin_create $bterm]
   set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
   odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
-  $bpin setPlacementStatus PLACED
+  $bpin setPlacementStatus FIRM
   incr kept
 }
 close $table
