@@ -151,22 +151,25 @@ foreach pair $macro_gates {
   $gate setPlacementStatus PLACED
   puts [format "%s clk gated by %s, fed from %s, which feeds %s at %.1f um" [$inst getName] \
     [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  dict set fed_nets [$parent getName] $parent
+  dict lappend fed_nets [$parent getName] $gate
 }
 
-# Feeding buffers one size up
+# Feeding buffers one size up for each gate
 # Each gate adds 6 fF and its wire to a tree net that was sized without it. On a BUFx4 net
-# that raised the slew to 96 ps and made the leaves beside the banks 13 ps late.
+# two gates raised the slew to 96 ps and made the leaves beside the banks 13 ps late.
 set next_size {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f}
-dict for {name net} $fed_nets {
+dict for {name gates} $fed_nets {
+  set net [$block findNet $name]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
     set master [[$driver getMaster] getName]
     if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor]} continue
-    if {![dict exists $next_size $size]} continue
-    $driver swapMaster [$db findMaster [dict get $next_size $size]_$flavor]
-    puts "$name: [$driver getName] $master to [[$driver getMaster] getName]"
+    foreach gate $gates {
+      if {[dict exists $next_size $size]} { set size [dict get $next_size $size] }
+    }
+    $driver swapMaster [$db findMaster ${size}_$flavor]
+    puts "$name with [llength $gates] macro gates: [$driver getName] $master to [[$driver getMaster] getName]"
   }
 }
 global_connect
