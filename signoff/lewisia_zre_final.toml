@@ -11,3 +11,8 @@ gds = "build/final/layout/lewisia_zre.gds"
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final revision replaces the base in the chip, so die, core and every pin stay where the base has them"
+
+# Power on the sustained workload at TT, the budget of the specification's Power section
+[[goal]]
+figure = "power_mw"
+max = 57.0
