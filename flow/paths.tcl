@@ -39,3 +39,17 @@ foreach endpoint $endpoints {
   puts $file [format "%s %.1f no_derate" $endpoint [get_property $path slack]]
 }
 close $file
+
+# Clock gate enables: the worst check at each gate, macro gates and register gates alike
+set file [open $reports/$name.gates w]
+foreach inst [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $inst ref_name]]} continue
+  set pin [get_pins [get_full_name $inst]/ENA]
+  set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+  if {$path eq ""} {
+    puts $file "[get_full_name $inst] unconstrained"
+  } else {
+    puts $file [format "%s %.1f" [get_full_name $inst] [get_property $path slack]]
+  }
+}
+close $file

@@ -152,7 +152,27 @@ def main(reports):
         print(f"worst path, {breakdown(worst, report)['stages']} stages: point, cell, delay, time")
         for pin, cell, delay, time in worst["points"]:
             print(f"  {pin:60s} {cell:28s} {delay:7.1f} {time:7.1f}")
+        gates(report)
         print()
+
+
+def gates(report):
+    """Worst enable check of the macro clock gates and of the register clock gates."""
+    file = Path(report).with_suffix(".gates")
+    kinds = {"macro": [], "register": []}
+    for line in file.read_text().splitlines():
+        words = line.split()
+        if len(words) != 2:
+            raise SystemExit(f"{file}: unread line: {line}")
+        if words[1] == "unconstrained":
+            raise SystemExit(f"{file}: the enable of {words[0]} is unconstrained")
+        kind = "macro" if ".u_sram." in words[0] or "_mem." in words[0] else "register"
+        kinds[kind].append((float(words[1]), words[0]))
+    for kind, values in kinds.items():
+        if not values:
+            raise SystemExit(f"{file}: no {kind} clock gates")
+        slack, name = min(values)
+        print(f"clock gate enables, {len(values)} {kind} gates: worst {slack:.1f} at {name}")
 
 
 if __name__ == "__main__":
