@@ -55,18 +55,21 @@ def read_def(path):
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     pins = {}
+    unfixed = []
     for entry in section.split(";\n"):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
         if not name or "USE POWER" in entry or "USE GROUND" in entry:
             continue
-        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N$",
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$",
                           entry.strip())
         if not shape:
             sys.exit(f"FAIL unread pin entry in {path}: {entry.strip()[:80]}")
-        layer, x0, y0, x1, y1, x, y = shape.groups()
+        layer, x0, y0, x1, y1, status, x, y = shape.groups()
+        if status != "FIXED":
+            unfixed.append(name.group(1))
         x0, y0, x1, y1, x, y = (int(v) for v in (x0, y0, x1, y1, x, y))
         pins[name.group(1)] = {(layer, (x + x0 - die[0], y + y0 - die[1], x + x1 - die[0], y + y1 - die[1]))}
-    return die, pins
+    return die, pins, unfixed
 
 
 def edge(box, width, height):
@@ -77,8 +80,14 @@ def edge(box, width, height):
 
 
 size, lef_pins = read_lef(args.lef)
-die, def_pins = read_def(args.def_file)
+die, def_pins, unfixed = read_def(args.def_file)
 width, height = die[2] - die[0], die[3] - die[1]
+
+# The floorplan fixes every pin, so no stage may leave one movable
+if unfixed:
+    fail(f"{len(unfixed)} pins of the final layout are not FIXED, such as {unfixed[:3]}")
+else:
+    print(f"ok   all {len(def_pins)} signal pins of the final layout are FIXED")
 
 # Abstract against the final layout
 if size != (width, height):

@@ -40,7 +40,7 @@ for entry in section.group(1).split(";\n"):
     if "USE POWER" in entry or "USE GROUND" in entry:
         continue
     shape = re.search(r"\+ DIRECTION (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+"
-                      r"\+ PLACED \( (-?\d+) (-?\d+) \) N$", entry, re.S)
+                      r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$", entry, re.S)
     if not shape or entry.count("+ LAYER") != 1:
         sys.exit(f"{args.def_file}: pin {name.group(1)} is not one placed shape: {entry[:120]}")
     direction, layer = shape.group(1, 2)
