@@ -194,3 +194,8 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - none
      - None needed
      - Runs ``resets``, ``workload``, ``records``, ``held_blocks``, ``random``, ``coefficients``
+   * - C9
+     - After C2, 3,712 flip-flops of the history, the capture unit and the output FIFOs still ran on a free clock while loading on few cycles: 5.7 mW of the base's 61.5 mW on the sustained workload, with the clock tree below them (run record, Power recovery).
+     - low
+     - Clock gates on the bank write data, the pair capture, the merge and output data, the block tags and the FIFO rows, each enabled by its group's own load condition and reset, with scan_en as test enable. The pair, merge and output registers are clocked one cycle past their last word, so they keep their zero when not valid and hold the values of a free clock. The bank write data now keep the last written word between writes, which the macro only reads on a write. The trigger queue's slots, the next group, would save 0.7% and were left.
+     - Every bench run, equivalence and sign-off's RTL comparison, scan flush, four-state reset check, gate enable timing in sign-off

@@ -37,7 +37,7 @@ Neighbours and port timing
 
 Budgets count from the mean clock arrival at the registers. The neighbours on clk are balanced to the same insertion delay (at most 350 ps), and this block keeps its mean arrival at SS within 270 to 350 ps in both revisions, so the difference between the two ends of a port path stays within the skew that the budgets allow. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The minimum input and output delay is 0 ps, so a neighbour's output must hold for the port's hold requirement on its own.
 
-Every port path keeps at least 23 ps of hold at FF in both revisions, because the layout flow repairs the input paths against 15 ps less than the 0 ps minimum delay. Hold inside the block is signed off with about 7.5 ps of margin at FF (run record, Release 1.1). A flat top reads block hold 4 to 6 ps worse than the block alone, which the port paths cover.
+Every port path keeps at least 23 ps of hold at FF in both revisions, because the layout flow repairs the input paths against 15 ps less than the 0 ps minimum delay. Hold inside the block is signed off with about 8.4 ps of margin at FF (run record, Release 1.2). A flat top reads block hold 4 to 6 ps worse than the block alone, which the port paths cover.
 
 Resets
 ------
@@ -95,7 +95,80 @@ The chip swaps one revision for the other by replacing the block's views: the GD
 Supplies
 --------
 
-VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by half a pitch, each bump's 16 um pad joining the M9 straps of its rail beneath it. Both revisions read about 2.3% on VSS there. With the same arrangement the drop still meets 3% at a bump pitch of 55 um and misses at 60 um (3.03% on VSS), in runs of the drop check alone on the base layout (run record, Static drop against the bump pitch). The worst point lies at the west edge of the bank band, so VSS bumps near that edge matter most. A sparser map needs a new analysis.
+VDD and VSS are the M8 and M9 straps of the block's mesh, 10.8 um apart on each layer. The static drop was signed off with a bump every 50 um on each rail, the rails staggered by half a pitch, each bump's 16 um pad joining the M9 straps of its rail beneath it. At the power of release 1.2 the base reads 1.57% and the final revision 1.65% there (2.26% and 2.29% at 1.1's power). With the same arrangement and 1.0's power the drop still met 3% at a bump pitch of 55 um and missed at 60 um (3.03% on VSS), in runs of the drop check alone on the base layout of 1.0 (run record, Static drop against the bump pitch). Those runs were not repeated at 1.2's power. The worst point lies at the west edge of the bank band, so VSS bumps near that edge matter most. A sparser map needs a new analysis.
+
+Power
+-----
+
+On the sustained two-channel workload at TT, sign-off reads 54.0 mW for the base and 54.3 mW for the final revision (run record, Release 1.2). The figure is the mean over the workload's sustained part, 41 to 48 us in which capture runs and both channels replay records back to back. It holds the 32 mW that the specification states for the twelve macros (3 mW a bank, 2 mW a coefficient macro) and each cell's Liberty power at the workload's activity, with extracted wires. Over the whole workload run, whose first 331 us load coefficients over the ring with capture off, the block reads 42.3 mW (base) and 42.7 mW (final), against 89.2 and 89.6 mW in 1.1, because the macros and the large register groups are then behind closed gates.
+
+Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICGx8DC_ASAP7_75t_SL at the pin), whose enable is the macro's ce_in. A macro therefore gets a clock edge only in the cycles in which it is read or written: a bank in about 4% of the cycles on this workload, a coefficient macro in 9 to 11%. A chip-level power analysis that takes the block's netlist should take the macro clock pins' activity from simulation rather than from the clock. The gates' test enable is tied low, so in scan shift and test mode, too, a macro is clocked only when its access registers set ce_in. The macros are on no scan chain.
+
+Changes from release 1.1
+------------------------
+
+Nothing changes at the pins. The abstracts of 1.2 are byte for byte those of 1.1 for both revisions, and every signal pin now stands FIXED in the DEF. The function, the register map, the ID values, the latencies and the reset lengths are unchanged.
+
+The netlists change. Each SRAM wrapper holds a clock gate (u_clock_gate) in front of its macro, and 13 more register clock gates sit in the history (u_bankN.u_write_gate, u_pair_gate, u_return_gate), the capture unit (u_tag_gate) and each output FIFO (u_stream_out.u_memory_gate). Register names are those of 1.1. The registers behind the new gates take the same values in every cycle as before, but for the bank write data registers, which now hold the last written word instead of following the write bus.
+
+The clock's mean arrival at SS is 325.7 ps in the base and 317.1 ps in the final revision (309.5 and 322.2 ps in 1.1), still within the 270 to 350 ps window. The port budgets count from the register nearest the mean, which in the base now sits behind a resampler's gate, so input paths read less setup slack than in 1.1. Worst slack of each port group at SS (setup) and FF (hold), from sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Base 1.1
+     - Base 1.2
+     - Final 1.1
+     - Final 1.2
+   * - cap_* in, setup / hold (ps)
+     - 129.6 / 35.2
+     - 135.3 / 35.5
+     - 140.3 / 35.6
+     - 117.0 / 42.5
+   * - trig_valid, trig_data in
+     - 102.3 / 23.0
+     - 75.3 / 31.3
+     - 73.9 / 28.7
+     - 64.7 / 38.5
+   * - trig_ready out
+     - 138.9 / 110.8
+     - 139.4 / 117.7
+     - 156.2 / 112.7
+     - 124.3 / 111.0
+   * - rep0_tready, rep1_tready in
+     - 63.0 / 34.1
+     - 38.1 / 35.0
+     - 34.0 / 44.6
+     - 34.7 / 40.7
+   * - rep0_*, rep1_* out
+     - 243.4 / 49.0
+     - 198.3 / 69.0
+     - 247.5 / 47.6
+     - 248.0 / 47.3
+   * - ring_in_* in
+     - 5588.7 / 27.6
+     - 5568.5 / 33.0
+     - 5631.9 / 26.9
+     - 5592.8 / 23.9
+   * - ring_out_* out
+     - 5557.4 / 73.1
+     - 5467.1 / 54.6
+     - 5638.9 / 66.8
+     - 5497.4 / 60.2
+   * - scan_in in
+     - 86.7 / 24.5
+     - 89.0 / 23.2
+     - 150.1 / 28.8
+     - 129.4 / 34.9
+   * - scan_out out
+     - 61.7 / 62.7
+     - 70.4 / 63.9
+     - 98.6 / 56.8
+     - 111.9 / 60.2
+
+The largest losses are at the base's trig_* and rep*_tready inputs (27 and 25 ps) and its replay outputs (45 ps). The reference register arrives 17.6 ps later at SS than 1.1's, which the inputs lose directly, and which tightened the outputs' hold at FF, so the layout's hold repair put a delay buffer on replay output paths (about 40 ps at SS). Every port keeps at least 34 ps of setup and 23 ps of hold.
 
 Changes from release 1.0
 ------------------------
@@ -191,6 +264,6 @@ The block is flat, so its timing is signed off on the flat layout with extracted
    * - manifest.txt
      - Revision, commit, the sign-off verdict of the layout and the checksum of every file. It is written only if the final DEF and GDS are the ones that sign-off judged
 
-The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 300 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree.
+The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 320 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree.
 
 make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, every pin must stand where the pin assignment table puts it, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.

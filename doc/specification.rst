@@ -220,7 +220,7 @@ M1 rails, straps on the middle layers and a mesh on M8 and M9 whose straps are t
 
 The drop is judged with the block fed from bumps above it, not over every strap of the mesh. Each rail is taken to have a bump every 50 um in both directions, the two rails staggered by 25 um, and each bump's 16 um pad joins every M9 strap of its rail beneath it. A chip bump map that is sparser than this over the block must be checked again.
 
-The block's power is judged on the testbench's workload run at TT, over its sustained part: from the first record's settings to the end of the last record, about 39 us in which capture runs and both channels replay records. The 331 us before it load the coefficients over the ring with capture off, so a figure over the whole run would mostly show an idle block. Sign-off takes each cell's internal, switching and leakage power from Liberty with the run's activity and the extracted wires, and adds the power that the limits state for each macro, 3 mW a bank and 2 mW a coefficient macro, 32 mW in all. That part no design change can move. The macros' Liberty charges their clock pins 1.35 pJ on each edge, rising and falling, so a macro on a free clock draws 3.3 mW whether it is accessed or not. A flip-flop likewise pays for its clock pin on every edge, whether it loads or not, and so does the clock tree that drives it.
+The block's power is judged on the testbench's workload run at TT, over its sustained part: from the first record's settings to the end of the last record, 41 to 48 us in which capture runs and both channels replay records. The 331 us before it load the coefficients over the ring with capture off, so a figure over the whole run would mostly show an idle block. Sign-off takes each cell's internal, switching and leakage power from Liberty with the run's activity and the extracted wires, and adds the power that the limits state for each macro, 3 mW a bank and 2 mW a coefficient macro, 32 mW in all. That part no design change can move. The macros' Liberty charges their clock pins 1.35 pJ on each edge, rising and falling, so a macro on a free clock draws 3.3 mW whether it is accessed or not. A flip-flop likewise pays for its clock pin on every edge, whether it loads or not, and so does the clock tree that drives it.
 
 The budget below is the one that the sign-off goals hold (power_mw, 56 mW in the base and 57 mW in the final revision). Release 1.1 figures are on the same window (run record, Power recovery).
 

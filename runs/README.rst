@@ -237,5 +237,55 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,295.6, final 9,058.1
      - release_1_1.rst
+   * - release 1.1 layouts, power check alone on the sustained window, both revisions
+     - 0bb7a28
+     - power
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - base 8,295.6, final 9,058.1
+     - power_recovery.rst
+   * - release 1.2 layouts, power check alone over the whole workload run, both revisions
+     - 8d98f16
+     - power
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - base 8,405.9, final 9,163.1
+     - power_recovery.rst
+   * - macro clock gates alone, base, power check alone
+     - 20fdb6d
+     - GDS, power
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - not read
+     - power_recovery.rst
+   * - release 1.2, make signoff, clean checkout, both revisions, recorded
+     - 8d98f16
+     - GDS, whole sign-off of each, hand-off views
+     - base +28.1, final +31.0
+     - 0
+     - base +8.7, final +8.4 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,405.9, final 9,163.1
+     - release_1_2.rst, power_recovery.rst, signoff.csv
+   * - release 1.2, make signoff, clean checkout beside the locked limits, both revisions
+     - ab0ea07
+     - GDS, whole sign-off of each, hand-off views
+     - base +28.1, final +31.0
+     - 0
+     - base +8.7, final +8.4 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,405.9, final 9,163.1
+     - release_1_2.rst
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
