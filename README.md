@@ -73,7 +73,7 @@ Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which CI runs on every landing in about 16 minutes (927 s, 19 of 19 steps, on a fresh clone of 9603a41 with an empty HOME). For each revision, base first, it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, the resets run over seeds 1 to 20, synthesis, the layout through global placement with its checks, the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. It ends with a line of passed and failed steps. The layout beyond global placement, the whole sign-off and the hand-off run in make signoff only.
+The test command is `bash .ci/run`, which CI runs on every landing in about 17 minutes (990 s, 19 of 19 steps, on a fresh clone of 4970dd9 with an empty HOME). For each revision, base first, it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, the resets run over seeds 1 to 20, synthesis, the layout through global placement with its checks, the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. It ends with a line of passed and failed steps. The layout beyond global placement, the whole sign-off and the hand-off run in make signoff only.
 
 Other targets: `make handoff` (the views of both revisions in build/handoff), `make sim-seeds TEST=NAME SEEDS=...` (one bench run over several seeds), `make pin-table PIN_TABLE_DEF=...` (the pin assignment table from a final DEF), `make final-source` and `make final-patch` (the final revision's sources from the patch and back), `make synth-taps`, `make synth-timing`, `make layout`, `make layout-final`, `make layout-picture`, `make model` (the protocol models, outside CI), `make early`.
 
