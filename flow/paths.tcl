@@ -28,19 +28,8 @@ foreach endpoint $endpoints {
     -format full_clock_expanded -fields {input_pins slew cap} -digits 1 >> $reports/$name.rpt
 }
 
-# The same endpoints without on-chip variation: the difference is what the derate costs
-set file [open $reports/$name.derate w]
-foreach path $paths endpoint $endpoints {
-  puts $file [format "%s %.1f" $endpoint [get_property $path slack]]
-}
-unset_timing_derate
-foreach endpoint $endpoints {
-  set path [lindex [find_timing_paths -path_delay $side -to [endpoint_object $endpoint]] 0]
-  puts $file [format "%s %.1f no_derate" $endpoint [get_property $path slack]]
-}
-close $file
-
-# Clock gate enables: the worst check at each gate, macro gates and register gates alike
+# Clock gate enables: the worst check at each gate, macro gates and register gates alike,
+# read with the derate still in place
 set file [open $reports/$name.gates w]
 foreach inst [get_cells -hierarchical *] {
   if {![string match ICG* [get_property $inst ref_name]]} continue
@@ -51,5 +40,17 @@ foreach inst [get_cells -hierarchical *] {
   } else {
     puts $file [format "%s %.1f" [get_full_name $inst] [get_property $path slack]]
   }
+}
+close $file
+
+# The same endpoints without on-chip variation: the difference is what the derate costs
+set file [open $reports/$name.derate w]
+foreach path $paths endpoint $endpoints {
+  puts $file [format "%s %.1f" $endpoint [get_property $path slack]]
+}
+unset_timing_derate
+foreach endpoint $endpoints {
+  set path [lindex [find_timing_paths -path_delay $side -to [endpoint_object $endpoint]] 0]
+  puts $file [format "%s %.1f no_derate" $endpoint [get_property $path slack]]
 }
 close $file
