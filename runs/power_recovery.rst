@@ -271,7 +271,7 @@ Every gate's enable must meet setup at the gate, whose clock arrives ahead of th
      - +93.5
      - +121.3
 
-The worst macro gate in func is a coefficient gate, whose ce_in comes through up to 8 cells from the fetch logic: u_channel1.u_resampler.u_coef_mem.u_clock_gate in the base and u_diff_mem in the final revision. The bank gates' enables come straight from the bank's access register and have more than 300 ps to spare. The register gates' worst are a channel's word gate (base) and the history's pair gate (final), whose enable ORs the owner bits of all eight banks. The worst-path reports of make signoff (``make layout-paths``) list the same checks from the router's own timer on sign-off's wires. They read 30 to 40 ps more slack at the gates than sign-off does, for example +207.4 against +167.0 ps at the worst macro gate of the base. We did not find the cause, so this record takes sign-off's figures.
+The worst macro gate in func is a coefficient gate, whose ce_in comes through up to 8 cells from the fetch logic: u_channel1.u_resampler.u_coef_mem.u_clock_gate in the base and u_diff_mem in the final revision. The bank gates' enables come straight from the bank's access register and have more than 300 ps to spare. The register gates' worst are a channel's word gate (base) and the history's pair gate (final), whose enable ORs the owner bits of all eight banks. The worst-path reports of make signoff (``make layout-paths``) list the same checks from the router's own timer on sign-off's wires. In the release run they read 30 to 40 ps more slack than sign-off, because flow/paths.tcl read them after it had taken the derate out for its derate comparison. 94ba10b reads them first. Rerun on the release run's layouts, the report gives sign-off's figures to 0.1 ps at every gate of the base, at the final's register gates and at the final's macro gates at FF. At SS it reads the final's worst macro gate 8.5 ps lower than sign-off in both modes (+169.6 against +178.1 ps in func, at the channel 1 difference macro's gate), which we did not trace.
 
 Clock tree
 ----------

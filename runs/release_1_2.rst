@@ -33,6 +33,8 @@ What the sign-off runs left out or estimated, from their notes, is the same in b
 * The mutant check set aside mutant 24 of the base draw (13 and 25 of the final's) by rule, without proof, and drew others. The three survivors are those of tb/README.rst.
 * Sign-off's bench runs compile the RTL without assertions, so the SRAM wrappers' assertion is checked only in our simulator's bench runs (make sim-bench and CI, where every run passed).
 
+After the release commit, 94ba10b corrected the clock gate lines of the worst-path reports, which the release run had read without the derate. ``make layout-paths`` and ``make final-layout-paths`` were run again with it on the release run's layouts. No design file, layout or sign-off figure changed (run record, Power recovery, Gate enables).
+
 Release bars
 ------------
 

@@ -51,7 +51,7 @@ Open:
 - A locked limit that misstates the specification: cells = 96000 against about 48,000 (signoff/pending, locked_limit_cells).
 - The bench can still see rst_n fall exactly on the falling clk edge where it samples the outputs, which another simulator could order the other way (runs/bench_resets.rst, Not run).
 - The SRAM wrappers' assertion (a macro clock edge in exactly the cycles with ce_in set) is checked in every bench run of our simulator (`make sim-bench`, CI). Sign-off's bench runs compile the RTL without assertions, so they do not check it.
-- The flow's worst-path reports read the clock gates' enable checks 30 to 40 ps more optimistic than sign-off does, on the same wires. The cause was not found, and the records use sign-off's figures (runs/power_recovery.rst).
+- The flow's worst-path report reads the final revision's worst macro gate enable check 8.5 ps lower than sign-off at SS in both modes (+169.6 against +178.1 ps in func). Every other gate figure agrees within 0.1 ps. The difference was not traced, and the records use sign-off's figures (runs/power_recovery.rst).
 - The worst shift-mode figure of the base, the register crossing's one-period delay limit, fell from +181.0 to +100.8 ps with the new placement (runs/release_1_2.rst).
 
 ## Sign-off and our own checks
