@@ -53,16 +53,16 @@ with instances.open() as file:
             sys.exit(f"power_summary: unreadable row in {instances}: {row}")
         total += watts
         name = row["instance"]
+        cell_kind = kind(row["cell"])
         parts = name.split(".")
-        # cells that synthesis or the layout added at the top count by kind only
         if len(parts) > 1:
             unit = ".".join(parts[:2]) if len(parts) > 2 else parts[0]
         else:
             # flattened logic, clock tree and repair cells, by the prefix of their names
             prefix = re.match(r"[A-Za-z]+", name)
             unit = f"(top) {prefix.group(0) if prefix else 'logic'}"
-        units[unit][kind(row["cell"])] += watts
-        if kind(row["cell"]) == "flop":
+        units[unit][cell_kind] += watts
+        if cell_kind == "flop":
             group = registers[re.sub(r"\[\d+\]", "", name)]
             group[0] += 1
             group[1] += watts
