@@ -114,12 +114,15 @@ foreach corner {slow fast} {
 # Each macro clock pin must be driven by a clock gate whose enable is that macro's own ce_in,
 # or the macro runs on every edge again. Hold and repair buffers may stand on either branch,
 # so both are traced back through buffers to the net they start from.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
 proc unbuffered {net} {
   while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [driver_of $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
     set net [[$driver findITerm A] getNet]
   }
@@ -130,12 +133,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_net [[$inst findITerm clk] getNet]
   set enable_net [unbuffered [[$inst findITerm ce_in] getNet]]
-  set driver ""
-  if {$clock_net ne "NULL"} {
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-  }
+  set driver [expr {$clock_net eq "NULL" ? "" : [driver_of $clock_net]}]
   if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
     fail "[$inst getName]: clock pin not driven by a clock gate"
   } elseif {[unbuffered [[$driver findITerm ENA] getNet]] ne $enable_net || $enable_net eq "NULL"} {
