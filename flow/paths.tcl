@@ -31,8 +31,7 @@ foreach endpoint $endpoints {
 # Clock gate enables: the worst check at each gate, macro gates and register gates alike,
 # read with the derate still in place
 set file [open $reports/$name.gates w]
-foreach inst [get_cells -hierarchical *] {
-  if {![string match ICG* [get_property $inst ref_name]]} continue
+foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   set pin [get_pins [get_full_name $inst]/ENA]
   set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
   if {$path eq ""} {
