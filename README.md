@@ -22,7 +22,7 @@ Figures are from `make signoff` on a clean checkout of ab0ea07, the release run 
 |---|---|---|---|
 | Main clock | 1.2288 GHz (813.8 ps) | setup +28.1 ps func, +100.8 ps shift; hold +8.7 ps; TNS 0 | setup +31.0 ps func, +125.1 ps shift; hold +8.4 ps; TNS 0 |
 | Port hold | 0 ps minimum delay outside | at least +23.2 ps at every port | at least +23.9 ps |
-| Power | within the specification's budget: 56 mW base, 57 mW final (sign-off goals) | 54.0 mW (1.1: 98.9 mW on the same window) | 54.3 mW (1.1: 99.3 mW) |
+| Power | within the specification's budget: 56 mW base, 57 mW final (sign-off goals) | 54.0 mW (1.1: 98.9 mW on the same window, power check alone on the 1.1 layouts, runs/power_recovery.rst) | 54.3 mW (1.1: 99.3 mW, the same run) |
 | Size | about 48,000 cells, final about 8% more | 44,949 cells synthesized | 50,113 cells (+11.5%) |
 | Throughput | one output every 16/TAPS_PER_CYCLE cycles, tap-cycles per output at most 16 | 8.0 cycles per output at TAPS_PER_CYCLE 2 (bench run `workload`) | 8.0, the same |
 | Records bit-exact to the reference model | the sustained two-channel workload | all 11 bench runs pass on the RTL and on the synthesized and final netlists | all 12 runs pass (correction terms non-trivial in the workload) |
