@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -199,3 +199,73 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - Clock gates on the bank write data, the pair capture, the merge and output data, the block tags and the FIFO rows, each enabled by its group's own load condition and reset, with scan_en as test enable. The pair, merge and output registers are clocked one cycle past their last word, so they keep their zero when not valid and hold the values of a free clock. The bank write data now keep the last written word between writes, which the macro only reads on a write. The trigger queue's slots, the next group, would save 0.7% and were left.
      - Every bench run, equivalence and sign-off's RTL comparison, scan flush, four-state reset check, gate enable timing in sign-off
+   * - E1
+     - Metal fix 1 answers RECORD_MISSES in place of the ERROR that 0x0006 gave. A read of 0x0006 while a coefficient answer (coef_done) arrives in the same cycle cannot happen, but sign-off's equivalence compares next states from matching states, so a merge gate in front of result_rdata that differs from the RTL there fails it.
+     - high
+     - The patch answers RECORD_MISSES through the register map, so coef_done keeps its priority, and the fix decodes coef_done from coef_pending, coef_channel and the channels' coef_done registers. Each answer bit then takes the new term by an OR in front of its register, which is exact in every state.
+     - Sign-off's equivalence and RTL checks, and our equivalence proof, on both fixed layouts
+   * - E2
+     - A set term that decodes only the bits that the channel's codes need (count[3] alone for a full FIFO, two of the three state bits, status[0] for expired) differs from the RTL in unused codes, and equivalence fails.
+     - medium
+     - The fix decodes state 4, header beat 2, status 1 and 2, and a FIFO count of exactly 8 from every bit.
+     - As E1
+   * - E3
+     - A channel's set-term registers lie up to about 100 um apart (the state register of channel 1 at x = 95 um, its header beat and FIFO count near x = 190 um in the base), so a set path runs 110 to 150 um, not about 60 um. The new loads also slow the channels' existing paths.
+     - medium
+     - The state decode is buffered by a spare BUFx4 beside the state register, each gate is taken nearest the drivers of its inputs, and the address, write and reset registers drive the fix through spare buffers. The fix's report gives its new paths and the worst existing paths at SS before sign-off.
+     - The fix's path reports, sign-off slack of both fixed layouts
+   * - E4
+     - A cluster of 6.05 um\ :sup:`2` cannot stand in three rows in a bank channel, whose rows are 7.24 um wide, and adds about one point of the channel's density. In the final revision the trigger queue's centroid falls on a bank.
+     - medium
+     - A cluster takes 6 or 12 narrower rows in a macro channel, and a site on a macro moves to the nearest place where the cluster fits. The region densities are judged with the spares at placement with hold repair.
+     - Floorplan check of both hold trials
+   * - E5
+     - Every spare flip-flop ran on clk, so a fix on the ring_clk side of the crossing or in the ring node had no register.
+     - medium
+     - The ring node's cluster is clocked from ring_clk and stitched into the ring_clk chain.
+     - Floorplan check (spare flops by clock, chains each on one clock), scan flush
+   * - E6
+     - The clearing write brings ring_clk request registers into the new clk flip-flops through their D logic alone. It was not shown that sign-off's qualified crossing accepts that.
+     - medium
+     - None needed if sign-off accepts it. The crossings check passed on the first fixed base layout.
+     - Sign-off crossings of both fixed layouts
+   * - E7
+     - "Reroutes only the touched nets" cannot be shown: the router also moves neighbouring wires, and frozen base_layers holds cells and fill, not wires. A fix must never place, refill, add diodes, resize, swap a threshold voltage, add or remove a tie cell or rename a cell.
+     - medium
+     - The fix stage does none of these. The run record gives the layers whose wires or vias changed, from a comparison of the two DEFs, with sign-off's nets_rerouted, and the sign-off configurations hold every layer that the fix left unchanged.
+     - Sign-off frozen (base_layers, pins, pin order, outline, and the unchanged layers), DEF comparison in the run record
+   * - E8
+     - The register file's part of the fix needs about 40 gates of particular kinds, more than one cluster holds.
+     - low
+     - The fix takes gates from the nearest clusters of each kind. The record gives the spares used and left by kind.
+     - The fix stage's spare list
+   * - E9
+     - The specification gave 9 tie cells a cluster and the floorplan check 8.
+     - low
+     - 8, for 96 tied inputs at 12 each. The specification is corrected.
+     - Floorplan check
+   * - E10
+     - The base revision's strips are judged at 59.6%, not 65%, which the specification did not say for the spares.
+     - low
+     - The specification says so.
+     - Floorplan check of the base hold trial
+   * - E11
+     - The 40 um reach holds only narrowly for the capture unit (35.6 um on the 1.2 placement).
+     - low
+     - None. The reach is measured on each placement with spares.
+     - Floorplan check
+   * - E12
+     - The interface text used "enters the FIFO" both for the cycle in which a beat is written and for the edge at its end, said nothing of a read answered RETRY, and said that every spare output is open while the flip-flops' outputs drive the chains.
+     - low
+     - The text counts cycles from the cycle in which a beat is written, the read must be answered OK, and only the gate outputs are open.
+     - Bench run ``record_misses``
+   * - E13
+     - The spare flip-flops change every chain's length, to which the scan flush must adapt.
+     - low
+     - None needed: the flush finds each chain's length.
+     - Scan flush of every layout with spares and both fixed layouts
+   * - E14
+     - No fault found, by simulation of the RTL: the set edge is the edge at which CHn_BUSY falls, the bit reads 1 one cycle after header beat 0 is first valid with tready held high or low, and in 2,000 random trials of the FIFO with earlier beats and stalls at most eight beats stood ahead of header beat 2. By reasoning: access_valid taken from the register file gate's enable without the reset, set against clear in the same cycle, both channels at once, each reset alone and a read right after the last beat.
+     - none
+     - None needed
+     - Bench run ``record_misses``

@@ -434,7 +434,7 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
      - ID
      - RO
      - see fields
-     - Block identification: 0x5A524501 in the base revision, 0x5A524502 in the final revision
+     - Block identification. [31:8] 0x5A5245, [7:4] the number of metal fixes of the revision, [3:0] the revision: 1 base, 2 final. 0x5A524501 and 0x5A524502 without metal fix 1, 0x5A524511 and 0x5A524512 with it (Record misses, below)
    * - 0x0001
      - CONFIG
      - RO
@@ -460,6 +460,11 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
      - RW
      - 0
      - [15:0] TIME_LOAD[47:32]
+   * - 0x0006
+     - RECORD_MISSES
+     - RW1C
+     - 0
+     - [0] CH0_EXPIRED, [1] CH1_EXPIRED, [2] CH0_INVALID, [3] CH1_INVALID, [31:4] reserved. Metal fix 1 only (Record misses, below)
    * - 0x0010 + 4n
      - CHn_OFFSET
      - RW
@@ -507,6 +512,19 @@ A channel is busy (STATUS.CHn_BUSY) from the cycle it takes an event until the l
 
 Disabling a channel (CHn_EN to 0) lets it finish its record, and it then takes no new event.
 
+Record misses
+~~~~~~~~~~~~~
+
+RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. It is metal fix 1 of each revision: the base and the final revision each exist without it (ID 0x5A524501 and 0x5A524502, where 0x0006 is outside the map and refused with ERROR) and with it (ID 0x5A524511 and 0x5A524512). Software tells them apart by ID[7:4], which is 0 without the fix and 1 with it, and by ID[3:0], which names the revision. Everything else in this document holds for all four.
+
+* Set. CHn_EXPIRED is set when channel n sends a record with status expired (1), CHn_INVALID when it sends one with status invalid (2). A normal record sets nothing. The bit is set at the rising clk edge that ends the cycle in which the record's third header beat (the beat with tlast) is written into the channel's output FIFO. STATUS.CHn_BUSY falls for that record at the same edge, so a read of STATUS that shows the channel idle after such a record is never followed by a read of RECORD_MISSES without its bit.
+* On the replay port. Take cycle w as the cycle in which header beat 0 is written into the FIFO. When no earlier beat of the channel is waiting in the FIFO or on the port at that time, header beat 0 is valid on the port from cycle w+2, header beat 2 is written in cycle w+2, and the bit reads 1 from cycle w+3, one cycle after header beat 0 is first valid. With tready held high the bit is then 1 from the cycle in which header beat 1 is valid, one cycle before header beat 2. With tready held low it is 1 from the second cycle in which header beat 0 waits on the port. With beats of an earlier record still waiting, header beat 2 is written only when the FIFO has room. The bit then reads 1 from the cycle before header beat 2 is first valid at the latest, and never while more than eight beats (seven in the FIFO and one on the port) stand ahead of header beat 2.
+* Last beat to read. No wait is needed. The bit is set at least one cycle before the record's last beat can be accepted on the port, so a read whose request header is on ring_in at any ring_clk edge after the clk edge at which that beat is accepted (tvalid and tready both 1), and which is answered OK, reads the bit as 1, unless software has cleared it or rst_n has been asserted since.
+* Hold and clear. A bit stays 1 until software writes 1 to it. A write of 0 leaves a bit unchanged, and the written values of [31:4] are ignored. A write is answered OK and its response echoes the write data, as for every register. A read is answered OK with the four bits in [3:0] and zero in [31:4], and does not change them.
+* Set and clear in the same cycle. The set wins: a write of 1 to a bit that is set at the clk edge at which the write takes effect leaves the bit 1, so no record is lost between a read and the clearing write. A record whose bit was already 1 is not counted: the bit says that at least one such record was sent since the last clear.
+* Both channels. The four bits are independent. Both channels, or both statuses of different channels, may set their bits at the same clk edge, and both bits are then 1.
+* Reset. rst_n clears the four bits, with every other register of the clk domain. A read or write of RECORD_MISSES while the clk domain is in reset is answered RETRY and has no effect, as for every register (Resets, above). The first access after the clk domain leaves reset reads 0, unless a record has been sent since. ring_rst_n leaves the bits unchanged.
+
 Where requests meet
 -------------------
 
@@ -532,6 +550,10 @@ Where requests meet
      - A term write answered with OK before the event's transfer on trig applies to that event's record. A term write whose request header is sent after the record's first header beat has left never applies to it. Between the two, the record gets either the old or the new terms, the same for all its data beats.
    * - Channel disable during a record
      - The record completes. No new event is taken.
+   * - A record sets a RECORD_MISSES bit at the clk edge at which a write of 1 clears it (metal fix 1)
+     - The bit stays 1. The set wins.
+   * - Both channels end header-only records at the same clk edge (metal fix 1)
+     - Both channels' bits are set.
    * - Ring access while the clk domain is in reset
      - Answered RETRY, no effect.
    * - Ring access during ring_rst_n

@@ -201,6 +201,60 @@ The four coefficient macros stand as two facing pairs along the north edge at th
 
 Because most logic lies outside the band, the floorplan check holds each region (the band channels, the north strip and the east strip) to its own density budget, below 65% at the final drop, and each channel keeps room for the correction logic of the final drop (R9). Halos, channel widths and exact positions are set by the floorplan script, which places the macros by query from this arrangement.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which needs about 60 gates and 4 flip-flops, and from a typical fix of that kind, which touches one or two register groups. The plan is 20 clusters of 50 cells each, 1,000 cells and about 120 um\ :sup:`2`, 1.6% of the placed scan netlist's cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - SDFHx1 (scan flip-flop)
+     - 4
+     - A new register bit. On the clock tree and on a scan chain (below)
+   * - INVx2
+     - 4
+     - Polarity, and the select of a multiplexer
+   * - BUFx4
+     - 2
+     - A long new net, or a hold delay
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - Decode and gating
+   * - NAND3x1, NOR3x1
+     - 3 each
+     - Address and state decode
+   * - AND2x2, OR2x2
+     - 3 each
+     - Gating and merging into an existing register input
+   * - AO21x1, OA21x2
+     - 2 each
+     - Set and clear terms of a register bit
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - Two-term selects
+   * - AO22x1
+     - 2
+     - A multiplexer with one inverter: the kit has no MUX2 cell
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - Compare and parity
+   * - TIELOx1
+     - 8
+     - Ties for the 96 spare inputs, at most 12 each
+
+The gates are x1 and x2 cells, since the flow bars the weaker xp cells, and each cluster has two BUFx4 for a net that crosses the die. Every spare input is tied low through a TIELOx1 of its own cluster, and every gate output is left open. A tie cell drives at most 12 inputs, all within its cluster, so its net stays a few microns long and a fix frees an input by cutting one short branch.
+
+The clusters follow the data flow. The register groups that a late fix most likely touches are listed: the register crossing, the register file, the ring node, each channel's status and header registers (state, status, header beat and event), the trigger queue, the capture unit and each output FIFO. The flow places one cluster at the register centroid of each listed group, and then adds clusters one at a time at the listed register that lies farthest from every cluster so far, until there are 20. Every register of a listed group must then lie within 40 um (Manhattan) of a cluster's centre. On the release 1.2 placements the capture unit, which spans the bank band, is the farthest group at about 35 um. Each cluster is laid out as a block of three rows around its site, or of 6 or 12 narrower rows in a macro channel, moved to the nearest place where it fits clear of the macros' halos, and legalized with the rest. Clusters in a bank channel count against the channel's density budget like any other cell.
+
+The spare flip-flops are placed before the clock tree, so the tree balances them with the other flip-flops and a fix that uses one changes no clock net. The ring node's cluster is clocked from ring_clk and the 19 others from clk, so a fix on either side of the register crossing has flip-flops of its clock. The flip-flops are stitched into the scan chains by location with the others, the ring node's into the ring_clk chain, with D tied low. A flip-flop that a fix takes into use stays on its chain, so the fix loses no scan coverage and needs no chain change. The spares add five flip-flops to each clk chain and four to the ring_clk chain. The spare gates are kept from repair and sizing (dont_touch). The flip-flops are not, since the tree builder must connect them.
+
+Utilization is given with and without the spares. The region density budgets of R9 count them: 65% for the channels and, in the base revision, 59.6% for the strips, which keeps room for the final revision's logic.
+
 Pins
 ~~~~
 
@@ -297,6 +351,23 @@ Size and placement
 ~~~~~~~~~~~~~~~~~~
 
 The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The final unit is a little smaller, because whole products need 64 bits of stage 2 where the partial products needed 98, and the term copy replaces the trial's own per-cycle copy: 700 flip-flops in all, 128 in the register file and 286 in each channel (222 in the unit and the 64-bit copy of the terms). The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. Each unit sits in the data flow between its channel's resampler and output FIFO, so the placer puts its registers beside the channel's output registers near the east pins and spreads its logic from there over the east and north strips. What crowds the bank channels is the higher utilization itself: uncapped, the placer fills them to 57% like every other region, and hold repair then takes them to 65%, the edge of their budget (R9). So in the final revision the bank channels get a density cap of 90% during global placement, which keeps them at the base's 58 to 60% after hold repair (run record, Final revision). Every region is held below 65%, judged on the placement with hold repair, as for the base.
+
+Metal fix 1
+-----------
+
+Metal fix 1 adds RECORD_MISSES (interface document, Record misses) and the fix count in ID to each revision, on the metal and via masks alone, from the spare cells of the revision's base layers. The RTL of each revision gains the change as one patch in eco/ (eco/record_misses.patch for the base, eco/record_misses_final.patch on top of the final revision's patch), applied by make to a copy, so the revisions without the fix still build from the same checkout.
+
+In the RTL the change is small. Each channel flags the cycle in which the third header beat of an expired or invalid record is written into its FIFO (the same condition that ends its header state). The register file maps RECORD_MISSES at 0x0006 like any other register, clears its bits on a write of 1, and holds them on the free-running clk, because the channels set them in any cycle. ID gains the fix count in [7:4].
+
+At the gate level the fix adds logic beside the existing cones and changes only the D inputs of six registers:
+
+* result_rdata[3:0] and result_rdata[4] of the crossing: an AO21 in front of each ORs the new read data into the old input, which enters at the gate's fastest pin. The read of 0x0006 or 0x0000 is decoded from the crossing's request registers, qualified by access_valid and by coef_done, which keeps its priority over the register file.
+* result_status[1]: an AND clears ERROR for an access to 0x0006.
+* Four spare flip-flops for the bits: reset, else set, else cleared by a write of 1, else held.
+
+access_valid is taken from the enable of the register file's clock gate, which is access_valid or the register file's reset, together with the reset register. Each set term decodes state 4, header beat 2, a FIFO count other than 8 and the status exactly, from the channel's own registers. The decodes are exact in every code, used or not, so the fixed layout is equal to the patched RTL from every matching state. The state register stands up to 100 um from the other set-term registers, so its decode is buffered by a spare BUFx4 next to it. Each gate is taken from the nearest cluster that has a free spare of its kind, nearest the drivers of its inputs, and the merge gates nearest their registers. The fix's new paths at SS are the request registers to the answer registers and to the new flip-flops (within the crossing's one-period delay limit), the channels' registers to the new flip-flops, and the new flip-flops to the answer registers.
+
+The fix stage of the flow makes the change on each revision's signed-off routed layout: it finds nets by the names of the registers that drive or load them and spares by kind and distance, connects them, removes the wires of the nets whose pins changed, and routes them again. No cell is added, removed, moved or resized, and no tie cell, fill or diode is added. Sign-off holds the base layers and every metal layer that the fix leaves unchanged (frozen), and its equivalence and RTL checks compare the fixed layout with the patched RTL. The spare flip-flops keep their layout names, so our own equivalence proof pairs them with the RTL's registers through a map that the fix stage writes.
 
 Test
 ----
