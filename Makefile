@@ -6,7 +6,9 @@ TAPS_PER_CYCLE ?= 2
 # Revisions
 # The base revision builds from the checkout. The final revision builds from a copy of its RTL,
 # testbench and design.json with eco/final.patch applied (make final-source), in build/final.
-# Any target of the final revision is reached as final-TARGET.
+# Metal fix 1 of each (eco1, final_eco1) is a further copy with eco/record_misses.patch or
+# eco/record_misses_final.patch, laid out by rewiring its parent's routed layout.
+# Any target of another revision is reached as final-TARGET, eco1-TARGET or final-eco1-TARGET.
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD  := build
@@ -18,8 +20,22 @@ BUILD  := build/final
 DESIGN := $(BUILD)/design.json
 SOURCE := $(BUILD)/source
 CONFIG := signoff/$(TOP)_final.toml
+else ifeq ($(REVISION),eco1)
+BUILD  := build/eco1
+DESIGN := $(BUILD)/design.json
+SOURCE := $(BUILD)/source
+CONFIG := signoff/$(TOP)_eco1.toml
+FIX_PARENT := base
+FIX_PARENT_LAYOUT := build/layout
+else ifeq ($(REVISION),final_eco1)
+BUILD  := build/final_eco1
+DESIGN := $(BUILD)/design.json
+SOURCE := $(BUILD)/source
+CONFIG := signoff/$(TOP)_final_eco1.toml
+FIX_PARENT := final
+FIX_PARENT_LAYOUT := build/final/layout
 else
-$(error REVISION is base or final, not $(REVISION))
+$(error REVISION is base, final, eco1 or final_eco1, not $(REVISION))
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -91,11 +107,13 @@ validate:
 signoff:
 	scripts/signoff.sh
 
-# Hand-off views of both revisions, from their signed-off layouts
+# Hand-off views of every revision, from their signed-off layouts
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory final-handoff-views
+	$(MAKE) --no-print-directory eco1-handoff-views
+	$(MAKE) --no-print-directory final-eco1-handoff-views
 
 # Protocol models, outside CI
 model:
@@ -104,7 +122,7 @@ model:
 # Final revision
 # The copy is made afresh whenever the base sources or the patch change. Paths in the copy's
 # design.json are given from the checkout's root, as sign-off reads them.
-FINAL_INPUTS := eco/final.patch design.json $(shell git ls-files rtl tb 2>/dev/null)
+FINAL_INPUTS := eco/final.patch design.json scripts/source_design.py $(shell git ls-files rtl tb 2>/dev/null)
 
 .PHONY: final-source
 final-source: build/final/design.json
@@ -114,22 +132,55 @@ build/final/design.json: $(FINAL_INPUTS)
 	mkdir -p build/final/source
 	cp -r rtl tb design.json build/final/source/
 	patch -d build/final/source -p1 --no-backup-if-mismatch --quiet < eco/final.patch
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
-	  d["model"] = sys.argv[2] + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  build/final/source/design.json build/final/source/ $@
+	python3 scripts/source_design.py build/final/source $@
 
-# After an edit of the copy, its difference from the checkout becomes the patch again.
-.PHONY: final-patch
+# After an edit of a copy, its difference from the sources it was made from becomes the patch
+# again: original folder, copy, patch.
+define source_patch
+	rm -rf $(dir $(2))patch
+	mkdir -p $(dir $(2))patch/a $(dir $(2))patch/b
+	cp -r $(addprefix $(1)/,rtl tb design.json) $(dir $(2))patch/a/
+	cp -r $(addprefix $(2)/,rtl tb design.json) $(dir $(2))patch/b/
+	cd $(dir $(2))patch && { diff -ruN a b > raw.patch; test $$? -le 1; }
+	sed -E '/^(---|\+\+\+) /s/\t.*$$$$//' $(dir $(2))patch/raw.patch > $(3)
+endef
+
+.PHONY: final-patch eco1-patch final-eco1-patch
 final-patch:
-	rm -rf build/final/patch
-	mkdir -p build/final/patch/a build/final/patch/b
-	cp -r rtl tb design.json build/final/patch/a/
-	cp -r build/final/source/rtl build/final/source/tb build/final/source/design.json build/final/patch/b/
-	cd build/final/patch && { diff -ruN a b > raw.patch; test $$? -le 1; }
-	sed -E '/^(---|\+\+\+) /s/\t.*$$//' build/final/patch/raw.patch > eco/final.patch
+	$(call source_patch,.,build/final/source,eco/final.patch)
+
+eco1-patch:
+	$(call source_patch,.,build/eco1/source,eco/record_misses.patch)
+
+final-eco1-patch:
+	$(call source_patch,build/final/source,build/final_eco1/source,eco/record_misses_final.patch)
+
+# Metal fix 1 of each revision
+ECO1_INPUTS := eco/record_misses.patch $(FINAL_INPUTS)
+
+build/eco1/design.json: $(ECO1_INPUTS)
+	rm -rf build/eco1/source
+	mkdir -p build/eco1/source
+	cp -r rtl tb design.json build/eco1/source/
+	patch -d build/eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses.patch
+	python3 scripts/source_design.py build/eco1/source $@
+
+build/final_eco1/design.json: eco/record_misses_final.patch build/final/design.json
+	rm -rf build/final_eco1/source
+	mkdir -p build/final_eco1/source
+	cp -r build/final/source/rtl build/final/source/tb build/final/source/design.json build/final_eco1/source/
+	patch -d build/final_eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses_final.patch
+	python3 scripts/source_design.py build/final_eco1/source $@
+
+.PHONY: eco1-source final-eco1-source
+eco1-source: build/eco1/design.json
+final-eco1-source: build/final_eco1/design.json
+
+final-eco1-%: build/final_eco1/design.json
+	@$(MAKE) --no-print-directory REVISION=final_eco1 $*
+
+eco1-%: build/eco1/design.json
+	@$(MAKE) --no-print-directory REVISION=eco1 $*
 
 final-%: build/final/design.json
 	@$(MAKE) --no-print-directory REVISION=final $*

@@ -237,12 +237,12 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - E8
      - The register file's part of the fix needs about 40 gates of particular kinds, more than one cluster holds.
      - low
-     - The fix takes gates from the nearest clusters of each kind. The record gives the spares used and left by kind.
+     - The register crossing gets a second cluster beside the first, each cluster holds three AO21 for the merges into existing register inputs, and the fix takes each gate from the nearest cluster with a free spare of its kind. The record gives the spares used and left by kind.
      - The fix stage's spare list
    * - E9
      - The specification gave 9 tie cells a cluster and the floorplan check 8.
      - low
-     - 8, for 96 tied inputs at 12 each. The specification is corrected.
+     - One number in both, at most 12 inputs a tie: 9 ties for the 99 inputs of a cluster once a third AO21 was added.
      - Floorplan check
    * - E10
      - The base revision's strips are judged at 59.6%, not 65%, which the specification did not say for the spares.
@@ -269,3 +269,14 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - none
      - None needed
      - Bench run ``record_misses``
+   * - E15
+     - The testbench of metal fix 1, written from the interface document by someone who had not written the RTL, could not see at the ports whether a set or a clearing write in the same clk cycle wins: a register file where the clear wins passed every bench run.
+     - medium
+     - An assertion in the register file (set_wins) checks at every set that the bit is 1 in the next cycle. The bench's sweep of clearing writes across a record's set meets such cycles, and the assertion failed there on that register file.
+     - Runs ``record_misses`` (assertion set_wins, in our simulator's runs), equivalence of both fixed layouts
+   * - E16
+     - The same bench found four places where the text of Record misses left a reading open: at which point of an access a register is sampled, how the port shows that nothing earlier is waiting, whether "more than eight beats" counts the beat on the port, and that one time mark expiring two waiting records sets the two channels' bits one cycle apart.
+     - low
+     - The text gives the sampling point, the port condition and the count. The two bits one cycle apart are allowed by the text and were left.
+     - Runs ``record_misses`` and ``misses_stalls``
+

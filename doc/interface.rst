@@ -518,8 +518,9 @@ Record misses
 RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. It is metal fix 1 of each revision: the base and the final revision each exist without it (ID 0x5A524501 and 0x5A524502, where 0x0006 is outside the map and refused with ERROR) and with it (ID 0x5A524511 and 0x5A524512). Software tells them apart by ID[7:4], which is 0 without the fix and 1 with it, and by ID[3:0], which names the revision. Everything else in this document holds for all four.
 
 * Set. CHn_EXPIRED is set when channel n sends a record with status expired (1), CHn_INVALID when it sends one with status invalid (2). A normal record sets nothing. The bit is set at the rising clk edge that ends the cycle in which the record's third header beat (the beat with tlast) is written into the channel's output FIFO. STATUS.CHn_BUSY falls for that record at the same edge, so a read of STATUS that shows the channel idle after such a record is never followed by a read of RECORD_MISSES without its bit.
-* On the replay port. Take cycle w as the cycle in which header beat 0 is written into the FIFO. When no earlier beat of the channel is waiting in the FIFO or on the port at that time, header beat 0 is valid on the port from cycle w+2, header beat 2 is written in cycle w+2, and the bit reads 1 from cycle w+3, one cycle after header beat 0 is first valid. With tready held high the bit is then 1 from the cycle in which header beat 1 is valid, one cycle before header beat 2. With tready held low it is 1 from the second cycle in which header beat 0 waits on the port. With beats of an earlier record still waiting, header beat 2 is written only when the FIFO has room. The bit then reads 1 from the cycle before header beat 2 is first valid at the latest, and never while more than eight beats (seven in the FIFO and one on the port) stand ahead of header beat 2.
+* On the replay port. Take cycle w as the cycle in which header beat 0 is written into the FIFO. When no earlier beat of the channel is waiting in the FIFO or on the port at that time, which the port shows as tvalid low in the two cycles before header beat 0 is first valid, header beat 0 is valid on the port from cycle w+2, header beat 2 is written in cycle w+2, and the bit reads 1 from cycle w+3, one cycle after header beat 0 is first valid. With tready held high the bit is then 1 from the cycle in which header beat 1 is valid, one cycle before header beat 2. With tready held low it is 1 from the second cycle in which header beat 0 waits on the port. With beats of an earlier record still waiting, header beat 2 is written only when the FIFO has room. The bit then reads 1 from the cycle before header beat 2 is first valid at the latest, and never while nine or more beats that have not been accepted stand ahead of header beat 2 (at the set, at most seven wait in the FIFO beside it and one on the port).
 * Last beat to read. No wait is needed. The bit is set at least one cycle before the record's last beat can be accepted on the port, so a read whose request header is on ring_in at any ring_clk edge after the clk edge at which that beat is accepted (tvalid and tready both 1), and which is answered OK, reads the bit as 1, unless software has cleared it or rst_n has been asserted since.
+* Sampling. Every register, RECORD_MISSES and STATUS alike, is read in the clk cycle in which the access reaches the register file, so two reads see the clk domain at the same point of their accesses.
 * Hold and clear. A bit stays 1 until software writes 1 to it. A write of 0 leaves a bit unchanged, and the written values of [31:4] are ignored. A write is answered OK and its response echoes the write data, as for every register. A read is answered OK with the four bits in [3:0] and zero in [31:4], and does not change them.
 * Set and clear in the same cycle. The set wins: a write of 1 to a bit that is set at the clk edge at which the write takes effect leaves the bit 1, so no record is lost between a read and the clearing write. A record whose bit was already 1 is not counted: the bit says that at least one such record was sent since the last clear.
 * Both channels. The four bits are independent. Both channels, or both statuses of different channels, may set their bits at the same clk edge, and both bits are then 1.
