@@ -5,9 +5,12 @@
 source [file dirname [info script]]/../flow/setup.tcl
 
 # The final revision (CHECK_REVISION=final) carries the correction logic in the same outline.
+# Metal fix 1 of either (eco1, final_eco1) is its parent's layout with some spares in use.
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-if {$revision ni {base final}} { error "CHECK_REVISION $revision, not base or final" }
-set target_util [expr {$revision eq "final" ? 0.55 : 0.51}]
+if {$revision ni {base final eco1 final_eco1}} { error "CHECK_REVISION $revision, not base, final, eco1 or final_eco1" }
+set final_logic [expr {$revision in {final final_eco1}}]
+set metal_fix [expr {$revision in {eco1 final_eco1}}]
+set target_util [expr {$final_logic ? 0.55 : 0.51}]
 set target_aspect 1.4
 set util_tolerance 0.02
 set aspect_tolerance 0.1
@@ -19,6 +22,42 @@ set pin_layers {M4 M5 M6 M7}
 set top_signal_layer M7
 set chains 16
 set ring_chain 15
+
+# Spare cells: clusters, contents a cluster, ties, and the reach from each listed register group
+set spare_clusters 21
+set spare_plan {
+  SDFHx1_ASAP7_75t_R 4
+  INVx2_ASAP7_75t_R 6
+  BUFx4_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4
+  NAND3x1_ASAP7_75t_R 4
+  NOR3x1_ASAP7_75t_R 4
+  AND2x2_ASAP7_75t_R 4
+  OR2x2_ASAP7_75t_R 3
+  AO21x1_ASAP7_75t_R 3
+  OA21x2_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 3
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 10
+}
+set spare_tie_fanout 12
+set spare_reach 40.0
+set spare_spread 15.0
+set spare_groups {
+  "register crossing" {^u_ring\.u_bridge\.(?!u_regs\.)}
+  "register file"    {^u_ring\.u_bridge\.u_regs\.}
+  "ring node"        {^u_ring\.(?!u_bridge\.)}
+  "channel 0 header" {^u_channel0\.(state|status|header_beat|event_)}
+  "channel 1 header" {^u_channel1\.(state|status|header_beat|event_)}
+  "trigger queue"    {^u_trigger\.}
+  "capture"          {^u_capture\.}
+  "output FIFO 0"    {^u_channel0\.u_stream_out\.}
+  "output FIFO 1"    {^u_channel1\.u_stream_out\.}
+}
 
 set failures {}
 proc fail {message} {
@@ -137,6 +176,158 @@ if {[info exists ::env(CHECK_SCAN_DEF)]} {
   } else {
     pass $message
   }
+  set spare_area 0.0
+  foreach inst $cells {
+    if {[regexp {^spare\d+_} [$inst getName]]} { set spare_area [expr {$spare_area + [um2 [[$inst getMaster] getArea]]}] }
+  }
+  set util [expr {($scan_area + $spare_area) / $free}]
+  set message [format "scan netlist with %.1f um2 of spares, utilization %.1f%%" $spare_area [expr {100 * $util}]]
+  if {abs($util - $target_util) > $util_tolerance} {
+    fail "$message, target [expr {100 * $target_util}]%"
+  } else {
+    pass $message
+  }
+}
+
+# Spare clusters
+proc centre {inst} {
+  lassign [box $inst] x0 y0 x1 y1
+  list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]
+}
+set clusters [dict create]
+foreach inst $cells {
+  if {[regexp {^spare(\d+)_} [$inst getName] -> number]} { dict lappend clusters $number $inst }
+}
+if {[dict size $clusters] != $spare_clusters} {
+  fail "[dict size $clusters] spare clusters, plan $spare_clusters"
+} else {
+  pass "$spare_clusters spare clusters"
+}
+# A spare is in use once an input leaves its cluster's ties or a gate output drives a net.
+proc spare_in_use {inst cluster} {
+  set master [[$inst getMaster] getName]
+  if {[string match TIELO* $master]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] in {CLK SE SI} || $net eq "NULL"} continue
+      set tie ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set tie [[$other getInst] getName] }
+      }
+      if {![regexp "^spare${cluster}_tie_" $tie]} { return 1 }
+    } elseif {![string match SDFH* $master] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+set in_use [dict create]
+set wrong_contents {}
+set scattered {}
+set untied 0
+set overloaded 0
+set driven_outputs 0
+set centres {}
+dict for {cluster insts} $clusters {
+  set counts [dict create]
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+    lassign [centre $inst] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set middle [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+  lappend centres $middle
+  foreach {master count} $spare_plan {
+    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$found != $count} { lappend wrong_contents "spare$cluster $master $found" }
+  }
+  if {[dict size $counts] != [dict size $spare_plan]} { lappend wrong_contents "spare$cluster holds other cells" }
+  foreach inst $insts {
+    lassign [centre $inst] ix iy
+    if {abs($ix - [lindex $middle 0]) + abs($iy - [lindex $middle 1]) > $spare_spread} { lappend scattered [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if {[spare_in_use $inst $cluster]} {
+      dict incr in_use $master
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$pin in {CLK SE SI}} {
+          if {$net eq "NULL"} { incr untied }
+          continue
+        }
+        # Every other input on a tie of its own cluster
+        set tie ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set tie [[$other getInst] getName] }
+          }
+        }
+        if {![regexp "^spare${cluster}_tie_" $tie]} { incr untied }
+      } elseif {[string match TIELO* $master]} {
+        if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout} { incr overloaded }
+      } elseif {![string match SDFH* $master] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        incr driven_outputs
+      }
+    }
+  }
+}
+if {[llength $wrong_contents]} {
+  fail "[llength $wrong_contents] spare counts off the plan, such as [lrange $wrong_contents 0 4]"
+} elseif {[dict size $clusters]} {
+  pass "every spare cluster holds the planned cells"
+}
+if {[llength $scattered]} {
+  fail "[llength $scattered] spares more than $spare_spread um from their cluster's centre, such as [lrange $scattered 0 4]"
+} elseif {[dict size $clusters]} {
+  pass "every spare within $spare_spread um of its cluster's centre"
+}
+set used [tcl::mathop::+ 0 {*}[dict values $in_use]]
+if {$metal_fix} {
+  puts "note $used spares in use: [lsort [dict keys $in_use]]"
+  dict for {master count} $in_use { puts [format "note   %-22s %3d" $master $count] }
+} elseif {$used} {
+  fail "$used spares in use before any metal fix"
+}
+if {$untied} { fail "$untied free spare inputs not tied low in their cluster, or spare flop pins open" } elseif {[dict size $clusters]} {
+  pass "every free spare input tied low in its own cluster"
+}
+if {$overloaded} { fail "$overloaded spare tie cells open or above $spare_tie_fanout loads" } elseif {[dict size $clusters]} {
+  pass "every spare tie holds at most $spare_tie_fanout inputs"
+}
+if {$driven_outputs} { fail "$driven_outputs spare gate outputs drive a net" } elseif {[dict size $clusters]} {
+  pass "every free spare gate output open"
+}
+set group_points [dict create]
+foreach inst $cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach {group pattern} $spare_groups {
+    if {[regexp $pattern [$inst getName]]} {
+      dict lappend group_points $group [centre $inst]
+      break
+    }
+  }
+}
+foreach {group pattern} $spare_groups {
+  if {![dict exists $group_points $group]} { fail "spare group '$group' has no registers"; continue }
+  set reach 0.0
+  foreach point [dict get $group_points $group] {
+    set nearest Inf
+    foreach middle $centres {
+      set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $middle 0]) + abs([lindex $point 1] - [lindex $middle 1]))}]
+    }
+    set reach [expr {max($reach, $nearest)}]
+  }
+  set message [format "spare reach from %s %.1f um" $group $reach]
+  if {$reach > $spare_reach} { fail "$message, plan $spare_reach um" } else { pass $message }
 }
 
 # Threshold voltages: SLVT cells, by count, of every standard cell but fillers and taps
@@ -243,7 +434,7 @@ foreach region $regions {
   lappend measured [list $name [um2 $used] [um2 $row_area]]
 }
 set strip_rows [expr {[lindex $measured end-2 2] + [lindex $measured end-1 2]}]
-set strip_budget [expr {$revision eq "final" ? $final_region_limit
+set strip_budget [expr {$final_logic ? $final_region_limit
                         : $final_region_limit - $final_growth * $cell_area / $strip_rows}]
 puts [format "%-24s %10s %10s %8s %8s" region "cells um2" "rows um2" density budget]
 foreach entry $measured {
@@ -404,6 +595,21 @@ if {$open_si == [llength $flops]} {
   set total [tcl::mathop::+ {*}$lengths]
   if {$total != [llength $flops]} { fail "chains hold $total of [llength $flops] scan flops" }
   pass "chains of [join $lengths { }] flops, each on one clock"
+}
+
+# Spare flops by clock: the ring node's clusters on ring_clk, the others on clk
+set spare_clocks [dict create]
+foreach flop $flops {
+  if {[regexp {^spare\d+_} [$flop getName]]} { dict incr spare_clocks [clock_port [[$flop findITerm CLK] getNet]] }
+}
+if {[dict size $clusters]} {
+  set ring [expr {[dict exists $spare_clocks ring_clk] ? [dict get $spare_clocks ring_clk] : 0}]
+  set message "spare flops on clocks: $spare_clocks"
+  if {$ring == 0 || [dict size $spare_clocks] != 2} {
+    fail "$message, plan some on ring_clk for the ring node and the rest on clk"
+  } else {
+    pass $message
+  }
 }
 
 if {[llength $failures]} {

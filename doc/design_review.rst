@@ -237,12 +237,12 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - E8
      - The register file's part of the fix needs about 40 gates of particular kinds, more than one cluster holds.
      - low
-     - The register crossing gets a second cluster beside the first, each cluster holds three AO21 for the merges into existing register inputs, and the fix takes each gate from the nearest cluster with a free spare of its kind. The record gives the spares used and left by kind.
+     - The register crossing gets a second cluster beside the first, and each cluster holds the fix's register-file share of each kind but a few (six inverters, four NAND3, four NOR3, four AND2, three AO21, three AO22). The fix takes the gates that end timing paths first, nearest their loads, and the rest from the nearest cluster with a free spare of the kind. The record gives the spares used and left by kind.
      - The fix stage's spare list
    * - E9
      - The specification gave 9 tie cells a cluster and the floorplan check 8.
      - low
-     - One number in both, at most 12 inputs a tie: 9 ties for the 99 inputs of a cluster once a third AO21 was added.
+     - One number in both, at most 12 inputs a tie: 10 ties for the 113 inputs of a cluster once the cluster was sized for the fix (E8).
      - Floorplan check
    * - E10
      - The base revision's strips are judged at 59.6%, not 65%, which the specification did not say for the spares.

@@ -204,7 +204,7 @@ Because most logic lies outside the band, the floorplan check holds each region 
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which needs about 60 gates and 4 flip-flops, and from a typical fix of that kind, which touches one or two register groups. The plan is 20 clusters of 50 cells each, 1,000 cells and about 120 um\ :sup:`2`, 1.6% of the placed scan netlist's cell area:
+From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which needs about 75 gates and 4 flip-flops, most of them at the register crossing, and from a typical fix of that kind, which touches one or two register groups. The plan is 21 clusters of 59 cells each, 1,239 cells and 143.6 um\ :sup:`2`, 1.9% of the placed scan netlist's cell area:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ From release 1.3 both revisions carry spare cells in their base layers, so that 
      - 4
      - A new register bit. On the clock tree and on a scan chain (below)
    * - INVx2
-     - 4
+     - 6
      - Polarity, and the select of a multiplexer
    * - BUFx4
      - 2
@@ -226,32 +226,38 @@ From release 1.3 both revisions carry spare cells in their base layers, so that 
      - 4 each
      - Decode and gating
    * - NAND3x1, NOR3x1
-     - 3 each
+     - 4 each
      - Address and state decode
-   * - AND2x2, OR2x2
-     - 3 each
-     - Gating and merging into an existing register input
-   * - AO21x1, OA21x2
-     - 2 each
+   * - AND2x2
+     - 4
+     - Gating
+   * - OR2x2
+     - 3
+     - Merging two terms
+   * - AO21x1
+     - 3
+     - A term ORed into an existing register input
+   * - OA21x2
+     - 2
      - Set and clear terms of a register bit
    * - AOI22x1, OAI22x1
      - 2 each
      - Two-term selects
    * - AO22x1
-     - 2
+     - 3
      - A multiplexer with one inverter: the kit has no MUX2 cell
    * - XOR2x1, XNOR2x1
      - 1 each
      - Compare and parity
    * - TIELOx1
-     - 8
-     - Ties for the 96 spare inputs, at most 12 each
+     - 10
+     - Ties for the 113 spare inputs, at most 12 each
 
 The gates are x1 and x2 cells, since the flow bars the weaker xp cells, and each cluster has two BUFx4 for a net that crosses the die. Every spare input is tied low through a TIELOx1 of its own cluster, and every gate output is left open. A tie cell drives at most 12 inputs, all within its cluster, so its net stays a few microns long and a fix frees an input by cutting one short branch.
 
-The clusters follow the data flow. The register groups that a late fix most likely touches are listed: the register crossing, the register file, the ring node, each channel's status and header registers (state, status, header beat and event), the trigger queue, the capture unit and each output FIFO. The flow places one cluster at the register centroid of each listed group, and then adds clusters one at a time at the listed register that lies farthest from every cluster so far, until there are 20. Every register of a listed group must then lie within 40 um (Manhattan) of a cluster's centre. On the release 1.2 placements the capture unit, which spans the bank band, is the farthest group at about 35 um. Each cluster is laid out as a block of three rows around its site, or of 6 or 12 narrower rows in a macro channel, moved to the nearest place where it fits clear of the macros' halos, and legalized with the rest. Clusters in a bank channel count against the channel's density budget like any other cell.
+The clusters follow the data flow. The register groups that a late fix most likely touches are listed: the register crossing, the register file, the ring node, each channel's status and header registers (state, status, header beat and event), the trigger queue, the capture unit and each output FIFO. The flow places one cluster at the register centroid of each listed group and a second one beside the register crossing, which every fix of the register map passes, and then adds clusters one at a time at the listed register that lies farthest from every cluster so far, until there are 21. Every register of a listed group must then lie within 40 um (Manhattan) of a cluster's centre. On the release 1.2 placements the capture unit, which spans the bank band, is the farthest group at about 35 um. Each cluster is laid out as a block of three rows around its site, or of 6 or 12 narrower rows in a macro channel, moved to the nearest place where it fits clear of the macros' halos, and legalized with the rest. Clusters in a bank channel count against the channel's density budget like any other cell.
 
-The spare flip-flops are placed before the clock tree, so the tree balances them with the other flip-flops and a fix that uses one changes no clock net. The ring node's cluster is clocked from ring_clk and the 19 others from clk, so a fix on either side of the register crossing has flip-flops of its clock. The flip-flops are stitched into the scan chains by location with the others, the ring node's into the ring_clk chain, with D tied low. A flip-flop that a fix takes into use stays on its chain, so the fix loses no scan coverage and needs no chain change. The spares add five flip-flops to each clk chain and four to the ring_clk chain. The spare gates are kept from repair and sizing (dont_touch). The flip-flops are not, since the tree builder must connect them.
+The spare flip-flops are placed before the clock tree, so the tree balances them with the other flip-flops and a fix that uses one changes no clock net. The ring node's cluster is clocked from ring_clk and the 20 others from clk, so a fix on either side of the register crossing has flip-flops of its clock. The flip-flops are stitched into the scan chains by location with the others, the ring node's into the ring_clk chain, with D tied low. A flip-flop that a fix takes into use stays on its chain, so the fix loses no scan coverage and needs no chain change. The spares add five or six flip-flops to each clk chain and four to the ring_clk chain. The spare gates are kept from repair and sizing (dont_touch). The flip-flops are not, since the tree builder must connect them.
 
 Utilization is given with and without the spares. The region density budgets of R9 count them: 65% for the channels and, in the base revision, 59.6% for the strips, which keeps room for the final revision's logic.
 

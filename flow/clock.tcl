@@ -52,14 +52,16 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -max_skew 30
 
 # Delay ahead of the clk tree
-# On extracted wires the tree's mean arrival at SS came to 248 ps, under the 270 ps that the
-# neighbours on clk are balanced to. Two RVT buffers between the port and the root add about
-# 50 ps to every sink alike. An RVT tree instead reached about 380 ps and eight levels.
+# On extracted wires the tree's mean arrival at SS came to 248 ps in release 1.0, under the
+# 270 ps that the neighbours on clk are balanced to, and two RVT buffers between the port and
+# the root added about 50 ps to every sink alike. With the spare flip-flops of release 1.3 the
+# tree itself is about 280 ps, and the second buffer took the latest sink to 350 ps, so one
+# buffer remains. An RVT tree instead reached about 380 ps and eight levels.
 set delay_buffer BUFx2_ASAP7_75t_R
 set port_net [[$block findBTerm clk] getNet]
 set roots [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set feed $port_net
-foreach stage {1 2} {
+foreach stage {1} {
   set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clk_delay_$stage]
   set net [odb::dbNet_create $block clk_delay_net_$stage]
   $net setSigType CLOCK

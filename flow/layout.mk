@@ -23,7 +23,7 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIS
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)
 pdn_inputs := flow/setup.tcl flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb
 scan_inputs := flow/setup.tcl flow/scan.tcl $(LAYOUT_DIR)/pdn.odb
-place_inputs := flow/setup.tcl flow/place.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
+place_inputs := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/stitch.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_CONSTRAINTS)
 detail_inputs := flow/setup.tcl flow/detail.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_CONSTRAINTS)
 clock_inputs := flow/setup.tcl flow/clock.tcl $(LAYOUT_DIR)/detail.odb $(LAYOUT_CONSTRAINTS)
 route_inputs := flow/setup.tcl flow/route.tcl $(LAYOUT_DIR)/clock.odb $(LAYOUT_CONSTRAINTS)
@@ -76,7 +76,7 @@ $(LAYOUT_DIR)/hold_trial.def: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/hold_
 	$(layout_env) $(PNR) -exit flow/hold_trial.tcl > $(LAYOUT_DIR)/hold_trial.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/hold_trial.log; exit 1; }
 
-layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
+layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(or $(FIX_PARENT_LAYOUT),$(LAYOUT_DIR))/scan.def \
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
@@ -93,11 +93,21 @@ layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
 layout: layout-report layout-check
 
 # Pictures for the documents, one set for each revision
-picture = doc/layout_$(1)$(if $(filter final,$(REVISION)),_final).png
+picture = doc/layout_$(1)$(if $(filter final final_eco1,$(REVISION)),_final).png
 
 layout-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
 	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
 	  -rd def_file=$(LAYOUT_DIR)/detail.def -rd out_file=$(call picture,placed)
+
+.PHONY: layout-spares-picture layout-fix-picture
+layout-spares-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
+	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
+	  -rd def_file=$(LAYOUT_DIR)/detail.def -rd spares=1 -rd out_file=$(call picture,spares)
+
+layout-fix-picture: $(LAYOUT_DIR)/final.def flow/fix_picture.py
+	$(PIN) $(KLAYOUT) -zz -r flow/fix_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
+	  -rd def_file=$(LAYOUT_DIR)/final.def -rd nets_file=$(LAYOUT_DIR)/reports/touched_nets.txt \
+	  -rd out_file=$(call picture,fix1)
 
 # CI subset: through global placement on four threads, into its own folder
 ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(BUILD)/layout_ci LAYOUT_THREADS=4 LAYOUT_CPUS=11-14
@@ -129,10 +139,24 @@ pin-table:
 
 layout-route: $(LAYOUT_DIR)/route.odb
 
+ifeq ($(FIX_PARENT),)
 # Fillers, final checks and views, with the timing in reports/final_*.rpt
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.sum
 	$(layout_env) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/finish.time \
 	  $(PNR) -exit flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/finish.log; exit 1; }
+else
+# A metal fix: the parent revision's signed-off routed layout, rewired from its spares
+fix_inputs := flow/setup.tcl flow/metal_fix.tcl $(FIX_PARENT_LAYOUT)/final.odb $(LAYOUT_CONSTRAINTS)
+$(LAYOUT_DIR)/fix.sum: | $(FIX_PARENT_LAYOUT)/final.odb
+.SECONDARY: $(LAYOUT_DIR)/fix.sum
+
+$(FIX_PARENT_LAYOUT)/final.odb: FORCE
+	$(MAKE) --no-print-directory REVISION=$(FIX_PARENT) $(FIX_PARENT_LAYOUT)/final.def
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/fix.sum
+	$(layout_env) FIX_START=$(FIX_PARENT_LAYOUT)/final.odb /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/fix.time \
+	  $(PNR) -exit flow/metal_fix.tcl > $(LAYOUT_DIR)/fix.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/fix.log; exit 1; }
+endif
 
 # The cells keep their own layout from the platform's libraries, as instances
 $(LAYOUT_DIR)/$(DESIGN_GDS): $(LAYOUT_DIR)/final.def flow/stream_gds.py
@@ -227,7 +251,7 @@ VIEWS_TOLERANCE_NS := 0.040
 views-check:
 	python3 checks/views_check.py --lef $(HANDOFF_DIR)/lewisia_zre.lef --def $(LAYOUT_DIR)/final.def \
 	  --gds $(HANDOFF_DIR)/$(DESIGN_GDS) --pins flow/lewisia_zre.pins.csv \
-	  $(if $(filter final,$(REVISION)),--other build/handoff/base/lewisia_zre.lef)
+	  $(if $(filter-out base,$(REVISION)),--other build/handoff/base/lewisia_zre.lef)
 	for view in SS TT FF; do \
 	  $(PIN) python3 checks/views_timing.py --lib $(HANDOFF_DIR)/lewisia_zre_$$view.lib \
 	    --lef $(HANDOFF_DIR)/lewisia_zre.lef --netlist $(HANDOFF_DIR)/lewisia_zre.v \

@@ -18,7 +18,8 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
   -routability_max_density $place_density_cap
 foreach cap $caps { odb::dbBlockage_destroy $cap }
 
-# Scan chains, then legal places for everything
+# Spare clusters, then scan chains, then legal places for everything
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/stitch.tcl
 detailed_placement
 

@@ -1,5 +1,6 @@
 # Placement picture: macros, pins and cells coloured by unit, from a placed DEF
 # klayout -zz -r flow/placement_picture.py -rd platform=DIR -rd def_file=DEF -rd out_file=PNG
+# With -rd spares=1 only the spare cells are coloured, the rest grey.
 
 import glob
 import re
@@ -17,6 +18,8 @@ UNITS = [
     ("u_ring", "#911eb4"),
 ]
 OTHER_COLOR = "#a9a9a9"
+SPARE_COLOR = "#ffff00"
+SPARES_ONLY = globals().get("spares", "0") == "1"
 MACRO_COLOR = "#ffffff"
 PIN_COLOR = "#ff00ff"
 
@@ -76,6 +79,7 @@ def layer_of(key):
 
 
 outline = layer_of("outline")
+layer_of("other")
 top.shapes(outline).insert(pya.Box(*die))
 for name, master, x, y, orient in cells:
     if master not in sizes:
@@ -88,10 +92,12 @@ for name, master, x, y, orient in cells:
         w, h = h, w
     if master.startswith("fakeram"):
         key = "macro"
+    elif name.startswith("spare"):
+        key = "spare"
     else:
         key = "other"
         for unit, _ in UNITS:
-            if name.startswith(unit + "."):
+            if not SPARES_ONLY and name.startswith(unit + "."):
                 key = unit
                 break
     top.shapes(layer_of(key)).insert(pya.Box(x, y, x + w, y + h))
@@ -105,7 +111,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.show_layout(layout, False)
 colors = dict(UNITS)
-colors.update({"other": OTHER_COLOR, "macro": MACRO_COLOR, "pin": PIN_COLOR, "outline": "#ffffff"})
+colors.update({"other": "#505050" if SPARES_ONLY else OTHER_COLOR, "macro": MACRO_COLOR, "pin": PIN_COLOR,
+               "outline": "#ffffff", "spare": SPARE_COLOR if SPARES_ONLY else OTHER_COLOR})
 for key, layer in layers.items():
     info = layout.get_info(layer)
     props = pya.LayerPropertiesNode()
