@@ -1,0 +1,19 @@
+include = ["signoff/lewisia_zre.limits.toml", "signoff/lewisia_zre.common.toml"]
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/lewisia_zre.synth.v"
+def = "build/eco1/layout/final.def"
+gds = "build/eco1/layout/lewisia_zre.gds"
+
+# Metal fix 1 on the base revision's signed-off layout
+[frozen]
+start = "build/layout/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "metal fix 1 rewires spare cells of the base revision's layout, so every cell, fill and tap stays where it is; the fix reroutes its nets on M1 to M7, so V7 and the supply mesh on M8 and M9 stay as they are"
+
+# Power on the sustained workload at TT, the budget of the specification's Power section
+[[goal]]
+figure = "power_mw"
+max = 56.0
