@@ -29,6 +29,28 @@ def strip_ports(text, top, ports):
     return text[:start.start()] + header + rest + text[end:]
 
 
+def rename_registers(text, map_file, synthesized):
+    """The netlist with each spare flip-flop of a metal fix under its register's synthesized name.
+
+    eqcheck pairs registers by the names of the synthesis stages, and a spare keeps the name that
+    the layout gave it, so the map from the fix's own records is applied before the proof.
+    """
+    if not synthesized:
+        sys.exit("eqcheck.py: --rename needs --rename-in")
+    names = re.findall(r"^\s*\w+\s+\\(\S+)\s*\(", Path(synthesized).read_text(), re.M)
+    for line in Path(map_file).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        instance, register = line.split()
+        targets = [name for name in names if name.startswith(register + "$")]
+        if len(targets) != 1:
+            sys.exit(f"eqcheck.py: {register} matches {len(targets)} registers of {synthesized}")
+        text, count = re.subn(rf"(?<=\s){re.escape(instance)}(?=\s*\()", lambda _: f"\\{targets[0]} ", text)
+        if count != 1:
+            sys.exit(f"eqcheck.py: {instance} found {count} times in the netlist")
+    return text
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -44,6 +66,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the proof")
     parser.add_argument("--remove-port", action="append", default=[], help="an output that scan insertion rewires")
+    parser.add_argument("--rename", help="register map of a metal fix: netlist instance, RTL register, a pair a line")
+    parser.add_argument("--rename-in", help="the synthesized netlist, whose register names the map resolves to")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3600", help="time budget in seconds")
     parser.add_argument("--synth", default="gatesyn", help="command that runs gatesyn")
@@ -78,6 +102,8 @@ def main():
     text = Path(args.netlist).read_text()
     text = PHYSICAL.sub("", text)
     text = strip_ports(text, args.top, args.remove_port)
+    if args.rename:
+        text = rename_registers(text, args.rename, args.rename_in)
     (inputs / "net.v").write_text(text)
 
     hints = []

@@ -58,8 +58,11 @@ $(SYNTH_DIR)/timing/summary.txt: $(SYNTH_DIR)/timing/inputs.sha256
 # sign-off's functional comparison.
 EQUIV_DIR ?= $(BUILD)/eqcheck/$(notdir $(basename $(NETLIST)))
 
+# A metal fix's register map lies beside its netlist, and names the spares that became registers.
+EQUIV_MAP = $(wildcard $(dir $(NETLIST))register_map.txt)
+
 $(EQUIV_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py,$(TOP) $(TAPS_PER_CYCLE) \
+	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py $(EQUIV_MAP),$(TOP) $(TAPS_PER_CYCLE) \
 	  $(SLOW_LIBS) $(MACRO_LIBS) '$(SYNTH_VERSION)' '$(EQCHECK_VERSION)')
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
@@ -69,6 +72,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
 	  --param TAPS_PER_CYCLE=$(TAPS_PER_CYCLE) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --clock clk --clock ring_clk --hold scan_en=0 --remove-port scan_out \
+	  $(if $(EQUIV_MAP),--rename $(EQUIV_MAP) --rename-in $(SYNTH_DIR)/$(TOP).synth.v) \
 	  --threads $(THREADS) --wall $(EQUIV_WALL) \
 	  --synth '$(SYNTH)' --eqcheck '$(EQCHECK)' $(RTL) > $(EQUIV_DIR)/eqcheck.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/eqcheck.log; exit 1; }
