@@ -13,6 +13,9 @@ EQCHECK = $(PIN) eqcheck
 # Routed timing repair, sourced by flow/eco.tcl
 ECO_REPAIR = tools/eco_repair.tcl
 
+# Timer settings of the worst-path reports, sourced by flow/paths.tcl
+PATHS_TIMING = tools/paths_timing.tcl
+
 SYNTH_VERSION   = $(shell gatesyn --version)
 PNR_VERSION     = $(shell laypnr --version)
 EQCHECK_VERSION = $(shell eqcheck --version)
