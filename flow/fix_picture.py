@@ -61,9 +61,11 @@ for entry in nets.split(";\n"):
     match = re.match(r"\s*-\s+(\S+)", entry)
     if not match or match.group(1).replace("\\", "") not in touched:
         continue
-    for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
-        if inst.startswith("spare") and "_tie_" not in inst:
-            used.add(inst)
+    # Every gate that the fix takes drives a net of its own (fix1_*), and each flip-flop's D is one
+    if match.group(1).startswith("fix1_"):
+        for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            if inst.startswith("spare") and "_tie_" not in inst:
+                used.add(inst)
     wires[match.group(1)] = entry
 for entry in components.split(";"):
     match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)

@@ -17,7 +17,7 @@ LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
-  CHECK_REVISION=$(REVISION)
+  PATHS_TIMING=$(PATHS_TIMING) CHECK_REVISION=$(REVISION)
 
 # Each stage's inputs
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)
@@ -195,7 +195,7 @@ layout-routed-picture: $(LAYOUT_DIR)/final.def
 # corner, func at the fast one, each in a session of its own
 PATHS_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
 PATHS_RUNS := func:slow:SS shift:slow:SS func:fast:FF
-$(LAYOUT_DIR)/reports/paths.txt: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/paths.tcl scripts/path_summary.py \
+$(LAYOUT_DIR)/reports/paths.txt: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/paths.tcl $(PATHS_TIMING) scripts/path_summary.py \
   $(LAYOUT_CONSTRAINTS) $(wildcard $(PATHS_SPEF_DIR)/*.spef)
 	for run in $(PATHS_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); mode=$$1; corner=$$2; view=$$3; \

@@ -6,6 +6,7 @@ set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set side [dict get {slow max fast min} $corner]
 load_clocked_stage final [list $corner] constraints/lewisia_zre.$mode.sdc $::env(PATHS_SPEF)
+source $::env(PATHS_TIMING)
 
 set reports $layout_dir/reports
 file mkdir $reports
