@@ -257,7 +257,7 @@ The gates are x1 and x2 cells, since the flow bars the weaker xp cells, and each
 
 The clusters follow the data flow. The register groups that a late fix most likely touches are listed: the register crossing, the register file, the ring node, each channel's status and header registers (state, status, header beat and event), the trigger queue, the capture unit and each output FIFO. The flow places one cluster at the register centroid of each listed group and a second one beside the register crossing, which every fix of the register map passes, and then adds clusters one at a time at the listed register that lies farthest from every cluster so far, until there are 21. Every register of a listed group must then lie within 40 um (Manhattan) of a cluster's centre. On the release 1.2 placements the capture unit, which spans the bank band, is the farthest group at about 35 um. Each cluster is laid out as a block of three rows around its site, or of 6 or 12 narrower rows in a macro channel, moved to the nearest place where it fits clear of the macros' halos, and legalized with the rest. Clusters in a bank channel count against the channel's density budget like any other cell.
 
-The spare flip-flops are placed before the clock tree, so the tree balances them with the other flip-flops and a fix that uses one changes no clock net. The ring node's cluster is clocked from ring_clk and the 20 others from clk, so a fix on either side of the register crossing has flip-flops of its clock. The flip-flops are stitched into the scan chains by location with the others, the ring node's into the ring_clk chain, with D tied low. A flip-flop that a fix takes into use stays on its chain, so the fix loses no scan coverage and needs no chain change. The spares add five or six flip-flops to each clk chain and four to the ring_clk chain. The spare gates are kept from repair and sizing (dont_touch). The flip-flops are not, since the tree builder must connect them.
+The spare flip-flops are placed before the clock tree, so the tree balances them with the other flip-flops and a fix that uses one changes no clock net. Every cluster placed for the ring node, at its centroid or at one of its registers, is clocked from ring_clk and the others from clk, so a fix on either side of the register crossing has flip-flops of its clock. That makes four ring_clk clusters in the base revision and two in the final. The flip-flops are stitched into the scan chains by location with the others, the ring_clk ones into the ring_clk chain, with D tied low. A flip-flop that a fix takes into use stays on its chain, so the fix loses no scan coverage and needs no chain change. The spares add four or five flip-flops to each clk chain, and 16 (base) or 8 (final) to the ring_clk chain. The spare gates are kept from repair and sizing (dont_touch). The flip-flops are not, since the tree builder must connect them.
 
 Utilization is given with and without the spares. The region density budgets of R9 count them: 65% for the channels and, in the base revision, 59.6% for the strips, which keeps room for the final revision's logic.
 

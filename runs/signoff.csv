@@ -4,36 +4,82 @@ lewisia_zre,bench_busy_start_ns,331401
 lewisia_zre,bench_cycles,454650
 lewisia_zre,bench_output_interval_cycles,8
 lewisia_zre,bench_taps_per_cycle,2
-lewisia_zre,cell_area_um2,8405.88
+lewisia_zre,cell_area_um2,8562.1
 lewisia_zre,core_area_um2,32136.7
 lewisia_zre,die_area_um2,33726.7
 lewisia_zre,excepted_endpoints,1164
 lewisia_zre,exceptions,8
-lewisia_zre,hold_slack_ns,0.008663
+lewisia_zre,hold_slack_ns,0.006955
 lewisia_zre,max_delays_ns,0.8138
 lewisia_zre,period_ns,0.8138
-lewisia_zre,power_mw,54.0166
-lewisia_zre,setup_slack_ns,0.02808
+lewisia_zre,power_mw,54.1351
+lewisia_zre,setup_slack_ns,0.026183
 lewisia_zre,synth_cells,44949
 lewisia_zre,tap_cycles_per_output,16
-lewisia_zre,timed_endpoints,46278
-lewisia_zre,wire_length_um,468466
+lewisia_zre,timed_endpoints,46446
+lewisia_zre,wire_length_um,470433
+lewisia_zre_eco1,bench_busy_end_ns,370086
+lewisia_zre_eco1,bench_busy_start_ns,331401
+lewisia_zre_eco1,bench_cycles,454650
+lewisia_zre_eco1,bench_header_latency_ch0_status1,22
+lewisia_zre_eco1,bench_header_latency_ch0_status2,22
+lewisia_zre_eco1,bench_header_latency_ch1_status1,22
+lewisia_zre_eco1,bench_header_latency_ch1_status2,22
+lewisia_zre_eco1,bench_output_interval_cycles,8
+lewisia_zre_eco1,bench_taps_per_cycle,2
+lewisia_zre_eco1,cell_area_um2,8562.1
+lewisia_zre_eco1,core_area_um2,32136.7
+lewisia_zre_eco1,die_area_um2,33726.7
+lewisia_zre_eco1,excepted_endpoints,1180
+lewisia_zre_eco1,exceptions,8
+lewisia_zre_eco1,hold_slack_ns,0.006944
+lewisia_zre_eco1,max_delays_ns,0.8138
+lewisia_zre_eco1,period_ns,0.8138
+lewisia_zre_eco1,power_mw,54.1388
+lewisia_zre_eco1,setup_slack_ns,0.026189
+lewisia_zre_eco1,synth_cells,45224
+lewisia_zre_eco1,tap_cycles_per_output,16
+lewisia_zre_eco1,timed_endpoints,46454
+lewisia_zre_eco1,wire_length_um,471698
 lewisia_zre_final,bench_busy_end_ns,378115
 lewisia_zre_final,bench_busy_start_ns,332681
 lewisia_zre_final,bench_cycles,464514
 lewisia_zre_final,bench_output_interval_cycles,8
 lewisia_zre_final,bench_taps_per_cycle,2
-lewisia_zre_final,cell_area_um2,9163.08
+lewisia_zre_final,cell_area_um2,9366.22
 lewisia_zre_final,core_area_um2,32136.7
 lewisia_zre_final,die_area_um2,33726.7
 lewisia_zre_final,excepted_endpoints,1676
 lewisia_zre_final,exceptions,8
-lewisia_zre_final,hold_slack_ns,0.008373
+lewisia_zre_final,hold_slack_ns,0.009758
 lewisia_zre_final,max_delays_ns,0.8138
 lewisia_zre_final,period_ns,0.8138
-lewisia_zre_final,power_mw,54.3074
-lewisia_zre_final,setup_slack_ns,0.031023
+lewisia_zre_final,power_mw,54.6638
+lewisia_zre_final,setup_slack_ns,0.024876
 lewisia_zre_final,synth_cells,50113
 lewisia_zre_final,tap_cycles_per_output,16
-lewisia_zre_final,timed_endpoints,49082
-lewisia_zre_final,wire_length_um,486899
+lewisia_zre_final,timed_endpoints,49250
+lewisia_zre_final,wire_length_um,495258
+lewisia_zre_final_eco1,bench_busy_end_ns,378115
+lewisia_zre_final_eco1,bench_busy_start_ns,332681
+lewisia_zre_final_eco1,bench_cycles,464514
+lewisia_zre_final_eco1,bench_header_latency_ch0_status1,22
+lewisia_zre_final_eco1,bench_header_latency_ch0_status2,22
+lewisia_zre_final_eco1,bench_header_latency_ch1_status1,22
+lewisia_zre_final_eco1,bench_header_latency_ch1_status2,22
+lewisia_zre_final_eco1,bench_output_interval_cycles,8
+lewisia_zre_final_eco1,bench_taps_per_cycle,2
+lewisia_zre_final_eco1,cell_area_um2,9366.22
+lewisia_zre_final_eco1,core_area_um2,32136.7
+lewisia_zre_final_eco1,die_area_um2,33726.7
+lewisia_zre_final_eco1,excepted_endpoints,1692
+lewisia_zre_final_eco1,exceptions,8
+lewisia_zre_final_eco1,hold_slack_ns,0.009758
+lewisia_zre_final_eco1,max_delays_ns,0.8138
+lewisia_zre_final_eco1,period_ns,0.8138
+lewisia_zre_final_eco1,power_mw,54.6684
+lewisia_zre_final_eco1,setup_slack_ns,0.024877
+lewisia_zre_final_eco1,synth_cells,50320
+lewisia_zre_final_eco1,tap_cycles_per_output,16
+lewisia_zre_final_eco1,timed_endpoints,49258
+lewisia_zre_final_eco1,wire_length_um,497073

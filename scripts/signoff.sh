@@ -12,6 +12,8 @@ source scripts/steps.sh
 
 record=()
 [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
+# A release run judges every configuration by the release bars, in the same run.
+[[ ${SIGNOFF_RELEASE:-0} == 1 ]] && record+=(--release)
 
 # One whole sign-off run; it passes only on SIGNOFF PASS.
 sign_off() {
