@@ -49,7 +49,7 @@ Using the block
 
 A typical start-up over the ring:
 
-1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset. ID tells the revisions apart: 0x5A524501 is the base, 0x5A524502 the final revision.
+1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset. ID tells the revisions apart: 0x5A524501 is the base, 0x5A524502 the final revision, and 0x5A524511 and 0x5A524512 are the same two with metal fix 1 (below).
 2. With both channels disabled, load the coefficient and difference memories of each channel (0x1000 onwards), then write OFFSET, STEP and LENGTH of each channel. On the final revision write the four correction terms of each channel too (0x0028 + 4n to 0x002B + 4n), or leave their reset values, which pass samples unchanged.
 3. Write TIME_LOAD and set CTRL to enable capture and the channels. The capture front end then sends a time mark (cap_tuser) with the sample that takes TIME_LOAD, and the trigger sources count from the same mark.
 4. Events are accepted on trig_* and records leave on rep0_* and rep1_*.
@@ -92,6 +92,45 @@ The two revisions
 
 The chip swaps one revision for the other by replacing the block's views: the GDS, abstract, timing views and netlist come in one folder for each revision, with the same cell name ``lewisia_zre``, and the abstract of the final revision equals the base's in outline and every pin (checked by the sign-off's frozen table and by our own read-back of the views). Nothing at the top changes but the views. Software tells the revision by ID. With the correction terms at their reset values the final revision's records equal the base's bit for bit, only five cycles later.
 
+Metal fix 1
+-----------
+
+Metal fix 1 adds RECORD_MISSES at 0x0006 and the fix count in ID[7:4] to each revision (interface document, Record misses). It is made on the metal and via masks alone, from spare cells that every revision carries since release 1.3, so each revision exists in two versions with the same base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Item
+     - Base
+     - Base, metal fix 1
+     - Final
+     - Final, metal fix 1
+   * - ID
+     - 0x5A524501
+     - 0x5A524511
+     - 0x5A524502
+     - 0x5A524512
+   * - 0x0006
+     - outside the map, answered ERROR
+     - RECORD_MISSES
+     - outside the map, answered ERROR
+     - RECORD_MISSES
+   * - Sign-off configuration
+     - lewisia_zre
+     - lewisia_zre_eco1
+     - lewisia_zre_final
+     - lewisia_zre_final_eco1
+   * - Hand-off views
+     - build/handoff/base
+     - build/handoff/eco1
+     - build/handoff/final
+     - build/handoff/final_eco1
+
+Software tells the four apart by ID alone: [3:0] names the revision and [7:4] the metal fixes. Nothing else in the register map, the records, the latencies or the port timing changes with the fix.
+
+The fix keeps every cell, fill cell and tap where it is, so the masks from the wells to the first metal's cells stay those of its revision. It changes wires and vias on M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 (the supply mesh) as they are, which sign-off holds (frozen base layers and those four layers). The abstract, the outline and every pin are those of the revision without the fix. In the netlist, four spare flip-flops become the RECORD_MISSES register and keep their layout names (the map is in register_map.txt beside the layout), and the answer registers of the register crossing take a new gate in front of their D inputs. The port timing of a fixed revision equals its parent's within 4.5 ps (Changes from release 1.2, below).
+
 Supplies
 --------
 
@@ -103,6 +142,107 @@ Power
 On the sustained two-channel workload at TT, sign-off reads 54.0 mW for the base and 54.3 mW for the final revision (run record, Release 1.2). The figure is the mean over the workload's sustained part, 41 to 48 us in which capture runs and both channels replay records back to back. It holds the 32 mW that the specification states for the twelve macros (3 mW a bank, 2 mW a coefficient macro) and each cell's Liberty power at the workload's activity, with extracted wires. Over the whole workload run, whose first 331 us load coefficients over the ring with capture off, the block reads 42.3 mW (base) and 42.7 mW (final), against 89.2 and 89.6 mW in 1.1, because the macros and the large register groups are then behind closed gates.
 
 Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICGx8DC_ASAP7_75t_SL at the pin), whose enable is the macro's ce_in. A macro therefore gets a clock edge only in the cycles in which it is read or written: a bank in about 4% of the cycles on this workload, a coefficient macro in 9 to 11%. A chip-level power analysis that takes the block's netlist should take the macro clock pins' activity from simulation rather than from the clock. The gates' test enable is tied low, so in scan shift and test mode, too, a macro is clocked only when its access registers set ce_in. The macros are on no scan chain.
+
+Changes from release 1.2
+------------------------
+
+Nothing changes at the pins: the abstracts of 1.3 are byte for byte those of 1.2 (and 1.1) for every revision, the metal fixes included. The function, the register map, the ID values and the latencies of the base and final revisions are unchanged. Metal fix 1 of each is new (above).
+
+The netlists change. Each revision holds 1,239 spare cells in 21 clusters (instances spareNN_*, specification, Spare cells): 84 scan flip-flops on the clock trees and scan chains, 945 gates with their inputs tied low through 210 TIELOx1 cells, outputs open. The chains are four or five flip-flops longer (clk) and 8 or 16 longer (ring_clk). The clk tree has one delay buffer ahead of its root instead of two, so its mean arrival at SS is 288.3 ps in the base and 293.1 ps in the final revision (325.7 and 317.1 ps in 1.2), still within the 270 to 350 ps window that the neighbours are balanced to. Clock-to-output in the timing views is 25 to 40 ps shorter. A chip that balanced its tree to the 1.2 views should check its port paths to this block again with the 1.3 views.
+
+Worst slack of each port group at SS (setup) and FF (hold), from sign-off of the recording run of 1.3 (``scripts/port_slack.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Base 1.2
+     - Base 1.3
+     - Final 1.2
+     - Final 1.3
+   * - cap_* in, setup / hold (ps)
+     - 135.3 / 35.5
+     - 132.0 / 31.0
+     - 117.0 / 42.5
+     - 151.3 / 35.0
+   * - trig_valid, trig_data in
+     - 75.3 / 31.3
+     - 72.3 / 32.7
+     - 64.7 / 38.5
+     - 77.1 / 32.9
+   * - trig_ready out
+     - 139.4 / 117.7
+     - 131.1 / 117.9
+     - 124.3 / 111.0
+     - 126.0 / 116.6
+   * - rep0_tready, rep1_tready in
+     - 38.1 / 35.0
+     - 38.9 / 38.2
+     - 34.7 / 40.7
+     - 41.2 / 36.5
+   * - rep0_*, rep1_* out
+     - 198.3 / 69.0
+     - 233.6 / 51.6
+     - 248.0 / 47.3
+     - 255.4 / 50.4
+   * - ring_in_* in
+     - 5568.5 / 33.0
+     - 5596.0 / 35.4
+     - 5592.8 / 23.9
+     - 5545.4 / 27.8
+   * - ring_out_* out
+     - 5467.1 / 54.6
+     - 5481.2 / 53.6
+     - 5497.4 / 60.2
+     - 5490.2 / 62.4
+   * - scan_in in
+     - 89.0 / 23.2
+     - 123.2 / 37.5
+     - 129.4 / 34.9
+     - 104.8 / 29.2
+   * - scan_out out
+     - 70.4 / 63.9
+     - 80.5 / 71.4
+     - 111.9 / 60.2
+     - 54.2 / 55.1
+
+The largest loss is the final revision's scan outputs (57.7 ps of setup), still at 54.2 ps: the last flip-flop of a chain moved with the new placement. Every port keeps at least 38 ps of setup and 27 ps of hold. The fixed revisions keep their parent's ports within 4.5 ps (same run, same script): their clock tree and port paths are the parent's, and only the rerouted neighbours' wires differ.
+
+.. list-table:: Port slack of the fixed revisions, setup / hold (ps)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - Base, metal fix 1
+     - Final, metal fix 1
+   * - cap_* in
+     - 133.6 / 31.1
+     - 149.2 / 34.0
+   * - trig_valid, trig_data in
+     - 74.2 / 32.8
+     - 74.1 / 31.9
+   * - trig_ready out
+     - 127.9 / 118.6
+     - 127.2 / 117.7
+   * - rep0_tready, rep1_tready in
+     - 40.7 / 38.1
+     - 38.5 / 35.5
+   * - rep0_*, rep1_* out
+     - 231.6 / 51.7
+     - 256.8 / 51.4
+   * - ring_in_* in
+     - 5596.0 / 34.8
+     - 5545.5 / 28.0
+   * - ring_out_* out
+     - 5481.1 / 54.2
+     - 5485.7 / 62.2
+   * - scan_in in
+     - 125.5 / 37.5
+     - 103.3 / 28.2
+   * - scan_out out
+     - 78.2 / 71.4
+     - 51.9 / 56.0
 
 Changes from release 1.1
 ------------------------
@@ -239,7 +379,7 @@ The clock's mean arrival at SS is 309.5 ps in the base and 322.2 ps in the final
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of both revisions, base then final, each from its signed-off layout, into build/handoff/base and build/handoff/final. make signoff builds them too.
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1 and build/handoff/final_eco1. make signoff builds them too.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +404,6 @@ The block is flat, so its timing is signed off on the flat layout with extracted
    * - manifest.txt
      - Revision, commit, the sign-off verdict of the layout and the checksum of every file. It is written only if the final DEF and GDS are the ones that sign-off judged
 
-The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 320 ps of insertion at SS), and the clk port drives a single BUFx2, the first of two delay buffers at the root of the tree.
+The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 290 ps of mean insertion at SS since release 1.3), and the clk port drives a single BUFx2, the delay buffer at the root of the tree.
 
 make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, every pin must stand where the pin assignment table puts it, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.

@@ -287,5 +287,35 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,405.9, final 9,163.1
      - release_1_2.rst
+   * - spare cells and metal fix 1, development layouts of both revisions (uncommitted flow states)
+     - dd13748 to 7d41a16
+     - GDS, flow timing, fix stage
+     - fix paths from -446 to +105.7
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router
+     - not recorded
+     - spare_cells.rst, metal_fix_1.rst
+   * - release 1.3, make signoff, recorded, all four revisions
+     - 7d41a16 with local changes (the path report's timer setting); eco1 and final_eco1 recorded again at 652f30a
+     - GDS, metal fix, whole sign-off of each, hand-off views
+     - base +26.2, final +24.9, eco1 +26.2, final_eco1 +24.9
+     - 0
+     - base +7.0, final +9.8, eco1 +6.9, final_eco1 +9.8 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,562.1, final 9,366.2 (with spares)
+     - release_1_3.rst, spare_cells.rst, metal_fix_1.rst, signoff.csv
+   * - release 1.3, make signoff with the release bars, clean checkout beside the locked limits, all four revisions
+     - f980212
+     - GDS, metal fix, whole sign-off of each, hand-off views
+     - running
+     - 0
+     - running
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,562.1, final 9,366.2
+     - release_1_3.rst
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
