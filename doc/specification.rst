@@ -204,7 +204,7 @@ Because most logic lies outside the band, the floorplan check holds each region 
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which needs about 75 gates and 4 flip-flops, most of them at the register crossing, and from a typical fix of that kind, which touches one or two register groups. The plan is 21 clusters of 59 cells each, 1,239 cells and 143.6 um\ :sup:`2`, 1.9% of the placed scan netlist's cell area:
+From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which takes 81 to 85 gates and 4 flip-flops, most of them at the register crossing, and from a typical fix of that kind, which touches one or two register groups. The plan is 21 clusters of 59 cells each, 1,239 cells and 143.6 um\ :sup:`2`, 1.9% of the placed scan netlist's cell area:
 
 .. list-table::
    :header-rows: 1
