@@ -309,10 +309,10 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - release_1_3.rst, spare_cells.rst, metal_fix_1.rst, signoff.csv
    * - release 1.3, make signoff with the release bars, clean checkout beside the locked limits, all four revisions
      - f980212
-     - GDS, metal fix, whole sign-off of each, hand-off views
-     - running
+     - GDS, metal fix, whole sign-off of each with the release bars, hand-off views
+     - base +26.2, final +24.9, eco1 +26.2, final_eco1 +24.9
      - 0
-     - running
+     - base +7.0, final +9.8, eco1 +6.9, final_eco1 +9.8 (FF)
      - 0
      - 0 router, 0 sign-off routing items
      - base 8,562.1, final 9,366.2

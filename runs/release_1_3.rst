@@ -8,19 +8,30 @@ Runs
 
 * Recording run: ``SIGNOFF_RECORD=1 make signoff`` in the working tree at 7d41a16, with the path report's timer setting not yet committed (143e2e4 and 3fa6690 later), which wrote runs/signoff.csv for the base and final revisions. Its sign-off of the two fixed revisions failed the design check, because their benches had 13 and 14 runs where sign-off allows twelve (the record_misses run then took in the stalls, 652f30a). Those two were recorded again at 652f30a with ``signoff run --record`` on the same layouts: SIGNOFF PASS for both.
 * Release run: ``SIGNOFF_RELEASE=1 make signoff`` on a clean clone of f980212 beside the locked limits, which judges every configuration by the release bars. f980212 is 652f30a with the recording run's figures and the release switch, whose runs/signoff.csv holds the four rows of the recording run.
-* CI: ``bash .ci/run`` on fresh clones with CI=true and an empty HOME.
+* CI: ``bash .ci/run`` on fresh clones with CI=true and an empty HOME: 26 of 26 steps at 7d41a16 (1,142 s) and at f980212 (1,135 s), each while a sign-off run shared the machine.
 
 Verdicts of the release run
 ---------------------------
 
-The release run was still running when this record was first written. Its verdicts follow below once it ends.
+The release run took 103 minutes and passed all 46 steps (build/signoff/summary.txt of the clone):
+
+.. code-block:: text
+
+   signoff/lewisia_zre.toml: SIGNOFF PASS lewisia_zre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_final.toml: SIGNOFF PASS lewisia_zre_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_eco1.toml: SIGNOFF PASS lewisia_zre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_final_eco1.toml: SIGNOFF PASS lewisia_zre_final_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   commit f980212
+   46 passed, 0 failed
+
+Each run applied the release bars and compared its figures with runs/signoff.csv (the record check passed). The four final DEFs are byte for byte those of the recording run, and the figures below are the same in both runs. Every abstract of the release run, both fixed revisions included, is byte for byte the abstract of 1.1, which 1.2 kept.
 
 Figures
 -------
 
 Sign-off figures of the release run, with release 1.2's from its release run (runs/release_1_2.rst). Timing at SS, hold at FF, power at TT on the sustained workload.
 
-.. list-table:: Sign-off of the recording run of 1.3, against the release run of 1.2 (ps, mW, um2)
+.. list-table:: Sign-off of the release run of 1.3 (equal to its recording run), against the release run of 1.2 (ps, mW, um2)
    :header-rows: 1
 
    * - Figure
@@ -117,6 +128,6 @@ The worst-path reports (``make layout-paths``) now agree with sign-off at every 
 Hand-off views
 --------------
 
-The views of all four revisions were rebuilt from their signed-off layouts (``make handoff``) and read back (``make views-check``). In the recording run the abstracts of the base, of its fix and of the final revision were byte for byte those of 1.1, which 1.2 kept (cmp against the 1.1 release run's views, whose base and final abstracts are equal). The read-back compares every revision's abstract with the base's.
+The views of all four revisions were rebuilt from their signed-off layouts (``make handoff``) and read back (``make views-check``). All four abstracts of the release run are byte for byte those of 1.1, which 1.2 kept (cmp against the 1.1 release run's views, whose base and final abstracts are equal). The read-back compares every revision's abstract with the base's.
 
 Not run: the release run of 1.2 again, a fix of another kind on the spares, and the layouts of 1.3 with any other spare plan.

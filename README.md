@@ -8,10 +8,10 @@ Since release 1.3 both revisions carry spare cells, and each has a metal fix: me
 
 | Revision | ID | Sign-off configuration | Verdict, release run |
 |---|---|---|---|
-| Base | 0x5A524501 | signoff/lewisia_zre.toml | SIGNOFF PASS in the recording run; the release run was still running when this was written |
-| Base, metal fix 1 | 0x5A524511 | signoff/lewisia_zre_eco1.toml | SIGNOFF PASS in the recording run; the release run was still running when this was written |
-| Final | 0x5A524502 | signoff/lewisia_zre_final.toml | SIGNOFF PASS in the recording run; the release run was still running when this was written |
-| Final, metal fix 1 | 0x5A524512 | signoff/lewisia_zre_final_eco1.toml | SIGNOFF PASS in the recording run; the release run was still running when this was written |
+| Base | 0x5A524501 | signoff/lewisia_zre.toml | SIGNOFF PASS, release bars |
+| Base, metal fix 1 | 0x5A524511 | signoff/lewisia_zre_eco1.toml | SIGNOFF PASS, release bars |
+| Final | 0x5A524502 | signoff/lewisia_zre_final.toml | SIGNOFF PASS, release bars |
+| Final, metal fix 1 | 0x5A524512 | signoff/lewisia_zre_final_eco1.toml | SIGNOFF PASS, release bars |
 
 ![Spare cell clusters of the base revision](doc/layout_spares.png)
 
@@ -25,7 +25,7 @@ The RTL of the base revision was frozen at 94b6a4c and changed after freeze twic
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of f980212, the release run of 1.3 (runs/release_1_3.rst), unless the row names another run. runs/release_1_3.rst sets them beside those of 1.2. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF. Power is at TT on the sustained part of the bench's workload run.
+Figures are from `SIGNOFF_RELEASE=1 make signoff` on a clean checkout of f980212, the release run of 1.3, whose four final DEFs and sign-off figures equal those of the recording run (runs/release_1_3.rst), unless the row names another run. runs/release_1_3.rst sets them beside those of 1.2. Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF. Power is at TT on the sustained part of the bench's workload run.
 
 | Target | Specification | Base | Base, metal fix 1 | Final | Final, metal fix 1 |
 |---|---|---|---|---|---|
