@@ -10,16 +10,16 @@ summary=build/signoff/summary.txt
 : > "$summary"
 source scripts/steps.sh
 
-record=()
-[[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
+run_options=()
+[[ ${SIGNOFF_RECORD:-0} == 1 ]] && run_options+=(--record)
 # A release run judges every configuration by the release bars, in the same run.
-[[ ${SIGNOFF_RELEASE:-0} == 1 ]] && record+=(--release)
+[[ ${SIGNOFF_RELEASE:-0} == 1 ]] && run_options+=(--release)
 
 # One whole sign-off run; it passes only on SIGNOFF PASS.
 sign_off() {
   local config=$1 out=$2
   mkdir -p "$(dirname "$out")"
-  signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" "${record[@]}" > "$out.log" 2>&1
+  signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-8}" "${run_options[@]}" > "$out.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|PARTIAL|SKIP|figures:|SIGNOFF)' "$out.log"
   grep -E '^SIGNOFF' "$out.log" | sed "s|^|$config: |" >> "$summary"
