@@ -88,6 +88,8 @@ FORCE:
 # Bench runs in the simulator, each plusarg set of design.json, four-state from X
 SIM_DIR    ?= $(BUILD)/sim
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
+# The bench runs at the first clock's period, as sign-off runs it
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 SIM_FILES  := -y $(SOURCE)/rtl -y sim $(SOURCE)/rtl/zre_pkg.sv sim/asap7_icg.sv $(SOURCE)/tb/zre_ref_model.sv \
   $(SOURCE)/tb/lewisia_zre_tb.sv
 
@@ -95,7 +97,8 @@ SIM_FILES  := -y $(SOURCE)/rtl -y sim $(SOURCE)/rtl/zre_pkg.sv sim/asap7_icg.sv 
 # with BENCH PASS as the last line and no BENCH FAIL. A failure adds one to the shell variable
 # failed.
 define bench_run
-$(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 $(1) +period_ns=0.8138 > $(2) 2>&1; \
+test -n "$(BENCH_PERIOD)" || { echo "no clock period in $(DESIGN)"; exit 1; }; \
+$(SIM) $(SIM_FILES) --top lewisia_zre_tb --seed 1 $(1) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
 status=$$?; \
 if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then \
   echo "pass $(3)"; \
