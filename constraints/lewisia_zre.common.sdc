@@ -1,6 +1,8 @@
 # Lewisia-ZRE constraints shared by every mode (ps, fF)
 
-set clk_period 813.8
+# The clk period is the grade's: each grade's mode files set clk_period before they read this one.
+if {![info exists ::clk_period]} { error "clk_period is unset: read a grade's mode file, not the shared constraints" }
+set clk_period $::clk_period
 
 # Port drivers and loads
 # The block's timing views are written without the driving cell, which they would otherwise

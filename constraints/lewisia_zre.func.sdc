@@ -1,7 +1,11 @@
 # Lewisia-ZRE functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 813.8 [get_ports clk]
+# The period of clk is the grade's, from its period file. The 1.2288 GHz grade reads its own
+# here; the fast grade's mode files set theirs before they read this file.
+if {![info exists ::clk_period]} { source [file join [file dirname [info script]] lewisia_zre.period.sdc] }
+set clk_period $::clk_period
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,7 +58,7 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 set clk_chains [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format {scan_in[%d]} $chain }]
 set clk_scan_in [get_ports $clk_chains]
 set clk_scan_out [get_ports [string map {scan_in scan_out} $clk_chains]]
-set clk_scan_budget [expr {0.4 * 813.8}]
+set clk_scan_budget [expr {0.4 * $clk_period}]
 set ring_scan_budget [expr {0.4 * 10000}]
 set_input_delay {*}$clk_edge -max $clk_scan_budget $clk_scan_in
 set_input_delay {*}$clk_edge -min 0 $clk_scan_in

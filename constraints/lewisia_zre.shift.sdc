@@ -6,6 +6,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The shared constraints bound the crossings by the grade's clk period, from its period file.
+if {![info exists ::clk_period]} { source [file join [file dirname [info script]] lewisia_zre.period.sdc] }
+
 # Test controls
 # The tester holds scan_en and test_mode at 1 for the whole shift.
 set_case_analysis 1 [get_ports {scan_en test_mode}]

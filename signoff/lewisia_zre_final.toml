@@ -1,6 +1,15 @@
 include = ["signoff/lewisia_zre.limits.toml", "signoff/lewisia_zre.common.toml"]
 design = "build/final/design.json"
 
+# Modes of the 1.2288 GHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/lewisia_zre.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lewisia_zre.shift.sdc"]
+
 [files]
 synth = "build/final/synth/lewisia_zre.synth.v"
 def = "build/final/layout/final.def"
