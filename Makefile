@@ -34,8 +34,14 @@ SOURCE := $(BUILD)/source
 CONFIG := signoff/$(TOP)_final_eco1.toml
 FIX_PARENT := final
 FIX_PARENT_LAYOUT := build/final/layout
+else ifeq ($(REVISION),fast)
+BUILD  := build/fast
+DESIGN := $(BUILD)/design.json
+SOURCE := $(BUILD)/source
+CONFIG := signoff/$(TOP)_fast.toml
+GRADE  := fast
 else
-$(error REVISION is base, final, eco1 or final_eco1, not $(REVISION))
+$(error REVISION is base, final, eco1, final_eco1 or fast, not $(REVISION))
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -52,8 +58,21 @@ MACRO_LIBS   := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # Constraints
-FUNC_SDC        := constraints/$(TOP).func.sdc
-SDC_FILES       := $(wildcard constraints/*.sdc)
+# The fast grade's mode files set its clk period and read the 1.2288 GHz grade's, so that
+# grade's files are inputs of both.
+ifeq ($(GRADE),fast)
+SDC_STEM          := constraints/$(TOP)_fast
+GRADE_CONSTRAINTS := $(wildcard constraints/$(TOP)_fast.*.sdc)
+FUNC_SDC          := constraints/$(TOP)_fast.func.sdc
+LAYOUT_SDC        := constraints/$(TOP)_fast.layout.sdc
+REPORT_SDC        := $(FUNC_SDC)
+CHECK_SDCS        := $(LAYOUT_SDC) $(REPORT_SDC) constraints/$(TOP)_fast.shift.sdc
+else
+SDC_STEM          := constraints/$(TOP)
+GRADE_CONSTRAINTS :=
+FUNC_SDC          := constraints/$(TOP).func.sdc
+endif
+SDC_FILES       := $(filter-out constraints/$(TOP)_fast.%,$(wildcard constraints/*.sdc)) $(GRADE_CONSTRAINTS)
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Synthesis
@@ -114,6 +133,7 @@ handoff:
 	$(MAKE) --no-print-directory final-handoff-views
 	$(MAKE) --no-print-directory eco1-handoff-views
 	$(MAKE) --no-print-directory final-eco1-handoff-views
+	$(MAKE) --no-print-directory fast-handoff-views
 
 # Protocol models, outside CI
 model:
@@ -171,6 +191,26 @@ build/final_eco1/design.json: eco/record_misses_final.patch build/final/design.j
 	cp -r build/final/source/rtl build/final/source/tb build/final/source/design.json build/final_eco1/source/
 	patch -d build/final_eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses_final.patch
 	python3 scripts/source_design.py build/final_eco1/source $@
+
+# Fast grade: the base revision's function at 1.47456 GHz, from a copy of the base sources with
+# eco/fast.patch applied, so that the released revisions' sources stay as they are
+FAST_INPUTS := eco/fast.patch design.json scripts/source_design.py $(shell git ls-files rtl tb 2>/dev/null)
+
+build/fast/design.json: $(FAST_INPUTS)
+	rm -rf build/fast/source
+	mkdir -p build/fast/source
+	cp -r rtl tb design.json build/fast/source/
+	patch -d build/fast/source -p1 --no-backup-if-mismatch --quiet < eco/fast.patch
+	python3 scripts/source_design.py build/fast/source $@
+
+.PHONY: fast-source fast-patch
+fast-source: build/fast/design.json
+
+fast-patch:
+	$(call source_patch,.,build/fast/source,eco/fast.patch)
+
+fast-%: build/fast/design.json
+	@$(MAKE) --no-print-directory REVISION=fast $*
 
 .PHONY: eco1-source final-eco1-source
 eco1-source: build/eco1/design.json

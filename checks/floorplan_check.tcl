@@ -6,11 +6,14 @@ source [file dirname [info script]]/../flow/setup.tcl
 
 # The final revision (CHECK_REVISION=final) carries the correction logic in the same outline.
 # Metal fix 1 of either (eco1, final_eco1) is its parent's layout with some spares in use.
+# The fast grade (fast) is the base's function with more pipeline registers, a grade of its own
+# that no later drop grows.
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-if {$revision ni {base final eco1 final_eco1}} { error "CHECK_REVISION $revision, not base, final, eco1 or final_eco1" }
+if {$revision ni {base final eco1 final_eco1 fast}} { error "CHECK_REVISION $revision, not base, final, eco1, final_eco1 or fast" }
 set final_logic [expr {$revision in {final final_eco1}}]
 set metal_fix [expr {$revision in {eco1 final_eco1}}]
-set target_util [expr {$final_logic ? 0.55 : 0.51}]
+set fast_grade [expr {$revision eq "fast"}]
+set target_util [expr {$final_logic ? 0.55 : $fast_grade ? 0.53 : 0.51}]
 set target_aspect 1.4
 set util_tolerance 0.02
 set aspect_tolerance 0.1
@@ -434,7 +437,7 @@ foreach region $regions {
   lappend measured [list $name [um2 $used] [um2 $row_area]]
 }
 set strip_rows [expr {[lindex $measured end-2 2] + [lindex $measured end-1 2]}]
-set strip_budget [expr {$final_logic ? $final_region_limit
+set strip_budget [expr {$final_logic || $fast_grade ? $final_region_limit
                         : $final_region_limit - $final_growth * $cell_area / $strip_rows}]
 puts [format "%-24s %10s %10s %8s %8s" region "cells um2" "rows um2" density budget]
 foreach entry $measured {

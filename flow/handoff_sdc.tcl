@@ -4,5 +4,5 @@
 source [file dirname [info script]]/setup.tcl
 
 set mode $::env(HANDOFF_MODE)
-load_clocked_stage final {slow} constraints/lewisia_zre.$mode.sdc $::env(HANDOFF_SPEF)
+load_clocked_stage final {slow} $::env(SDC_STEM).$mode.sdc $::env(HANDOFF_SPEF)
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_DIR)/lewisia_zre.$mode.sdc

@@ -13,11 +13,11 @@ KLAYOUT ?= klayout
 DESIGN_GDS ?= lewisia_zre.gds
 
 LAYOUT_STAGES := floorplan pdn scan place detail clock route eco
-LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
+LAYOUT_CONSTRAINTS := $(filter-out constraints/lewisia_zre_fast.%,$(wildcard constraints/*.sdc)) $(GRADE_CONSTRAINTS)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
-  PATHS_TIMING=$(PATHS_TIMING) CHECK_REVISION=$(REVISION)
+  PATHS_TIMING=$(PATHS_TIMING) CHECK_REVISION=$(REVISION) LAYOUT_GRADE=$(or $(GRADE),base) SDC_STEM=$(SDC_STEM)
 
 # Each stage's inputs
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)
@@ -110,7 +110,10 @@ layout-fix-picture: $(LAYOUT_DIR)/final.def flow/fix_picture.py
 	  -rd out_file=$(call picture,fix1)
 
 # CI subset: through global placement on four threads, into its own folder
-ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(BUILD)/layout_ci LAYOUT_THREADS=4 LAYOUT_CPUS=11-14
+CI_LAYOUT_THREADS ?= 4
+CI_LAYOUT_CPUS ?= 11-14
+ci_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(BUILD)/layout_ci LAYOUT_THREADS=$(CI_LAYOUT_THREADS) \
+  LAYOUT_CPUS=$(CI_LAYOUT_CPUS)
 layout-ci:
 	$(ci_make) $(BUILD)/layout_ci/place.odb
 	$(ci_make) layout-ci-checks
@@ -260,3 +263,18 @@ views-check:
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --tolerance $(VIEWS_TOLERANCE_NS) \
 	    --work $(BUILD)/views_check/$$view --openroad $(OPENROAD) || exit 1; \
 	done
+
+# Late endpoints by class at one stage (CLASSES_STAGE, default detail), down to CLASSES_MARGIN ps
+CLASSES_STAGE ?= detail
+CLASSES_MARGIN ?= 0
+$(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt: $(LAYOUT_DIR)/$(CLASSES_STAGE).odb flow/setup.tcl flow/path_classes.tcl \
+  scripts/path_classes.py $(LAYOUT_CONSTRAINTS)
+	mkdir -p $(@D)
+	$(layout_env) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_MARGIN=$(CLASSES_MARGIN) CLASSES_OUT=$(@D)/classes_$(CLASSES_STAGE) \
+	  $(PNR) -exit flow/path_classes.tcl > $(LAYOUT_DIR)/classes_$(CLASSES_STAGE).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/classes_$(CLASSES_STAGE).log; exit 1; }
+	python3 scripts/path_classes.py $(@D)/classes_$(CLASSES_STAGE) > $@
+	cat $@
+
+.PHONY: layout-classes
+layout-classes: $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt

@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set side [dict get {slow max fast min} $corner]
-load_clocked_stage final [list $corner] constraints/lewisia_zre.$mode.sdc $::env(PATHS_SPEF)
+load_clocked_stage final [list $corner] $::env(SDC_STEM).$mode.sdc $::env(PATHS_SPEF)
 source $::env(PATHS_TIMING)
 
 set reports $layout_dir/reports

@@ -79,6 +79,33 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 lappend chains [stripe_order [dict get $by_clock ring_clk]]
 
+# The fast grade ends each chain at its flop nearest the scan_out pin, since the port's share
+# of the shorter period leaves no room for a wire across the die. That flop moves to the end,
+# and the first-stage rule below still applies to it.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) eq "fast"} {
+  set index 0
+  set chains [lmap chain $chains {
+    set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    incr index
+    set nearest -1
+    set best ""
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+      set flop [lindex $chain $position]
+      if {[dict exists $first_stage $flop]} continue
+      lassign [center $flop] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $position
+      }
+    }
+    if {$nearest < 0} { error "chain [expr {$index - 1}] holds first stages only" }
+    concat [lreplace $chain $nearest $nearest] [list [lindex $chain $nearest]]
+  }]
+}
+
 # A first stage at the end of a chain would drive scan_out straight from a crossing, so the
 # nearest other flop is moved behind it.
 set ordered {}
