@@ -93,7 +93,7 @@ layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
 layout: layout-report layout-check
 
 # Pictures for the documents, one set for each revision
-picture = doc/layout_$(1)$(if $(filter final final_eco1,$(REVISION)),_final).png
+picture = doc/layout_$(1)$(if $(filter final final_eco1,$(REVISION)),_final)$(if $(filter fast,$(REVISION)),_fast).png
 
 layout-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
 	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
@@ -278,3 +278,15 @@ $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt: $(LAYOUT_DIR)/$(CLASSES_STAG
 
 .PHONY: layout-classes
 layout-classes: $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt
+
+# Port slack in the router's timer on the sign-off's wires, beside sign-off's own, by port group
+.PHONY: layout-port-compare
+layout-port-compare: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/port_timing.tcl $(PATHS_TIMING) scripts/port_slack.py
+	for run in slow:SS fast:FF; do \
+	  corner=$${run%:*}; view=$${run#*:}; folder=$(LAYOUT_DIR)/reports/router_ports/timing/func/$$view; \
+	  mkdir -p $$folder; \
+	  $(layout_env) PORTS_CORNER=$$corner PORTS_SPEF=$(PATHS_SPEF_DIR)/$$view.spef PORTS_TABLE=$$folder/sta.tsv \
+	    $(PNR) -exit flow/port_timing.tcl > $(LAYOUT_DIR)/ports_$$view.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/ports_$$view.log; exit 1; }; \
+	done
+	python3 scripts/port_slack.py router=$(LAYOUT_DIR)/reports/router_ports signoff=$(SIGNOFF_OUT)

@@ -40,6 +40,7 @@ revision() {
   step "$name: sign-off" sign_off "$config" "$build/signoff/full"
   step "$name: worst paths on the sign-off's wires" make ${prefix}layout-paths
   step "$name: capture interface on the sign-off's wires" make ${prefix}layout-capture
+  step "$name: port slack in the router's timer beside sign-off's" make ${prefix}layout-port-compare
   step "$name: hand-off views in build/handoff/$name" make ${prefix}handoff-views
   step "$name: read-back of the hand-off views" make ${prefix}views-check
 }
