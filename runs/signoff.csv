@@ -41,6 +41,25 @@ lewisia_zre_eco1,synth_cells,45224
 lewisia_zre_eco1,tap_cycles_per_output,16
 lewisia_zre_eco1,timed_endpoints,46454
 lewisia_zre_eco1,wire_length_um,471698
+lewisia_zre_fast,bench_busy_end_ns,369379
+lewisia_zre_fast,bench_busy_start_ns,331061
+lewisia_zre_fast,bench_cycles,544807
+lewisia_zre_fast,bench_output_interval_cycles,8
+lewisia_zre_fast,bench_taps_per_cycle,2
+lewisia_zre_fast,cell_area_um2,9005.35
+lewisia_zre_fast,core_area_um2,32136.7
+lewisia_zre_fast,die_area_um2,33726.7
+lewisia_zre_fast,excepted_endpoints,1164
+lewisia_zre_fast,exceptions,8
+lewisia_zre_fast,hold_slack_ns,0.009093
+lewisia_zre_fast,max_delays_ns,0.6781
+lewisia_zre_fast,period_ns,0.6781
+lewisia_zre_fast,power_mw,67.1976
+lewisia_zre_fast,setup_slack_ns,0.004726
+lewisia_zre_fast,synth_cells,47481
+lewisia_zre_fast,tap_cycles_per_output,16
+lewisia_zre_fast,timed_endpoints,49638
+lewisia_zre_fast,wire_length_um,480937
 lewisia_zre_final,bench_busy_end_ns,378115
 lewisia_zre_final,bench_busy_start_ns,332681
 lewisia_zre_final,bench_cycles,464514
