@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -280,3 +280,98 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - The text gives the sampling point, the port condition and the count. The two bits one cycle apart are allowed by the text and were left.
      - Runs ``record_misses`` and ``misses_stalls``
 
+   * - G1
+     - A draft gave the ports 40, 50 and 45% of the clk period (271, 339 and 305 ps at 678.1 ps), which relaxes the neighbours' own times: a trigger source that keeps its 405 ps would miss the trigger inputs by up to 66 ps while the block signs off.
+     - high
+     - The grade keeps 325, 405 and 365 ps outside, which leaves the block 353, 273 and 313 ps of the period.
+     - Sign-off's port budgets on the grade, the port slack table of the run record (Fast grade)
+   * - G2
+     - Every configuration included one file with the func and shift modes, whose constraints set clk to 813.8 ps, and an included file cannot override another, so the grade would be timed at 813.8 ps.
+     - high
+     - Each configuration names its own modes. The constraints take the clk period from one file per grade (lewisia_zre.period.sdc, lewisia_zre_fast.period.sdc), and the grade's mode files read their own before the shared ones.
+     - Sign-off's sdc and slack checks on the grade (period 0.6781 ns), the base's final DEF rebuilt byte for byte equal to release 1.3's, the four 1.3 configurations' DEFs in the release record
+   * - G3
+     - The scan ports keep 40% of the clock outside in func, so the inside share falls by 81 ps at 678.1 ps, and a chain that ends far from its pin misses.
+     - medium
+     - In the grade each chain ends at its flop nearest its scan_out pin. The scan ports keep 40% of the clock outside in func, because they carry no function there and the share holds each chain's end near its pin.
+     - Sign-off slack of scan_out in func on the grade, scan flush of the grade's final netlist
+   * - G4
+     - Sign-off's lock check wants a copy of every locked file, so a clean checkout of 1.3 or 1.2 fails it beside the grade's new limits file.
+     - medium
+     - The README says how an older release is rebuilt: copy the grade's limits file from a current checkout, which the older configurations do not read.
+     - The lock check on a clean checkout of 1.3 after that step, in the release record
+   * - G5
+     - CI took 1,135 to 1,142 s for the four 1.3 configurations, and the grade adds its function checks, synthesis, placement and equivalence.
+     - medium
+     - CI runs four blocks side by side on cores of their own (base, final, fast grade, both metal fixes), and leaves routing and the full sign-off to make signoff, as the README says.
+     - The CI time on a fresh clone with an empty HOME, in the release record
+   * - F1
+     - The bank grant loop crosses the band both ways: a reader's request register to a bank's access registers and the grant OR back to the reader's issue logic. At 678.1 ps the request half failed at placement (rd_addr to sram_enable of bank 3, -49.6 ps, 47 ps of wire). Registering the grant OR would grant a read twice.
+     - high
+     - The grant stays one cycle and unregistered. Each reader decodes its request's bank into a register of its own (rd_bank), so the request reaches a bank's grant through one gate.
+     - Sign-off setup on the bank access registers and the channels' read state, runs ``workload`` and ``held_blocks`` at 678.1 ps
+   * - F2
+     - Two output credits allow at most two added resampler stages, and four of its stages (products, interpolation, accumulator) failed.
+     - high
+     - Both products are taken in halves over two stages and the taps' halves are summed ahead of the accumulator, so two stages are added. The credits follow the stage count: four at two taps a cycle.
+     - Run ``workload`` (mean output interval 8.000 cycles), sign-off goal tap_cycles_per_output, sign-off setup on the resampler's stages
+   * - F3
+     - The window handshake (window_take, window_valid, the window shift and the word buffer) is a third one-cycle loop, and it failed at placement (channel window -29.9 ps).
+     - high
+     - It stays one cycle. The layout's repair closed it, and no RTL change was made for it.
+     - Sign-off setup on the channel's window, word buffer and read state, run ``workload``
+   * - F4
+     - The ready/valid port paths fail at the fixed budgets if nothing changes: rep_tready, trig_valid, trig_data. The bench allows no extra cycle on trig_ready.
+     - high
+     - trig_valid only picks between two ready and count values made from registers. rep_tready already passes one gate before the output register. The port paths are closed by the layout.
+     - Sign-off port budgets, the port slack table of the run record, runs ``trigger_queue`` and ``stalls``
+   * - F5
+     - SELECT_DELAY and COVER_CYCLES are the exact depths of the writer's block search and the channel's tag compare, and a stage added there without raising them makes a record normal while its block is being reserved. The bench's race sweep moves in steps of two cycles.
+     - high
+     - No stage is added to either pipeline, and both constants are the base's.
+     - The patch (no change in the capture unit or the tag compare), runs ``held_blocks`` and ``time_marks`` at 678.1 ps
+   * - F6
+     - The bench's period defaults to 813.8 ps, so a run without ``+period_ns`` would not test the grade's clock.
+     - high
+     - Sign-off appends the first clock's period from design.json, and the simulator's runs now take the same period from the revision's design.json.
+     - The first line of every bench log (clk 0.6781 ns), sign-off's power check of the period
+   * - F7
+     - Each clock gate's enable includes its unit's reset, which cannot take a stage, and a tree level added under a gate comes out of its enable slack.
+     - medium
+     - None in the RTL. The gates keep their enables, and the layout's tree and repair close them.
+     - Sign-off's gating checks, the gate enable table of the worst-path report
+   * - F8
+     - The base tree has about one buffer level of margin to 350 ps, and the added flip-flops go under the resampler's gate.
+     - medium
+     - None in the RTL. The tree is built as for the base.
+     - Our clock check (insertion, skew and mean at SS and FF), sign-off's clocks check
+   * - F9
+     - The write control reaches the westmost banks with little margin at 678.1 ps, and the read return with 25 ps.
+     - medium
+     - None in the RTL. The layout's repair closes them.
+     - Sign-off setup on the banks' access registers and the pair capture
+   * - F10
+     - The register crossing's one-period bound passed at 678.1 ps on the 1.3 placement only, and placement alone moved it by 57 ps between releases.
+     - medium
+     - None. The bound is the grade's period and the layout closes it.
+     - Sign-off's max-delay slack in both modes, crossings check
+   * - F11
+     - The locked bench pins the grade to ID 0x5A524501 and an unmapped 0x0006, so the grade cannot carry RECORD_MISSES and reads the same ID as the unfixed base.
+     - medium
+     - The grade is the base's function and map. The integration notes say so and that the chip tells the grades apart.
+     - Run ``registers``, integration notes (Fast grade)
+   * - F12
+     - The added registers go into the strips, which could reach about 65.5%.
+     - medium
+     - Only two stages are added, about 800 flip-flops in all.
+     - Floorplan check of the grade's hold trial (every region under 65%)
+   * - F13
+     - The worst hold at FF is a scan hop with no logic, which any SLVT flip-flop would make worse.
+     - low
+     - None. Flip-flops take the first threshold, as in the base.
+     - Sign-off hold at FF in both modes
+   * - F14
+     - The flow's own drop estimate on the trial read over 3% (3.08 and 3.46%).
+     - low
+     - None. The drop that counts is sign-off's, from the bumps.
+     - Sign-off's ir check on the grade

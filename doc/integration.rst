@@ -1,7 +1,7 @@
 Lewisia-ZRE integration notes
 =============================
 
-These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction).
+These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below).
 
 Neighbours and port timing
 --------------------------
@@ -131,6 +131,86 @@ Software tells the four apart by ID alone: [3:0] names the revision and [7:4] th
 
 The fix keeps every cell, fill cell and tap where it is, so the masks from the wells to the first metal's cells stay those of its revision. It changes wires and vias on M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 (the supply mesh) as they are, which sign-off holds (frozen base layers and those four layers). The abstract, the outline and every pin are those of the revision without the fix. In the netlist, four spare flip-flops become the RECORD_MISSES register and keep their layout names (the map is in register_map.txt beside the layout), and the answer registers of the register crossing take a new gate in front of their D inputs. The port timing of a fixed revision equals its parent's within 4.5 ps (Changes from release 1.2, below).
 
+Fast grade
+----------
+
+The fast grade is the base revision for a clk of 1.47456 GHz (678.1 ps), built for the chip's next product, which samples at that rate. It drops into the same place as the 1.2288 GHz grade: the abstract is byte for byte the base's, and so are the pins, the outline, the register map and the ID. The block cannot tell the two grades apart, so the chip must know which one it carries, from its own part number or a strap, and software must not read it from ID. The grade has no metal fix, so 0x0006 is outside its map and answered ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 1.2288 GHz grade (base)
+     - Fast grade
+   * - clk
+     - 1.2288 GHz, 813.8 ps
+     - 1.47456 GHz, 678.1 ps
+   * - Port budgets outside the block
+     - 325 ps capture, 405 ps trigger, 365 ps replay
+     - the same, so the block keeps 353, 273 and 313 ps
+   * - ID, register map, records
+     - 0x5A524501
+     - the same
+   * - First data beat after the header, busy per normal record
+     - as the interface document gives
+     - 2 clk cycles later and longer
+   * - Output interval
+     - 8 cycles, 153.6 MS/s a channel
+     - 8 cycles, 184.32 MS/s a channel
+   * - Insertion at SS, mean
+     - 270.5 to 313.9 ps, 288.3 ps
+     - 272.2 to 311.8 ps, 287.1 ps
+   * - Power, sustained workload at TT
+     - 54.1 mW
+     - 67.2 mW
+   * - Static drop, worst rail, bumps every 50 um
+     - 1.56%
+     - 1.87%
+   * - Sign-off configuration, hand-off views
+     - lewisia_zre, build/handoff/base
+     - lewisia_zre_fast, build/handoff/fast
+
+Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the grade's sign-off (``scripts/port_slack.py``, recording run of the grade, runs/fast_grade.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup (ps)
+     - Hold (ps)
+   * - cap_* in
+     - 50.9
+     - 33.0
+   * - trig_valid, trig_data in
+     - 4.7
+     - 18.6
+   * - trig_ready out
+     - 76.1
+     - 81.8
+   * - rep0_tready, rep1_tready in
+     - 9.5
+     - 27.5
+   * - rep0_*, rep1_* out
+     - 89.2
+     - 59.0
+   * - ring_in_* in
+     - 5602.3
+     - 34.9
+   * - ring_out_* out
+     - 5549.3
+     - 71.8
+   * - scan_in in
+     - 19.3
+     - 33.5
+   * - scan_out out
+     - 41.0
+     - 56.2
+
+The trigger and replay inputs have the least setup margin, because their neighbours keep the base's budgets in a shorter period. A chip-level check of those ports should use the grade's timing views, not the base's. The timing views of the grade are characterized at 678.1 ps, and the base's must not stand in for them.
+
+
 Supplies
 --------
 
@@ -142,6 +222,11 @@ Power
 On the sustained two-channel workload at TT, sign-off reads 54.0 mW for the base and 54.3 mW for the final revision (run record, Release 1.2). The figure is the mean over the workload's sustained part, 41 to 48 us in which capture runs and both channels replay records back to back. It holds the 32 mW that the specification states for the twelve macros (3 mW a bank, 2 mW a coefficient macro) and each cell's Liberty power at the workload's activity, with extracted wires. Over the whole workload run, whose first 331 us load coefficients over the ring with capture off, the block reads 42.3 mW (base) and 42.7 mW (final), against 89.2 and 89.6 mW in 1.1, because the macros and the large register groups are then behind closed gates.
 
 Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICGx8DC_ASAP7_75t_SL at the pin), whose enable is the macro's ce_in. A macro therefore gets a clock edge only in the cycles in which it is read or written: a bank in about 4% of the cycles on this workload, a coefficient macro in 9 to 11%. A chip-level power analysis that takes the block's netlist should take the macro clock pins' activity from simulation rather than from the clock. The gates' test enable is tied low, so in scan shift and test mode, too, a macro is clocked only when its access registers set ce_in. The macros are on no scan chain.
+
+Changes from release 1.3
+------------------------
+
+The fast grade is new (above). Nothing changes for the four configurations of 1.3: their RTL, netlists, layouts, abstracts and timing views are those of 1.3, built from the same sources (runs/release_1_4.rst compares the final DEFs byte for byte). The constraints now take the clk period from one file for each grade, which reads as the same constraints for the 1.2288 GHz grade.
 
 Changes from release 1.2
 ------------------------
@@ -379,7 +464,7 @@ The clock's mean arrival at SS is 309.5 ps in the base and 322.2 ps in the final
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1 and build/handoff/final_eco1. make signoff builds them too.
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1, build/handoff/final_eco1 and build/handoff/fast. make signoff builds them too. The fast grade's constraints and timing views are at its own period of 678.1 ps.
 
 .. list-table::
    :header-rows: 1

@@ -375,6 +375,127 @@ access_valid is taken from the enable of the register file's clock gate, which i
 
 The fix stage of the flow makes the change on each revision's signed-off routed layout: it finds nets by the names of the registers that drive or load them and spares by kind and distance, connects them, removes the wires of the nets whose pins changed, and routes them again. No cell is added, removed, moved or resized, and no tie cell, fill or diode is added. Sign-off holds the base layers and every metal layer that the fix leaves unchanged (frozen), and its equivalence and RTL checks compare the fixed layout with the patched RTL. The spare flip-flops keep their layout names, so our own equivalence proof pairs them with the RTL's registers through a map that the fix stage writes.
 
+Fast grade
+----------
+
+The fast grade is the base revision's function at 1.47456 GHz, a clk period of 678.1 ps, in the base's outline, pins and abstract, so that either grade drops into the same place in the chip. The register map, the ID (0x5A524501), the ports and every cycle bound of the interface document are the base's. The port budgets outside the block stay at 325, 405 and 365 ps, because they are the neighbours' own times, so the block keeps 353, 273 and 313 ps of the period on capture, trigger and replay ports. Insertion delay, skew, SLVT share and region density keep the base's targets. The ring, ring_clk and scan shift stay at 100 MHz.
+
+Its RTL is the base RTL with one patch (eco/fast.patch), applied by make to a copy in build/fast, so the released revisions still build byte for byte from the same checkout. The grade has its own constraints, which set the clk period in one file and then read the base's (lewisia_zre_fast.period.sdc), and its own sign-off configuration.
+
+Changes from the base
+~~~~~~~~~~~~~~~~~~~~~
+
+The base RTL was first synthesized and placed unchanged at 678.1 ps, on the base floorplan with scan flip-flops, clock gates, on-chip variation and uncertainty. Each change below answers a class of late endpoints in that trial (run record, Fast grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Unit
+     - Path in the trial at placement
+     - Change
+   * - Resampler
+     - 17x16 sample products, 122 endpoints, worst -32.9 ps, 23 cell stages and 2 ps of wire. 10x16 interpolation products, 35 endpoints, -28.2 ps. Accumulator, 17 endpoints, -17.5 ps.
+     - Both products are taken in halves over two stages, and the taps' halves are summed ahead of the accumulator, whose loop keeps one adder. Two stages are added, and the output buffer has four credits.
+   * - Bank and channel
+     - A channel's read address to a bank's access enable, -49.6 ps, with 47 ps of wire across the band.
+     - Each channel decodes its request's bank into a register of its own (rd_bank), so a bank's grant sees its request through one gate. The grant loop stays one cycle.
+   * - Trigger queue
+     - trig_valid to the queue count and trig_ready, -7.3 ps, with 273 ps of the period inside.
+     - Both next values are made from registers, and trig_valid only picks one.
+
+Logic depth limited the resampler and the trigger queue, and wire limited the bank request. The channel's window handshake (-29.9 ps at placement) and the other classes closed in layout without an RTL change.
+
+Resampler pipeline
+~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has 678.1 ps less 25 ps of uncertainty, about 110 ps of clock-to-output and setup in the scan flip-flops and the 5% derate, so about 520 ps of logic and wire. Each stage of the resampler holds at most one multiplier half or one carry-propagate adder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Stage
+     - Work
+     - Base
+   * - select
+     - The group's taps from the macro outputs and the window
+     - Unchanged
+   * - half
+     - a*D in two halves, D times the weight's low and high five bits (5x16 each)
+     - New
+   * - scale
+     - The halves summed, bits 25 to 10 kept
+     - Was the whole 10x16 product
+   * - tap
+     - c = C + the scaled difference, 17 bits
+     - Unchanged
+   * - part
+     - c times the sample's signed high byte (17x8) and unsigned low byte (17x9), for I and Q
+     - New
+   * - product
+     - The halves of both taps summed, 37 bits, for I and Q
+     - Was the whole 17x16 product of each tap
+   * - acc
+     - The accumulator, one adder in a one-cycle loop
+     - Was a three-input sum
+   * - buffer
+     - Round, saturate and hold for the stream out
+     - Four entries, was two
+
+The arithmetic is exact, as in the base, so every output is bit for bit the base's. An output holds its credit for GROUPS + 8 cycles, from its first tap to its transfer, so at two taps a cycle three outputs overlap, and four entries keep the interval at 8 cycles.
+
+The one-cycle loops stay one cycle: the bank grant, the coefficient address from the phase accumulator and the window handshake between channel and resampler. A granted read reaches its reader in 4 cycles, as in the base.
+
+Latency
+~~~~~~~
+
+Every data beat of a normal record leaves the resampler 2 cycles later than in the base, so the first data beat follows the header 2 cycles later and the channel stays busy 2 cycles longer for each normal record. The output interval stays at 8 cycles. Both stay within the interface's bounds (64 cycles from the header to the first data beat, and the interval of 16 / TAPS_PER_CYCLE). trig_ready, the read return, the coefficient access and the reset timing are cycle for cycle the base's. In time, every cycle is 17% shorter.
+
+Layout
+~~~~~~
+
+The grade uses the base floorplan and flow. Macros, regions and pins stay where the base has them. Two settings are the grade's own:
+
+* Each scan chain ends at its flip-flop nearest its scan_out pin. The scan ports carry no function in functional operation, but keep 40% of the clock outside in func (271.2 ps), as in the base, so that each chain's end stays near its pin.
+* The floorplan check holds the scan netlist to 53% of the core (the base 51%), since the grade adds about 800 flip-flops, and every region to 65% at placement with hold repair. The base's strips are held lower only to leave room for the final revision, which the grade does not carry.
+
+The spare cells are placed by the base's plan.
+
+Power
+~~~~~
+
+The budget is the base's, scaled by the clock ratio of 1.2, plus the two added stages' flip-flops and clock pins in the sequential group. The macros' stated power scales with the access rate: 3.6 mW a bank and 2.4 mW a coefficient macro, 38.4 mW in all. The sign-off goal holds the total at 68 mW on the sustained workload at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Group
+     - Budget, base
+     - Budget, fast grade
+     - How it is reached
+   * - Macros
+     - 36.5 mW
+     - 43.8 mW
+     - Scaled
+   * - Sequential
+     - 8.5 mW
+     - 11.0 mW
+     - Scaled, and 0.8 mW for the added stages
+   * - Clock network
+     - 3.5 mW
+     - 4.2 mW
+     - Scaled
+   * - Combinational
+     - 7.5 mW
+     - 9.0 mW
+     - Scaled
+   * - Total
+     - 56.0 mW
+     - 68.0 mW
+     - The goal of the grade's sign-off configuration
+
 Test
 ----
 

@@ -317,5 +317,25 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,562.1, final 9,366.2
      - release_1_3.rst
+   * - fast grade trial, the base RTL at 678.1 ps on the base floorplan (chain ends of the base)
+     - d96eaca's constraints and flow without the chain-end rule, eco/fast.patch with the period only (uncommitted)
+     - GDS, sign-off timing checks only
+     - -49.6 at placement (231 endpoints), -1.0 flow, +2.8 sign-off
+     - -2,737.6 at placement
+     - +8.8 (FF, sign-off)
+     - 0
+     - 0 router
+     - 8,047.3 placed
+     - fast_grade.rst
+   * - fast grade, recorded
+     - d96eaca
+     - GDS, whole sign-off
+     - -68.2 at placement (9 endpoints), +6.5 flow, +4.7 sign-off
+     - not recorded
+     - +9.1 (FF, sign-off)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 9,005.4
+     - fast_grade.rst, signoff.csv
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
