@@ -115,6 +115,13 @@ The resampler's stages at SS, worst setup slack of each (sign-off, both channels
      - buffer_data
      - 116.6
 
+Sign-off's mutant check drew 30 mutants over the grade's RTL and caught 27 (all 20 in control logic). The three survivors are the base's, at zre_capture.sv:224, zre_channel.sv:480 (line 475 in the base) and zre_capture.sv:59, which the ports cannot show (tb/README.rst, Mutants). None of the 30 fell in the changed logic, so the mutant check says nothing of it. Every output of every bench run is compared bit for bit with the reference model, which covers the split products and the credits, and the bank request and the trigger's ready are covered by the runs that stall and fill the queue (``held_blocks``, ``trigger_queue``, ``stalls``).
+
+.. image:: ../doc/layout_routed_fast.png
+   :alt: Routed layout of the fast grade
+
+The routed fast grade (flow/picture.tcl): the bank band along the south edge and the coefficient macros along the north edge at the east end, the floorplan of the base. doc/layout_placed_fast.png shows its placement by unit (flow/placement_picture.py).
+
 Grade against base
 ------------------
 
