@@ -115,6 +115,27 @@ The resampler's stages at SS, worst setup slack of each (sign-off, both channels
      - buffer_data
      - 116.6
 
+The one-cycle loops that the grade keeps, at SS in sign-off (worst of both channels and all banks, scripts/slack_classes.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Registers
+     - Slack (ps)
+   * - Bank grant, request half
+     - banks' sram_enable, sram_address
+     - 90.9
+   * - Bank grant, return half
+     - channels' rd_req, rd_bank, rd_addr, read_word, read_left
+     - 62.5
+   * - Window handshake
+     - channels' window, words_held, lane, reserved
+     - 75.4
+   * - Phase accumulator
+     - resampler's frac
+     - 60.5
+
 Sign-off's mutant check drew 30 mutants over the grade's RTL and caught 27 (all 20 in control logic). The three survivors are the base's, at zre_capture.sv:224, zre_channel.sv:480 (line 475 in the base) and zre_capture.sv:59, which the ports cannot show (tb/README.rst, Mutants). None of the 30 fell in the changed logic, so the mutant check says nothing of it. Every output of every bench run is compared bit for bit with the reference model, which covers the split products and the credits, and the bank request and the trigger's ready are covered by the runs that stall and fill the queue (``held_blocks``, ``trigger_queue``, ``stalls``).
 
 .. image:: ../doc/layout_routed_fast.png
