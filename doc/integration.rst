@@ -136,6 +136,8 @@ Fast grade
 
 The fast grade is the base revision for a clk of 1.47456 GHz (678.1 ps), built for the chip's next product, which samples at that rate. It drops into the same place as the 1.2288 GHz grade: the abstract is byte for byte the base's, and so are the pins, the outline, the register map and the ID. The block cannot tell the two grades apart, so the chip must know which one it carries, from its own part number or a strap, and software must not read it from ID. The grade has no metal fix, so 0x0006 is outside its map and answered ERROR.
 
+The base's figures below are from the release run of 1.3, the fast grade's from its recording run (runs/fast_grade.rst), whose layout the release run of 1.4 rebuilt byte for byte.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
