@@ -8,7 +8,7 @@ Runs
 
 * Recording run of the fast grade: ``signoff run signoff/lewisia_zre_fast.toml --record`` at d96eaca, which added the grade's rows to runs/signoff.csv (e8c2753). The rows of the four 1.3 configurations are those of 1.3's recording run, unchanged.
 * Release run: ``SIGNOFF_RELEASE=1 make signoff`` on a clean clone of 40db5b2 beside the locked limits, which judges every configuration by the release bars and compares its figures with runs/signoff.csv.
-* CI: ``bash .ci/run`` on a fresh clone of da7ea02 with 40db5b2's .ci/run (the two differ in .ci/run alone), CI=true and an empty HOME, with no other run on the machine: 36 of 36 steps in 842 s. The four blocks took 434 to 588 s for sign-off's function checks and ended within the same 14 minutes.
+* CI: ``bash .ci/run`` on a fresh clone of da7ea02 with 40db5b2's .ci/run (the two differ in .ci/run alone), CI=true and an empty HOME, with no other run on the machine: 36 of 36 steps in 842 s. The four blocks took 434 to 588 s for sign-off's function checks and ended within the same 14 minutes. Again on a fresh clone of e8508f6, the documents of the release added, alone on the machine: 36 of 36 steps in 743 s.
 * Lock check of an older release: a clean checkout of f980212 (1.3) beside the current locked limits, before and after copying the fast grade's limits file from this checkout.
 
 Verdicts of the release run

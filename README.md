@@ -83,7 +83,7 @@ Each was seen to fail once on a bad input (runs/reset_check.rst, runs/scan_flush
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which CI runs on every landing in about 14 minutes (842 s, 36 of 36 steps, on a fresh clone with an empty HOME and no other run on the machine, runs/release_1_4.rst). It runs four blocks side by side, each pinned to cores of its own: the base revision, the final revision and the fast grade on four cores each, and both metal fixes on three. For the base, the final revision and the fast grade it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, the resets run over seeds 1 to 20, synthesis, the layout through global placement with its checks (the spare clusters among them), the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. For metal fix 1 of each revision it runs every bench run in the simulator, among them the two RECORD_MISSES runs, synthesis of the patched RTL and its equivalence proof. It prints each block's log in turn and ends with a line of passed and failed steps over all blocks. The layout beyond global placement, the metal fix itself, the whole sign-off of every configuration and the hand-off run in make signoff only.
+The test command is `bash .ci/run`, which CI runs on every landing in 12 to 14 minutes (36 of 36 steps in 743 s and 842 s on two fresh clones with an empty HOME and no other run on the machine, runs/release_1_4.rst). It runs four blocks side by side, each pinned to cores of its own: the base revision, the final revision and the fast grade on four cores each, and both metal fixes on three. For the base, the final revision and the fast grade it runs the sign-off command's function checks (`--only lock,design,bench,coverage,mutants`), every bench run in the four-state simulator, the resets run over seeds 1 to 20, synthesis, the layout through global placement with its checks (the spare clusters among them), the equivalence proof, the reset check and the scan flush of the placed netlist, and the early sign-off on the placed DEF. For metal fix 1 of each revision it runs every bench run in the simulator, among them the two RECORD_MISSES runs, synthesis of the patched RTL and its equivalence proof. It prints each block's log in turn and ends with a line of passed and failed steps over all blocks. The layout beyond global placement, the metal fix itself, the whole sign-off of every configuration and the hand-off run in make signoff only.
 
 Other targets: `make handoff` (the views of all five in build/handoff), `make fast-source` and `make fast-patch` (the fast grade's sources from the patch and back), `make fast-layout-classes CLASSES_STAGE=detail` (late endpoints by class at a stage, scripts/path_classes.py), `make layout-port-compare` (port slack in the router's timer beside sign-off's), `make eco1-source`, `make eco1-patch` and their final-eco1 twins (the metal fix's sources from the patch and back), `make layout-spares-picture`, `make eco1-layout-fix-picture`, `make sim-seeds TEST=NAME SEEDS=...` (one bench run over several seeds), `make pin-table PIN_TABLE_DEF=...` (the pin assignment table from a final DEF), `make final-source` and `make final-patch` (the final revision's sources from the patch and back), `make synth-taps`, `make synth-timing`, `make layout`, `make layout-final`, `make layout-picture`, `make model` (the protocol models, outside CI), `make early`. scripts/slack_classes.py lists sign-off's setup or hold slack by register class from a run's timing table.
 
