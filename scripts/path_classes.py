@@ -7,30 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-import path_summary  # noqa: E402
-from path_summary import OUTPUT_PINS, numbers, split_paths  # noqa: E402
-
-# With the fanout column, output lines begin with a whole number.
-POINT = re.compile(r"^\s*(?P<numbers>(?:-?\d+(?:\.\d+)?\s+)+)(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)\s*$")
-path_summary.POINT = POINT
-
-
-def path_figures(path):
-    points = path["points"]
-    start = next((i for i, point in enumerate(points) if point[0] == path["start"] or point[0].startswith(path["start"] + "/")), None)
-    if start is None:
-        raise SystemExit(f"start {path['start']} not among the points")
-    data = points[start + 1:] if "/" in points[start][0] else points[start:]
-    cells = wires = 0.0
-    stages = 0
-    for pin, cell, delay, time in data[1:]:
-        name = pin.rsplit("/", 1)[-1]
-        if "/" in pin and (name in OUTPUT_PINS or name.startswith("rd_out")):
-            cells += delay
-            stages += 1
-        else:
-            wires += delay
-    return stages, cells, wires
+from path_summary import POINT, breakdown, numbers, split_paths  # noqa: E402
 
 
 def fanouts(text):
@@ -71,8 +48,9 @@ def main(stem):
         path, fanout = by_end[owner[0]]
         if abs(path["slack"] - worst) > 0.06:
             raise SystemExit(f"{stem}.rpt: slack {path['slack']} to {end}, listed {worst}")
-        stages, cells, wires = path_figures(path)
-        rows.append((worst, f"{failing:7d} {near:8d} {worst:7.1f} {stages:6d} {cells:7.1f} {wires:7.1f} {fanout:6d}  {name} ({path['start']})"))
+        parts = breakdown(path, f"{stem}.rpt")
+        rows.append((worst, f"{failing:7d} {near:8d} {worst:7.1f} {parts['stages']:6d} {parts['cells']:7.1f} "
+                            f"{parts['wires']:7.1f} {fanout:6d}  {name} ({path['start']})"))
     for worst, row in sorted(rows):
         print(row)
     print(f"{sum(int(line.split()[1]) for line in listing[1:])} failing endpoints in {len(rows)} classes")

@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-POINT = re.compile(r"^\s*(?P<numbers>(?:-?\d+\.\d+\s+)+)(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)\s*$")
+# A fanout column, where a report has one, is a whole number.
+POINT = re.compile(r"^\s*(?P<numbers>(?:-?\d+(?:\.\d+)?\s+)+)(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)\s*$")
 MACROS = ("fakeram",)
 
 
