@@ -139,20 +139,29 @@ handoff:
 model:
 	$(MAKE) -C model
 
+# Patched copies
+# Each configuration but the base builds from a copy of the sources it derives from, with its
+# patch applied: sources' folder, patch, the copy's build folder. The copy is made afresh
+# whenever those sources or the patch change. Paths in the copy's design.json are given from the
+# checkout's root, as sign-off reads them.
+BASE_SOURCES := design.json scripts/source_design.py $(shell git ls-files rtl tb 2>/dev/null)
+
+define patched_copy
+	rm -rf $(3)/source
+	mkdir -p $(3)/source
+	cp -r $(addprefix $(1)/,rtl tb design.json) $(3)/source/
+	patch -d $(3)/source -p1 --no-backup-if-mismatch --quiet < $(2)
+	python3 scripts/source_design.py $(3)/source $(3)/design.json
+endef
+
 # Final revision
-# The copy is made afresh whenever the base sources or the patch change. Paths in the copy's
-# design.json are given from the checkout's root, as sign-off reads them.
-FINAL_INPUTS := eco/final.patch design.json scripts/source_design.py $(shell git ls-files rtl tb 2>/dev/null)
+FINAL_INPUTS := eco/final.patch $(BASE_SOURCES)
 
 .PHONY: final-source
 final-source: build/final/design.json
 
 build/final/design.json: $(FINAL_INPUTS)
-	rm -rf build/final/source
-	mkdir -p build/final/source
-	cp -r rtl tb design.json build/final/source/
-	patch -d build/final/source -p1 --no-backup-if-mismatch --quiet < eco/final.patch
-	python3 scripts/source_design.py build/final/source $@
+	$(call patched_copy,.,eco/final.patch,build/final)
 
 # After an edit of a copy, its difference from the sources it was made from becomes the patch
 # again: original folder, copy, patch.
@@ -179,29 +188,17 @@ final-eco1-patch:
 ECO1_INPUTS := eco/record_misses.patch $(FINAL_INPUTS)
 
 build/eco1/design.json: $(ECO1_INPUTS)
-	rm -rf build/eco1/source
-	mkdir -p build/eco1/source
-	cp -r rtl tb design.json build/eco1/source/
-	patch -d build/eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses.patch
-	python3 scripts/source_design.py build/eco1/source $@
+	$(call patched_copy,.,eco/record_misses.patch,build/eco1)
 
 build/final_eco1/design.json: eco/record_misses_final.patch build/final/design.json
-	rm -rf build/final_eco1/source
-	mkdir -p build/final_eco1/source
-	cp -r build/final/source/rtl build/final/source/tb build/final/source/design.json build/final_eco1/source/
-	patch -d build/final_eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses_final.patch
-	python3 scripts/source_design.py build/final_eco1/source $@
+	$(call patched_copy,build/final/source,eco/record_misses_final.patch,build/final_eco1)
 
-# Fast grade: the base revision's function at 1.47456 GHz, from a copy of the base sources with
-# eco/fast.patch applied, so that the released revisions' sources stay as they are
-FAST_INPUTS := eco/fast.patch design.json scripts/source_design.py $(shell git ls-files rtl tb 2>/dev/null)
+# Fast grade: the base revision's function at 1.47456 GHz, so that the released revisions'
+# sources stay as they are
+FAST_INPUTS := eco/fast.patch $(BASE_SOURCES)
 
 build/fast/design.json: $(FAST_INPUTS)
-	rm -rf build/fast/source
-	mkdir -p build/fast/source
-	cp -r rtl tb design.json build/fast/source/
-	patch -d build/fast/source -p1 --no-backup-if-mismatch --quiet < eco/fast.patch
-	python3 scripts/source_design.py build/fast/source $@
+	$(call patched_copy,.,eco/fast.patch,build/fast)
 
 .PHONY: fast-source fast-patch
 fast-source: build/fast/design.json
