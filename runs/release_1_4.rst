@@ -9,6 +9,7 @@ Runs
 * Recording run of the fast grade: ``signoff run signoff/lewisia_zre_fast.toml --record`` at d96eaca, which added the grade's rows to runs/signoff.csv (e8c2753). The rows of the four 1.3 configurations are those of 1.3's recording run, unchanged.
 * Release run: ``SIGNOFF_RELEASE=1 make signoff`` on a clean clone of 40db5b2 beside the locked limits, which judges every configuration by the release bars and compares its figures with runs/signoff.csv.
 * CI: ``bash .ci/run`` on a fresh clone of da7ea02 with 40db5b2's .ci/run (the two differ in .ci/run alone), CI=true and an empty HOME, with no other run on the machine: 36 of 36 steps in 842 s. The four blocks took 434 to 588 s for sign-off's function checks and ended within the same 14 minutes. Again on a fresh clone of e8508f6, the documents of the release added, alone on the machine: 36 of 36 steps in 743 s.
+* After the release: 87e7a33 (the path report scripts share their path accounting) and 4a08068 (one macro for the patched source copies) change no output. The path reports of the release run and the class reports of the fast grade read byte for byte the same with the new scripts, and the four source copies of a clone are byte for byte those of the old rules. make signoff was not run again on them. CI passed 36 of 36 steps in 745 s on a fresh clone of 4a08068 with an empty HOME.
 * Lock check of an older release: a clean checkout of f980212 (1.3) beside the current locked limits, before and after copying the fast grade's limits file from this checkout.
 
 Verdicts of the release run
