@@ -40,8 +40,14 @@ DESIGN := $(BUILD)/design.json
 SOURCE := $(BUILD)/source
 CONFIG := signoff/$(TOP)_fast.toml
 GRADE  := fast
+else ifeq ($(REVISION),final_fast)
+BUILD  := build/final_fast
+DESIGN := $(BUILD)/design.json
+SOURCE := $(BUILD)/source
+CONFIG := signoff/$(TOP)_final_fast.toml
+GRADE  := fast
 else
-$(error REVISION is base, final, eco1, final_eco1 or fast, not $(REVISION))
+$(error REVISION is base, final, eco1, final_eco1, fast or final_fast, not $(REVISION))
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -134,6 +140,7 @@ handoff:
 	$(MAKE) --no-print-directory eco1-handoff-views
 	$(MAKE) --no-print-directory final-eco1-handoff-views
 	$(MAKE) --no-print-directory fast-handoff-views
+	$(MAKE) --no-print-directory final-fast-handoff-views
 
 # Protocol models, outside CI
 model:
@@ -208,6 +215,31 @@ fast-patch:
 
 fast-%: build/fast/design.json
 	@$(MAKE) --no-print-directory REVISION=fast $*
+
+# Fast grade of the final revision: the final revision's source with the fast grade's changes
+# (eco/fast.patch) and then those that the final revision's own logic needs at 678.1 ps
+# (eco/final_fast.patch)
+FINAL_FAST_INPUTS := eco/fast.patch eco/final_fast.patch build/final/design.json
+
+build/final_fast/design.json: $(FINAL_FAST_INPUTS)
+	$(call patched_copy,build/final/source,eco/fast.patch,build/final_fast)
+	patch -d build/final_fast/source -p1 --no-backup-if-mismatch --quiet < eco/final_fast.patch
+	python3 scripts/source_design.py build/final_fast/source $@
+
+.PHONY: final-fast-source final-fast-patch
+final-fast-source: build/final_fast/design.json
+
+# The final-fast patch is the copy's difference from the final revision's source with the fast
+# grade's patch applied.
+final-fast-patch:
+	rm -rf build/final_fast/stacked
+	mkdir -p build/final_fast/stacked
+	cp -r $(addprefix build/final/source/,rtl tb design.json) build/final_fast/stacked/
+	patch -d build/final_fast/stacked -p1 --no-backup-if-mismatch --quiet < eco/fast.patch
+	$(call source_patch,build/final_fast/stacked,build/final_fast/source,eco/final_fast.patch)
+
+final-fast-%: build/final_fast/design.json
+	@$(MAKE) --no-print-directory REVISION=final_fast $*
 
 .PHONY: eco1-source final-eco1-source
 eco1-source: build/eco1/design.json

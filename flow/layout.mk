@@ -17,7 +17,7 @@ LAYOUT_CONSTRAINTS := $(filter-out constraints/lewisia_zre_fast.%,$(wildcard con
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) REPORT_SDC=$(REPORT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_REPAIR=$(ECO_REPAIR) \
-  PATHS_TIMING=$(PATHS_TIMING) CHECK_REVISION=$(REVISION) LAYOUT_GRADE=$(or $(GRADE),base) SDC_STEM=$(SDC_STEM)
+  PATHS_TIMING=$(PATHS_TIMING) CHECK_REVISION=$(REVISION) LAYOUT_REVISION=$(REVISION) LAYOUT_GRADE=$(or $(GRADE),base) SDC_STEM=$(SDC_STEM)
 
 # Each stage's inputs
 floorplan_inputs := flow/setup.tcl flow/floorplan.tcl flow/lewisia_zre.pins.csv $(LAYOUT_NETLIST)
@@ -93,7 +93,7 @@ layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
 layout: layout-report layout-check
 
 # Pictures for the documents, one set for each revision
-picture = doc/layout_$(1)$(if $(filter final final_eco1,$(REVISION)),_final)$(if $(filter fast,$(REVISION)),_fast).png
+picture = doc/layout_$(1)$(if $(filter final final_eco1 final_fast,$(REVISION)),_final)$(if $(filter fast final_fast,$(REVISION)),_fast).png
 
 layout-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
 	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \

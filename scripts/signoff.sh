@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # make signoff: every configuration from a clean checkout to GDS, the base and final revisions
-# first, then metal fix 1 of each and the fast grade, each with the sign-off command, our own
+# first, then metal fix 1 of each and both fast grades, each with the sign-off command, our own
 # checks and the hand-off views. The summary lists every verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -67,6 +67,7 @@ revision final final- build/final signoff/lewisia_zre_final.toml
 metal_fix eco1 eco1- build/eco1 signoff/lewisia_zre_eco1.toml
 metal_fix final_eco1 final-eco1- build/final_eco1 signoff/lewisia_zre_final_eco1.toml
 revision fast fast- build/fast signoff/lewisia_zre_fast.toml
+revision final_fast final-fast- build/final_fast signoff/lewisia_zre_final_fast.toml
 
 # A recording run rewrites runs/signoff.csv, which is no change of the design.
 echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with local changes')" \
