@@ -94,6 +94,18 @@ set place_density 0.55
 set place_density_cap 0.57
 set place_seed 1
 
+# Trigger input registers of the final revision's fast grade
+# The placer strings the 64 input registers out along the 140 um between the west pins and the
+# queue, which left some of them beyond any spare cluster's reach and put part of that wire into
+# the ports' input budget. That configuration keeps them in a box beside the pins (die
+# coordinates in um, the pins at y 86.8 to 93.1), about 1.4 times their area. The placer keeps
+# other cells out of it, so it is no larger.
+set input_register_pattern {u_trigger.input_data*}
+set input_register_box {}
+if {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) eq "final_fast"} {
+  set input_register_box {2.16 86.0 8.6 94.0}
+}
+
 # Scan twin of a plain flop (DFFHQNx2_ASAP7_75t_L becomes SDFHx2_ASAP7_75t_L)
 proc scan_twin {master_name} {
   if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
