@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst).
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -375,3 +375,48 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - None. The drop that counts is sign-off's, from the bumps.
      - Sign-off's ir check on the grade
+   * - H1
+     - The frozen outline cannot take the plan's 58 to 60% under the 65% region budget. The regions' mean runs about 7 points above utilization, so at 65% only about 320 um\ :sup:`2` of cells fit beyond the final revision, and the fast grade's stages alone took about 470.
+     - high
+     - Area is recovered before any is added. Each correction unit shares one 16 x 9 multiplier over four cycles, the resampler's scale and tap stages become one sum, so its output buffer needs two entries, and the register crossing keeps 16 decoded hits instead of the 49-bit access. Every added register answers a path at 678.1 ps. The spares keep the base's plan, 1.5% of cell area.
+     - Floorplan check of the configuration's hold trial (every region under 65%), the area by unit in the specification (Fast grade of the final revision)
+   * - H2
+     - The register crossing's one-period bound fails at 678.1 ps with the final revision's read multiplexer, 555.6 ps of cells, 87 ps more than the base's (about -4 ps in shift, -28 ps from the fast grade's margin).
+     - medium
+     - The register file decodes the access in the cycle in which the request is seen and performs it from the decoded registers in the next, so the multiplexer is a clk path. The ring's fixed answer time of 8 ring_clk cycles leaves the cycle.
+     - Sign-off's slack of the crossing by class in func and shift, run ``registers`` at 678.1 ps
+   * - H3
+     - CI pins the four blocks to all 15 cores, and another full block run after them adds 7 to 10 minutes.
+     - medium
+     - The configuration gets a full block, and the released fast grade's block is cut to its bench, synthesis and equivalence, which run with both metal fixes on three cores.
+     - CI time on a fresh clone with an empty HOME, in the release record
+   * - J1
+     - The east strip had room for about 115 um\ :sup:`2` more than the final revision, and the first draft still left the strips at 65.1 to 66.4% at placement.
+     - high
+     - As H1. The draft's correction unit also lost its output register. The strips then reached 63.7 to 64.5%.
+     - Floorplan check of the configuration's hold trial, run record (Area recovery)
+   * - J2
+     - The draft copied the 49-bit access into clk registers ahead of the read multiplexer, which made the whole multiplexer a clk path with the setup uncertainty and the tree's skew, and left a clk path from the crossing's state into the same multiplexer at about -15 ps.
+     - medium
+     - The register file keeps the 16 decoded hits instead, so the multiplexer starts from registers one level later, and the access strobe comes from the state register alone.
+     - Sign-off's slack of u_ring.u_bridge by class in func and shift
+   * - J3
+     - In the draft the output FIFO's count reached 33 register enables through out_ready, in_ready and the load of the output register (-25.7 ps at placement).
+     - medium
+     - in_ready is the idle step, and the result is offered from the accumulator, so out_ready reaches only the three step registers. A beat takes 7 cycles, still under 8.
+     - Run ``stalls``, the output interval of run ``workload`` (8.000 cycles), sign-off setup on the correction unit
+   * - J4
+     - In the draft the step decoded the term and one of four sample bytes ahead of the multiplier (-19.4 ps at placement).
+     - medium
+     - The bytes leave a shift register, and a register bit picks the term, so the multiplier's inputs come from registers through one 2-to-1 selection.
+     - Sign-off setup on the correction unit's product
+   * - J5
+     - Beats reach the correction unit back to back after a stall, when the resampler's buffer hands over what it holds, while the draft's comment said at most one every 8 cycles. The final revision's 5-cycle latency in the interface document no longer holds.
+     - low
+     - The unit holds the resampler's buffer through in_ready, and the comment, the specification and the interface document give the mean interval and the new latency.
+     - Run ``stalls`` (no beat lost or repeated). A count of the cycles in which the unit holds a waiting beat was not added.
+   * - J6
+     - rep_tready and trig_ready sit in the densest regions, at -8.4 and -5.9 ps in the stacked trial at placement.
+     - medium
+     - None beyond the trigger's input registers, which are kept beside their pins. The layout's repair closes the ports.
+     - Sign-off's port budgets, make layout-port-compare on the configuration

@@ -3,7 +3,7 @@ Lewisia-ZRE interface
 
 Lewisia-ZRE keeps a circular history of the live IQ stream and replays triggered records out of it. This document gives what is seen at the ports and through the registers, in enough detail to verify the block from it. Internal structure is in the specification.
 
-The block comes in two revisions with the same ports, pins and outline. The base revision is the first stepping. The final revision adds IQ correction on each channel's output samples, with four correction registers per channel (IQ correction, below). Everything in this document holds for both revisions unless a paragraph or table row names one of them. The fast grade is the base revision's function at a clk of 1.47456 GHz, with the base's ports, pins, outline, register map and ID. Everything said of the base revision holds for it in clk cycles, apart from the latency in Throughput.
+The block comes in two revisions with the same ports, pins and outline. The base revision is the first stepping. The final revision adds IQ correction on each channel's output samples, with four correction registers per channel (IQ correction, below). Everything in this document holds for both revisions unless a paragraph or table row names one of them. The fast grade is the base revision's function at a clk of 1.47456 GHz, with the base's ports, pins, outline, register map and ID. Everything said of the base revision holds for it in clk cycles, apart from the latency in Throughput. The final revision's fast grade is likewise the final revision's function at 1.47456 GHz, with the final revision's register map and ID, and everything said of the final revision holds for it in clk cycles, apart from the latency in Throughput.
 
 Ports
 -----
@@ -373,7 +373,7 @@ A channel latches its four terms when it takes an event, together with OFFSET, S
 Throughput
 ~~~~~~~~~~
 
-Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header. In the final revision each data beat passes the five-stage correction pipeline, so it enters the output FIFO 5 cycles after the resampler produces it, and the channel stays busy until that beat has entered the FIFO. A channel is therefore busy 5 cycles longer for each normal record than in the base revision, and a queued event may go to another channel than in the base revision. The bounds above hold in both revisions. In the fast grade each data beat leaves the resampler 2 cycles later than in the base revision, so the first data beat follows the header 2 cycles later and a channel is busy 2 cycles longer for each normal record. The bounds above hold in the fast grade too.
+Each channel produces one output every 16 / TAPS_PER_CYCLE clk cycles (8 at the planned TAPS_PER_CYCLE of 2, 153.6 MS/s). Over the data beats of a record sent with its tready held at 1, the mean interval between data beats is at most that figure. The header of a record whose samples are all committed leaves within 64 cycles after the channel takes its event, and the first data beat within 64 cycles after the header. In the final revision each data beat passes the five-stage correction pipeline, so it enters the output FIFO 5 cycles after the resampler produces it, and the channel stays busy until that beat has entered the FIFO. A channel is therefore busy 5 cycles longer for each normal record than in the base revision, and a queued event may go to another channel than in the base revision. The bounds above hold in both revisions. In the fast grade each data beat leaves the resampler 2 cycles later than in the base revision, so the first data beat follows the header 2 cycles later and a channel is busy 2 cycles longer for each normal record. The bounds above hold in the fast grade too. In the final revision's fast grade each data beat enters the output FIFO 2 cycles later than in the final revision, so the first data beat follows the header 2 cycles later and a channel is busy 2 cycles longer for each normal record. Its correction unit takes a beat in 7 cycles, so beats that the resampler offers closer together after a stall wait in the resampler, up to 6 cycles each. The bounds above hold in that grade too.
 
 When a replay port stalls (tready = 0) the channel's output FIFO fills, its resampler stops, and it keeps its hold on the history. Records are never dropped or cut.
 

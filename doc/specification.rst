@@ -496,6 +496,114 @@ The budget is the base's, scaled by the clock ratio of 1.2, plus the two added s
      - 68.0 mW
      - The goal of the grade's sign-off configuration
 
+Fast grade of the final revision
+--------------------------------
+
+The chip's second stepping carries the final revision, so its fast part needs the final revision's function (IQ correction, ID 0x5A524502, the final register map) at 678.1 ps, in the base's outline, pins and abstract. Configuration lewisia_zre_final_fast is that part. It is judged by the fast grade's limits, and every target of the fast grade holds for it: port budgets, insertion delay and skew, SLVT share, IR drop and one output every 8 cycles per channel. Its source is the final revision's copy with eco/fast.patch and then eco/final_fast.patch applied, in build/final_fast, so the five released configurations build unchanged from the same checkout. Its bench is the final revision's, run at 678.1 ps.
+
+Area first
+~~~~~~~~~~
+
+Area is the binding budget. The frozen core's regions run about 7 points above utilization, because spares, taps and hold buffers count in them, so at 65% in every region only about 320 um\ :sup:`2` of cells fit beyond the final revision, and the east strip alone took 115 um\ :sup:`2` of that. The fast grade's stages alone took about 470 um\ :sup:`2`. Stacked as they were, the final revision's and the fast grade's patches gave 7,753 um\ :sup:`2` of synthesized cells, and the strips reached 66.5 to 67.7% at placement. So the configuration takes area out before it adds any, and every register that it adds answers a path at 678.1 ps.
+
+.. list-table:: Synthesized cell area by unit, um\ :sup:`2` (scripts/unit_area.py, a gate counted with the registers that it feeds)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Final revision
+     - Fast grade
+     - Both patches stacked
+     - Final revision, fast grade
+   * - Correction units (2)
+     - 492.8
+     - 0
+     - 533.9
+     - 241.3
+   * - Resamplers (2)
+     - 1,776.8
+     - 2,147.9
+     - 2,145.0
+     - 2,034.7
+   * - Output FIFOs (2)
+     - 332.1
+     - 341.5
+     - 329.3
+     - 369.2
+   * - Register crossing
+     - 223.6
+     - 157.2
+     - 223.1
+     - 231.4
+   * - Everything else
+     - 4,513.0
+     - 4,456.0
+     - 4,521.3
+     - 4,542.8
+   * - Total
+     - 7,338.3
+     - 7,102.6
+     - 7,752.6
+     - 7,419.4
+
+The correction's saturation and offset now feed the output FIFO's registers directly, so their gates count with the FIFO.
+
+Correction unit
+~~~~~~~~~~~~~~~
+
+Each channel's correction unit gets one beat every 8 cycles on average, so its two products share one 16 x 9 multiplier, a byte of the sample at a time, instead of taking more pipeline stages at 678.1 ps. The sum builds up in one 33-bit accumulator that starts at the rounding constant. A beat takes 7 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Step
+     - Work
+   * - 0
+     - Idle, in_ready = 1. The beat's I and Q go into a shift register that feeds the multiplier a byte at a time, low byte of I first. I is also kept whole for its offset.
+   * - 1 to 4
+     - a times I's unsigned low byte, a times I's signed high byte, then b times Q's low and high bytes, each into the product register
+   * - 2 to 5
+     - The previous step's product into the accumulator, shifted by 8 for a high byte
+   * - 6
+     - The result is offered from the accumulator: Q saturated and less its offset, I less its offset, both saturated. The step returns to 0 when the output FIFO takes it.
+
+The arithmetic is exact, so every output equals the final revision's bit for bit. in_ready and the step come from registers alone, so the output FIFO's count reaches only the three step registers and never the data registers. Beats come closer than 8 cycles apart after a stall, when the resampler's buffer hands over the outputs that it holds on consecutive cycles. They wait in that buffer while the unit is busy, and no beat is lost or repeated. A term write still takes effect at the next record, because the unit reads only the channel's copy, and a header still cannot overtake the last samples, because the channel ends a record only when its last beat leaves the unit.
+
+.. list-table:: Stages at 678.1 ps, about 520 ps of logic and wire each (Resampler pipeline, above)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Logic
+   * - Shift register and a term to product
+     - A 2-to-1 selection of the term, the 16 x 9 product
+   * - Product to accumulator
+     - A 2-to-1 selection of the alignment, a 33-bit adder
+   * - Accumulator to output FIFO
+     - Saturation to 16 bits, a 17-bit subtraction with saturation, the FIFO's input selection
+
+Resampler
+~~~~~~~~~
+
+The scale and tap stages of the fast grade become one stage, which sums the base shifted left by 10 with both halves of the interpolation product. The base's low ten bits are zero, so bits 26 to 10 of that sum are exactly the base plus the truncated product, and the coefficient is the fast grade's. An output then holds its buffer credit for GROUPS + 7 cycles, so two entries keep the interval at 8 cycles, as in the base. This takes out 132 registers of the stage and 64 of the buffer in each channel.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The crossing's bound is one clk period, 678.1 ps, with clock latency ignored. The final revision's read multiplexer, which also selects the eight correction terms, has 555.6 ps of cells from the request registers to the answer registers, 87 ps more than the base's. So the register file decodes the access in the cycle in which the clk side sees the request and keeps the 16 hits in registers, and the access is performed from them in the next cycle. The read multiplexer and the write enables are then clk paths, and the crossing holds only the decode and the write data. The ring answers a fixed 8 ring_clk cycles after the request header, about 80 ns, while the clk side needs about 3.4 ns with the added cycle, so the answer time is unchanged.
+
+Latency
+~~~~~~~
+
+A data beat leaves the resampler 1 cycle later than in the base and passes the correction unit in 6 cycles, so it enters the output FIFO 2 cycles later than in the final revision. The first data beat follows the header 2 cycles later, and a channel stays busy 2 cycles longer for each normal record, than in the final revision. A beat that arrives while the unit holds the one before waits up to 6 cycles in the resampler's buffer. The interval stays at 8 cycles, and every bound of the interface document holds. A register access reaches the register file 1 clk cycle later, which the ring does not see.
+
+Layout
+~~~~~~
+
+The configuration uses the base floorplan and flow with the fast grade's chain ends. The floorplan check holds the scan netlist to 57% of the core and every region to 65% at placement with hold repair. The bank channels keep the cap of 90%. One setting is its own: the trigger's 64 input registers are kept in a box of 6.4 x 8 um beside their pins. The placer had strung them along the 140 um between the pins and the queue, so that one of them stood 48.4 um from the nearest spare cluster, against the plan's 40 um, and the port's wire fell inside the block's input budget.
+
+
 Test
 ----
 
