@@ -1,7 +1,7 @@
 Lewisia-ZRE integration notes
 =============================
 
-These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below).
+These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below), and since release 1.5 the final revision does too (Final revision's fast grade, below).
 
 Neighbours and port timing
 --------------------------
@@ -213,6 +213,101 @@ Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from 
 The trigger and replay inputs have the least setup margin, because their neighbours keep the base's budgets in a shorter period. A chip-level check of those ports should use the grade's timing views, not the base's. The timing views of the grade are characterized at 678.1 ps, and the base's must not stand in for them.
 
 
+Final revision's fast grade
+---------------------------
+
+The final revision's fast grade (lewisia_zre_final_fast) is the final revision for a clk of 1.47456 GHz, for the fast part of the chip's second stepping. It has the final revision's register map, ID (0x5A524502) and IQ correction, and the base's pins, outline and abstract, so it drops into the same place as every other layout. As with the fast grade, the block cannot tell the two grades apart, and the chip must know which one it carries. It has no metal fix, so 0x0006 is outside its map and answered ERROR.
+
+.. list-table:: Which layout the chip takes
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Stepping
+     - 1.2288 GHz
+     - 1.47456 GHz
+   * - First stepping, base function
+     - lewisia_zre (base), or lewisia_zre_eco1 with RECORD_MISSES
+     - lewisia_zre_fast
+   * - Second stepping, final function
+     - lewisia_zre_final, or lewisia_zre_final_eco1 with RECORD_MISSES
+     - lewisia_zre_final_fast
+
+Its figures are from its recording run (runs/final_fast_grade.rst), the final revision's from the release run of 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Final revision
+     - Final revision's fast grade
+   * - clk
+     - 1.2288 GHz, 813.8 ps
+     - 1.47456 GHz, 678.1 ps
+   * - Port budgets outside the block
+     - 325 ps capture, 405 ps trigger, 365 ps replay
+     - the same, so the block keeps 353, 273 and 313 ps
+   * - ID, register map, records
+     - 0x5A524502
+     - the same
+   * - First data beat after the header, busy per normal record
+     - as the interface document gives
+     - 2 clk cycles later and longer
+   * - Output interval
+     - 8 cycles, 153.6 MS/s a channel
+     - 8 cycles, 184.32 MS/s a channel
+   * - Insertion at SS, mean
+     - 273.9 to 316.5 ps, 293.1 ps
+     - 271.7 to 306.8 ps, 289.4 ps
+   * - Power, sustained workload at TT
+     - 54.7 mW
+     - 68.3 mW
+   * - Static drop, worst rail, bumps every 50 um
+     - 1.64%
+     - 1.84%
+   * - Sign-off configuration, hand-off views
+     - lewisia_zre_final, build/handoff/final
+     - lewisia_zre_final_fast, build/handoff/final_fast
+
+Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the configuration's sign-off (``scripts/port_slack.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup (ps)
+     - Hold (ps)
+   * - cap_* in
+     - 51.2
+     - 35.2
+   * - trig_valid, trig_data in
+     - 7.2
+     - 16.6
+   * - trig_ready out
+     - 77.2
+     - 84.6
+   * - rep0_tready, rep1_tready in
+     - 10.4
+     - 27.1
+   * - rep0_*, rep1_* out
+     - 124.0
+     - 51.8
+   * - ring_in_* in
+     - 5583.7
+     - 50.9
+   * - ring_out_* out
+     - 5536.2
+     - 86.3
+   * - scan_in in
+     - 30.1
+     - 30.1
+   * - scan_out out
+     - 53.8
+     - 51.6
+
+As in the fast grade, the trigger and replay inputs have the least setup margin, and a chip-level check of those ports should use this configuration's timing views.
+
 Supplies
 --------
 
@@ -224,6 +319,11 @@ Power
 On the sustained two-channel workload at TT, sign-off reads 54.0 mW for the base and 54.3 mW for the final revision (run record, Release 1.2). The figure is the mean over the workload's sustained part, 41 to 48 us in which capture runs and both channels replay records back to back. It holds the 32 mW that the specification states for the twelve macros (3 mW a bank, 2 mW a coefficient macro) and each cell's Liberty power at the workload's activity, with extracted wires. Over the whole workload run, whose first 331 us load coefficients over the ring with capture off, the block reads 42.3 mW (base) and 42.7 mW (final), against 89.2 and 89.6 mW in 1.1, because the macros and the large register groups are then behind closed gates.
 
 Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICGx8DC_ASAP7_75t_SL at the pin), whose enable is the macro's ce_in. A macro therefore gets a clock edge only in the cycles in which it is read or written: a bank in about 4% of the cycles on this workload, a coefficient macro in 9 to 11%. A chip-level power analysis that takes the block's netlist should take the macro clock pins' activity from simulation rather than from the clock. The gates' test enable is tied low, so in scan shift and test mode, too, a macro is clocked only when its access registers set ce_in. The macros are on no scan chain.
+
+Changes from release 1.4
+------------------------
+
+The final revision's fast grade is new (above). Nothing changes for the five configurations of 1.4: their RTL, netlists, layouts, abstracts and timing views are those of 1.4, built from the same sources (runs/release_1_5.rst compares the final DEFs byte for byte).
 
 Changes from release 1.3
 ------------------------

@@ -604,6 +604,53 @@ Layout
 The configuration uses the base floorplan and flow with the fast grade's chain ends. The floorplan check holds the scan netlist to 57% of the core and every region to 65% at placement with hold repair. The bank channels keep the cap of 90%. One setting is its own: the trigger's 64 input registers are kept in a box of 6.4 x 8 um beside their pins. The placer had strung them along the 140 um between the pins and the queue, so that one of them stood 48.4 um from the nearest spare cluster, against the plan's 40 um, and the port's wire fell inside the block's input budget.
 
 
+Power
+~~~~~
+
+The budget is the fast grade's, plus the correction units and their term copies, which cost the final revision 0.5 mW in the sequential group and 0.3 mW in the clock network at 1.2288 GHz and 1.2 times that here, plus 1 mW that no group holds for the decode registers and the correction unit's multiplexing. The sign-off goal holds the total at 70 mW on the sustained workload at TT. The recording run's figures are in the last column (runs/final_fast_grade.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - Fast grade
+     - Correction
+     - Budget
+     - Recording run
+   * - Macros
+     - 43.8 mW
+     - 0
+     - 43.8 mW
+     - 42.88 mW
+   * - Sequential
+     - 11.0 mW
+     - 0.6 mW
+     - 11.6 mW
+     - 11.31 mW
+   * - Clock network
+     - 4.2 mW
+     - 0.4 mW
+     - 4.6 mW
+     - 4.25 mW
+   * - Combinational
+     - 9.0 mW
+     - 0
+     - 9.0 mW
+     - 9.89 mW
+   * - Not allocated
+     -
+     -
+     - 1.0 mW
+     -
+   * - Total
+     - 68.0 mW
+     - 1.0 mW
+     - 70.0 mW
+     - 68.33 mW
+
+The combinational group runs 0.9 mW over its share, in the correction unit's operand and alignment selections and the saturation that now feeds the output FIFO. The shared multiplier and the resampler's merged stage leave the sequential and clock groups under theirs.
+
 Test
 ----
 
