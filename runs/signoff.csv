@@ -102,3 +102,22 @@ lewisia_zre_final_eco1,synth_cells,50320
 lewisia_zre_final_eco1,tap_cycles_per_output,16
 lewisia_zre_final_eco1,timed_endpoints,49258
 lewisia_zre_final_eco1,wire_length_um,497073
+lewisia_zre_final_fast,bench_busy_end_ns,372583
+lewisia_zre_final_fast,bench_busy_start_ns,332341
+lewisia_zre_final_fast,bench_cycles,549532
+lewisia_zre_final_fast,bench_output_interval_cycles,8
+lewisia_zre_final_fast,bench_taps_per_cycle,2
+lewisia_zre_final_fast,cell_area_um2,9427.79
+lewisia_zre_final_fast,core_area_um2,32136.7
+lewisia_zre_final_fast,die_area_um2,33726.7
+lewisia_zre_final_fast,excepted_endpoints,1708
+lewisia_zre_final_fast,exceptions,8
+lewisia_zre_final_fast,hold_slack_ns,0.006508
+lewisia_zre_final_fast,max_delays_ns,0.6781
+lewisia_zre_final_fast,period_ns,0.6781
+lewisia_zre_final_fast,power_mw,68.3298
+lewisia_zre_final_fast,setup_slack_ns,0.007193
+lewisia_zre_final_fast,synth_cells,50557
+lewisia_zre_final_fast,tap_cycles_per_output,16
+lewisia_zre_final_fast,timed_endpoints,50026
+lewisia_zre_final_fast,wire_length_um,498709
