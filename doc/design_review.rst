@@ -388,8 +388,8 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - H3
      - CI pins the four blocks to all 15 cores, and another full block run after them adds 7 to 10 minutes.
      - medium
-     - The configuration gets a full block, and the released fast grade's block is cut to its bench, synthesis and equivalence, which run with both metal fixes on three cores.
-     - CI time on a fresh clone with an empty HOME, in the release record
+     - The configuration gets a full block on four cores. The fast grade keeps its full block on the other three, with both metal fixes after it, since CI took 756 s with that block cut to its bench, synthesis and equivalence and 802 s with it whole.
+     - CI time on a fresh clone with an empty HOME (doc/build_and_test.rst, Testing in CI)
    * - J1
      - The east strip had room for about 115 um\ :sup:`2` more than the final revision, and the first draft still left the strips at 65.1 to 66.4% at placement.
      - high

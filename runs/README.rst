@@ -347,5 +347,45 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - base 8,562.1, final 9,366.2, fast 9,005.4
      - release_1_4.rst
+   * - final revision's fast grade trial, the final revision's source with eco/fast.patch alone
+     - 1ea9527 with eco/final_fast.patch empty
+     - placement with the floorplan check
+     - -37.3 at placement (246 endpoints)
+     - -2,871.9 at placement
+     - not timed
+     - none
+     - none
+     - 9,103.3 placed
+     - final_fast_grade.rst
+   * - final revision's fast grade, first draft (shared multiplier, access copied into clk registers)
+     - uncommitted draft of eco/final_fast.patch
+     - placement with the floorplan check
+     - -73.9 at placement (103 endpoints)
+     - -2,156.1 at placement
+     - not timed
+     - none
+     - none
+     - 8,919.1 placed
+     - final_fast_grade.rst
+   * - final revision's fast grade, second draft (handshakes from registers), and three layout settings at the hold trial
+     - uncommitted draft of eco/final_fast.patch
+     - GDS, whole sign-off (power 70.77 mW against 70, record)
+     - -54.1 at placement, +8.7 flow, +7.0 sign-off
+     - -5,380.4 at placement
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0 router
+     - 9,646.4
+     - final_fast_grade.rst
+   * - final revision's fast grade, recorded
+     - 9442d41 (source, flow and layout of 7976837)
+     - GDS, whole sign-off
+     - -53.9 at placement (21 endpoints), +5.3 flow, +7.2 sign-off
+     - -327.3 at placement
+     - +6.5 (FF, sign-off)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 9,427.8
+     - final_fast_grade.rst, signoff.csv
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

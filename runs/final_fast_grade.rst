@@ -179,7 +179,7 @@ Every bench run passes at 678.1 ps, in our simulator and in sign-off's bench, wi
 Layout and sign-off
 -------------------
 
-The configuration uses the base's flow and floorplan with the fast grade's chain ends and the trigger's input register box. The flow ended at +5.3 ps setup and +6.6 ps hold in its own timing, with no DRC violation. Sign-off passed every check. Its setup figure is now set by trig_valid into the queue:
+The configuration uses the base's flow and floorplan with the fast grade's chain ends and the trigger's input register box. At placement 21 endpoints in 5 classes were late, the worst the resampler's product sum at -53.9 ps (13 endpoints) and trig_valid into the queue count at -30.2 ps with 66.6 ps of wire. Global routing had no overflow. The flow ended at +5.3 ps setup and +6.6 ps hold in its own timing, with no DRC violation. Sign-off passed every check. Its setup figure is now set by trig_valid into the queue:
 
 .. code-block:: text
 
@@ -194,7 +194,27 @@ The configuration uses the base's flow and floorplan with the fast grade's chain
 
 The trigger's input registers, which set the fast grade's figure at +4.7 ps behind their hold buffers, came to +9.8 ps in their box beside the pins (+7.0 ps without the box, on the routed layout of the draft before the last RTL step). Their hold buffers stay, since the port's minimum delay is 0 ps against a clock that reaches them about 290 ps after the pin. An earlier branch of the tree for them was not tried.
 
-The register crossing by class (scripts/slack_classes.py --match u_ring.u_bridge): in func the worst is +59.5 ps, on clk paths into the crossing's state and answer registers from the channels' busy state, and the register file's decoded writes follow at +89.0 ps. In shift the worst is +67.1 ps, from the request's write data to the answer registers, which is also the configuration's worst setup in shift (the final revision: +131.8 ps at 813.8 ps, the fast grade +59.3 ps).
+The register crossing by class (``scripts/slack_classes.py --match u_ring.u_bridge``). In func the worst are clk paths into the crossing's state and answer registers from the channels' busy state, and the register file's decoded writes follow:
+
+.. code-block:: text
+
+   func, setup slack by class, 25316 endpoints, margin 1000 ps
+    below   worst  class (worst start)
+        4    59.5  u_ring.u_bridge.clk_state (u_channel0.state[2]/QN)
+       96    59.7  u_ring.u_bridge.result_rdata (u_channel0.state[2]/QN)
+        2    79.5  u_ring.u_bridge.ack (u_channel0.state[2]/QN)
+       96    89.0  u_ring.u_bridge.u_regs.offset0 (u_ring.u_bridge.u_regs.decode[7]/QN)
+       36    98.8  u_ring.u_bridge.u_regs.length1 (u_ring.u_bridge.u_regs.decode[8]/QN)
+
+In shift the crossing's one-period bound sets the configuration's worst setup, from the request's write data to the answer registers (the final revision: +131.8 ps at 813.8 ps, the fast grade +59.3 ps):
+
+.. code-block:: text
+
+   shift, setup slack by class, 25314 endpoints, margin 1000 ps
+    below   worst  class (worst start)
+       32    67.1  u_ring.u_bridge.result_rdata (u_ring.u_bridge.request_wdata[1]/QN)
+       32   102.4  u_ring.u_bridge.u_regs.offset0 (u_ring.u_bridge.request_wdata[1]/QN)
+       12   103.9  u_ring.u_bridge.u_regs.length1 (u_ring.u_bridge.request_wdata[1]/QN)
 
 Sign-off drew 32 mutants over all modules and caught 27. The three survivors are the base's, at zre_capture.sv:224, zre_channel.sv:492 and zre_capture.sv:59 (tb/README.rst, Mutants). One was equivalent (a clock gate's test enable, which the functional runs hold low) and one set aside by sign-off. Of the 20 drawn in control logic 19 were caught and one hung the bench. One mutant fell in the correction unit (its I offset subtraction), and the trigger_queue run caught it. None fell in the shared multiplier, the accumulator, the merged resampler stage or the decode registers, so the mutant check says nothing of them. The bench compares every output bit for bit with the reference model, which covers the multiplier's byte order, the accumulator's alignment and rounding and the merged stage, and the registers run writes and reads back the register map through the decode registers.
 
