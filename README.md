@@ -40,7 +40,7 @@ Release 1.5 adds the final revision's fast grade (lewisia_zre_final_fast), judge
 
 Earlier releases are 1.3 (f980212), 1.2 (ab0ea07), 1.1 (57e384c) and 1.0 (c4b957d). An older release rebuilds with `make signoff` on a checkout of its commit once signoff/lewisia_zre_fast.limits.toml is copied in (doc/build_and_test.rst, Building older releases).
 
-Closed in 1.4 (40db5b2): the specification and design reviews (doc/design_review.rst) of every revision and the fast grade, their RTL, testbench and reference model, the fast grade's RTL patch from the trial's late classes, one flow for every configuration from synthesis to GDS, with scan, spares, clock tree, routing, ECO and metal fix stages, the pins of 1.0 fixed in the floorplan, the power recovery of 1.2, the worst-path and capture reports (tools/README.rst traces the 8.5 ps that the first read low at the final revision's coefficient macro gates), the hand-off views of all five with their read-back (`make handoff`), and CI for every configuration.
+Closed in 1.4 (40db5b2): the specification, design reviews (doc/design_review.rst), RTL, testbench and reference model of every revision and the fast grade, one flow for every configuration from synthesis to GDS with scan, spares, clock tree, routing, ECO and metal fix stages, the pins of 1.0, the power recovery of 1.2, the worst-path and capture reports, the hand-off views with their read-back (`make handoff`), and CI for every configuration.
 
 Open:
 
@@ -53,7 +53,7 @@ Open:
 
 ## Building and testing
 
-The test command is `bash .ci/run`. CI runs it on every landing in 12 to 14 minutes (runs/release_1_4.rst), as four blocks side by side (base, final, fast grade, both metal fixes), through global placement with function checks, equivalence and early sign-off. `make signoff` builds the revisions, their metal fixes and the fast grade from a clean checkout to GDS with the sign-off command, our own checks and the hand-off views. The layout beyond global placement and the full sign-off run there only.
+The test command is `bash .ci/run`. CI runs it on every landing in about 13 minutes (802 s on a fresh clone of 5b722f9, doc/build_and_test.rst), as four blocks side by side, through global placement with function checks, equivalence and early sign-off for the revisions and both fast grades, and to synthesis and equivalence for the metal fixes. `make signoff` builds all six configurations from a clean checkout to GDS with the sign-off command, our own checks and the hand-off views. The layout beyond global placement and the full sign-off run there only.
 
 The project needs the installed sign-off command `signoff`, which judges every result, and the tools listed in tools/README.rst, which says which tool runs each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. build/ holds every generated file and is not committed.
 
