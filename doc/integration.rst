@@ -566,7 +566,7 @@ The clock's mean arrival at SS is 309.5 ps in the base and 322.2 ps in the final
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1, build/handoff/final_eco1 and build/handoff/fast. make signoff builds them too. The fast grade's constraints and timing views are at its own period of 678.1 ps.
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1, build/handoff/final_eco1, build/handoff/fast and build/handoff/final_fast. make signoff builds them too. Both fast grades' constraints and timing views are at their own period of 678.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -593,4 +593,4 @@ The block is flat, so its timing is signed off on the flat layout with extracted
 
 The timing views are written without the input driving cell of the block's SDC, so the chip's own drivers are counted once, at the top. Clock-to-output in them includes the block's clock tree (about 290 ps of mean insertion at SS since release 1.3), and the clk port drives a single BUFx2, the delay buffer at the root of the tree.
 
-make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, every pin must stand where the pin assignment table puts it, and the final revision's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.
+make signoff reads the views back. The abstract must have the die's size and every pin of the final DEF on the same edge, layer and shape, every pin must stand where the pin assignment table puts it, and every other configuration's abstract must equal the base's in outline and pins. The GDS top cell must span the die. Each timing view is then read with the abstract into a small top that holds the block alone, with the sign-off's own port delays, loads and driving cells, and each port's worst setup slack there must lie within 40 ps of the flat sign-off's at the same corner. The views carry no on-chip variation, while sign-off derates the block's part of each port path by 5%: up to about 450 ps of logic from or to the port and up to 350 ps of clock latency, so a view may read up to 0.05 x (450 + 350) = 40 ps more slack than the flat layout. The two reset inputs are under a delay limit rather than a clock arc, so the small top cannot time them as sign-off does, and the read-back names and skips them.
