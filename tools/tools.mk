@@ -118,6 +118,18 @@ sim-bench:
 	echo "simulator bench runs: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Beats held back by the correction units of the final revision's fast grade, counted over one
+# bench run (TEST, the stalls run unless given). It fails if a channel never held a beat back.
+.PHONY: correction-hold
+correction-hold:
+	@mkdir -p $(SIM_DIR)
+	@test -n "$(BENCH_PERIOD)" || { echo "no clock period in $(DESIGN)"; exit 1; }
+	@$(SIM) $(SIM_FILES) checks/correction_hold.sv --top lewisia_zre_tb --top correction_hold --seed 1 \
+	  +test=$(or $(TEST),stalls) +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/correction_hold.log 2>&1; \
+	status=$$?; grep 'correction hold' $(SIM_DIR)/correction_hold.log; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/correction_hold.log \
+	  && grep -q 'correction hold: passed' $(SIM_DIR)/correction_hold.log
+
 # One bench run over a list of seeds, e.g. make sim-seeds TEST=resets SEEDS="$(seq 1 20)"
 .PHONY: sim-seeds
 sim-seeds:
