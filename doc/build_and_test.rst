@@ -109,7 +109,7 @@ For the base, the final revision and both fast grades, CI runs:
 * the equivalence proof, the reset check and the scan flush of the placed netlist
 * the early sign-off on the placed DEF
 
-For metal fix 1 of each revision it runs every bench run in the simulator, the two RECORD_MISSES runs among them, then synthesis of the patched RTL and its equivalence proof. The log of each block is printed in turn, and the last line counts the passed and failed steps over all blocks. With the fast grade's steps cut to its bench, synthesis and equivalence, the run took 756 s for 40 steps (fresh clone of cd6ae1f), so the full block costs less than a minute.
+For the final revision's fast grade it also counts the beats that its correction units hold back in the stalls run (checks/correction_hold.sv). For metal fix 1 of each revision it runs every bench run in the simulator, the two RECORD_MISSES runs among them, then synthesis of the patched RTL and its equivalence proof. The log of each block is printed in turn, and the last line counts the passed and failed steps over all blocks. With the fast grade's steps cut to its bench, synthesis and equivalence, the run took 756 s for 40 steps (fresh clone of cd6ae1f), so the full block costs less than a minute.
 
 The layout beyond global placement, the metal fix itself, the whole sign-off of every configuration and the hand-off views are left to make signoff.
 
@@ -152,6 +152,9 @@ Our own scripts cover only what the sign-off command does not measure, and make 
    * - Read-back of the hand-off views. Every pin of the final DEF is FIXED, the abstract and GDS match the final DEF, every pin matches the pin assignment table, the final pins match the base, and each timing view in a small top is within 40 ps of the flat sign-off.
      - checks/views_check.py, checks/views_timing.py
      - ``make views-check``
+   * - Beats that the correction units of the final revision's fast grade hold back, in the stalls run (CI only)
+     - checks/correction_hold.sv
+     - ``make final-fast-correction-hold``
 
 Each check was seen to fail once on a bad input:
 
@@ -160,6 +163,7 @@ Each check was seen to fail once on a bad input:
 * the floorplan check in runs/layout_first_netlist.rst and runs/layout_flipped.rst, and its spare part in runs/spare_cells.rst
 * the read-back in runs/final_revision.rst, runs/release_1_1.rst and runs/release_1_2.rst
 * the register map of the equivalence proof in runs/metal_fix_1.rst
+* the correction units' hold count on the registers run, which sends no record, in runs/final_fast_grade.rst
 
 Results of release 1.4
 ----------------------

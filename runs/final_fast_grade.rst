@@ -174,7 +174,7 @@ Changes and the paths that asked for them
      - The scale and tap stages become one sum, with the base shifted left by 10 bits
      - 132 registers fewer in each channel, and two buffer entries instead of four, 64 registers fewer
 
-Every bench run passes at 678.1 ps, in our simulator and in sign-off's bench, with an output interval of 8.000 cycles in the workload run.
+Every bench run passes at 678.1 ps, in our simulator and in sign-off's bench, with an output interval of 8.000 cycles in the workload run. Beats do come closer together than the unit takes them: in the stalls run the units held an offered beat back for 833 and 1,014 cycles while they took 816 and 860 beats, and no beat was lost or repeated (``make final-fast-correction-hold``, checks/correction_hold.sv, which fails on the registers run, where no beat comes).
 
 Layout and sign-off
 -------------------
@@ -301,5 +301,4 @@ Not run or not checked
 
 * The trial's classes come from the flow's timing at placement. The trial was not routed or signed off.
 * The three layout settings were judged at the hold trial only, on the third step's netlist.
-* No check of our own counts the cycles in which the correction unit holds a beat back (design review, J5). The stalls run shows that no beat is lost or repeated, and the workload run that the interval stays at 8 cycles.
 * An earlier branch of the clock tree for the trigger's input registers was not tried.
