@@ -358,6 +358,8 @@ Size and placement
 
 The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed scan netlist at 56.0% of the frozen core, a point above the plan's 55%. The final unit is a little smaller, because whole products need 64 bits of stage 2 where the partial products needed 98, and the term copy replaces the trial's own per-cycle copy: 700 flip-flops in all, 128 in the register file and 286 in each channel (222 in the unit and the 64-bit copy of the terms). The east strip alone cannot take the unit: its rows (3,970 um\ :sup:`2`) are at 57% in the base, and another 700 um\ :sup:`2` would take it past its 65% budget. Each unit sits in the data flow between its channel's resampler and output FIFO, so the placer puts its registers beside the channel's output registers near the east pins and spreads its logic from there over the east and north strips. What crowds the bank channels is the higher utilization itself: uncapped, the placer fills them to 57% like every other region, and hold repair then takes them to 65%, the edge of their budget (R9). So in the final revision the bank channels get a density cap of 90% during global placement, which keeps them at the base's 58 to 60% after hold repair (run record, Final revision). Every region is held below 65%, judged on the placement with hold repair, as for the base.
 
+At 678.1 ps the correction unit shares one multiplier over several cycles instead (Fast grade of the final revision, below).
+
 Metal fix 1
 -----------
 
@@ -461,6 +463,8 @@ The grade uses the base floorplan and flow. Macros, regions and pins stay where 
 * The floorplan check holds the scan netlist to 53% of the core (the base 51%), since the grade adds about 800 flip-flops, and every region to 65% at placement with hold repair. The base's strips are held lower only to leave room for the final revision, which the grade does not carry.
 
 The spare cells are placed by the base's plan.
+
+The final revision's fast grade carries these changes too, with a merged interpolation stage and two buffer entries in place of the scale and tap stages and four entries (Fast grade of the final revision, below).
 
 Power
 ~~~~~
