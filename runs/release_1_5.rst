@@ -14,7 +14,18 @@ Runs
 Verdicts of the release run
 ---------------------------
 
-VERDICTS
+The release run took 152 minutes and passed all 74 steps (build/signoff/summary.txt of the clone):
+
+.. code-block:: text
+
+   signoff/lewisia_zre.toml: SIGNOFF PASS lewisia_zre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_final.toml: SIGNOFF PASS lewisia_zre_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_eco1.toml: SIGNOFF PASS lewisia_zre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_final_eco1.toml: SIGNOFF PASS lewisia_zre_final_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_fast.toml: SIGNOFF PASS lewisia_zre_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff/lewisia_zre_final_fast.toml: SIGNOFF PASS lewisia_zre_final_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   commit c264856
+   74 passed, 0 failed
 
 Each run applied the release bars, and the record check passed on all six. The final DEFs of the four 1.3 configurations are byte for byte those of 1.3's recording run, as in the release run of 1.4, and the fast grade's and the new configuration's are byte for byte those of their recording runs, so every sign-off figure equals its row in runs/signoff.csv. The placement stage changed for the new configuration's trigger input box, and the base, the final revision and the fast grade were placed again with it before the release run: their placements were byte for byte the old ones. The abstract of every configuration is byte for byte 1.3's, which is 1.1's.
 
@@ -52,7 +63,19 @@ Every one of our own checks passed on all six. Excerpts of the new configuration
 
 .. code-block:: text
 
-EXCERPTS
+   clock clk: 10932 sinks, 12 of them macro clock pins, wires extracted
+   slow  insertion 271.7 to 306.8 ps, mean 289.4 ps, skew 35.1 ps; macros 271.7 to 296.9 ps
+   fast  insertion 157.7 to 181.8 ps, mean 166.6 ps, skew 24.1 ps; macros 162.9 to 176.9 ps
+   clock check: passed
+   ...
+   chain 15: 472 flops
+   scan flush: passed
+   ...
+   ok   outline and all 276 pins equal to build/handoff/base/lewisia_zre.lef
+   ok   all 274 signal pins of the abstract where flow/lewisia_zre.pins.csv puts them
+   views check: passed
+   ok   267 of 267 ports within 40 ps of sign-off, largest difference 23.6 ps
+   views timing check: passed
 
 Not run
 -------

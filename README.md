@@ -8,7 +8,7 @@ The routed base revision of releases 1.3 and 1.4, with the bank band of four fac
 
 ## Targets and results
 
-Figures are from the release run of 1.4 (`SIGNOFF_RELEASE=1 make signoff` on a clean checkout of 40db5b2, runs/release_1_4.rst), and the final revision's fast grade's from its recording run at 9442d41 (runs/final_fast_grade.rst). Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF, and power at TT on the sustained part of the bench's workload run. The metal fixes keep their parent's cells and clock tree. doc/build_and_test.rst has all figures of 1.4.
+Figures are from the release run of 1.5 (`SIGNOFF_RELEASE=1 make signoff` on a clean checkout of c264856, runs/release_1_5.rst), which gave the five configurations of 1.4 as released (runs/release_1_4.rst). Timing is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF, and power at TT on the sustained part of the bench's workload run. The metal fixes keep their parent's cells and clock tree. doc/build_and_test.rst has all figures of 1.4.
 
 | Configuration | Setup func, shift (ps) | Hold (ps) | Power, goal (mW) | IR drop | SLVT | Utilization, with spares | Insertion SS, mean, skew SS, FF (ps) |
 |---|---|---|---|---|---|---|---|
@@ -34,11 +34,9 @@ Every configuration of 1.4 meets its port budgets (325 ps capture, 405 ps trigge
 
 ## Status
 
-Release 1.4 is commit 40db5b2. Its release run built all five to GDS, each metal fix on its revision's signed-off layout, and each gave SIGNOFF PASS by the release bars (`signoff run --release`) with its power goal. All our own checks passed (runs/release_1_4.rst).
+Release 1.5 is commit c264856. Its release run built all six configurations to GDS, each metal fix on its revision's signed-off layout, and each gave SIGNOFF PASS by the release bars (`signoff run --release`) with its power goal. All our own checks passed, the five 1.4 layouts came out byte for byte, and every abstract equals 1.2's (runs/release_1_5.rst). 1.5 adds the final revision's fast grade (runs/final_fast_grade.rst).
 
-Release 1.5 adds the final revision's fast grade (lewisia_zre_final_fast), judged by the fast grade's limits with a power goal of 70 mW. Its recording run gave SIGNOFF PASS with every target of our own met (runs/final_fast_grade.rst). The release run of all six configurations is the next step.
-
-Earlier releases are 1.3 (f980212), 1.2 (ab0ea07), 1.1 (57e384c) and 1.0 (c4b957d). An older release rebuilds with `make signoff` on a checkout of its commit once signoff/lewisia_zre_fast.limits.toml is copied in (doc/build_and_test.rst, Building older releases).
+Earlier releases are 1.4 (40db5b2), 1.3 (f980212), 1.2 (ab0ea07), 1.1 (57e384c) and 1.0 (c4b957d). An older release rebuilds with `make signoff` on a checkout of its commit once signoff/lewisia_zre_fast.limits.toml is copied in (doc/build_and_test.rst, Building older releases).
 
 Closed in 1.4 (40db5b2): the specification, design reviews (doc/design_review.rst), RTL, testbench and reference model of every revision and the fast grade, one flow for every configuration from synthesis to GDS with scan, spares, clock tree, routing, ECO and metal fix stages, the pins of 1.0, the power recovery of 1.2, the worst-path and capture reports, the hand-off views with their read-back (`make handoff`), and CI for every configuration.
 
@@ -49,7 +47,7 @@ Open:
 - The SRAM wrappers' assertion and the register file's set_wins assertion are checked in our simulator's bench runs (`make sim-bench`, CI), but not in sign-off's, which compile the RTL without assertions.
 - The router's timer reads output ports 10 to 32 ps worse than sign-off, because it derates the reference register's clock on the capture side, so the flow's repair is pessimistic on outputs. The records use sign-off's figures (runs/fast_grade.rst, Output ports).
 - Metal fix 1 changes wires on M1 to M7. Holding M6 and M7 would need the touched nets' old wires kept and only new branches added, which the fix stage does not do (runs/metal_fix_1.rst).
-- The fast grade's 4.7 ps of setup margin is at the trigger's input registers, whose inputs carry hold buffers against the port's 0 ps minimum delay. An earlier branch of the tree for them was not tried. None of the 30 mutants that sign-off drew in the grade fell in its changed logic, which the bench's bit-exact comparison of every output covers instead.
+- The fast grade's 4.7 ps of setup margin is at the trigger's input registers, behind hold buffers. Kept beside their pins in the final revision's fast grade they reach 9.8 ps, and an earlier branch of the tree was not tried. Almost none of sign-off's mutants in either fast grade fell in its changed logic, which the bench's bit-exact comparison covers instead (runs/final_fast_grade.rst).
 
 ## Building and testing
 
