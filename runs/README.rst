@@ -387,5 +387,15 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 0 router, 0 sign-off routing items
      - 9,427.8
      - final_fast_grade.rst, signoff.csv
+   * - release 1.5, make signoff with the release bars, clean checkout beside the locked limits, all six configurations
+     - c264856
+     - GDS, metal fix, whole sign-off of each with the release bars, hand-off views
+     - base +26.2, final +24.9, eco1 +26.2, final_eco1 +24.9, fast +4.7, final_fast +7.2
+     - 0
+     - base +7.0, final +9.8, eco1 +6.9, final_eco1 +9.8, fast +9.1, final_fast +6.5 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - base 8,562.1, final 9,366.2, fast 9,005.4, final_fast 9,427.8
+     - release_1_5.rst
 
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
