@@ -99,7 +99,7 @@ The placed base revision with its 21 spare clusters in yellow. The bank band of 
 Testing in CI
 -------------
 
-The test command is ``bash .ci/run``. CI runs it on every landing, and it takes about 13 minutes (46 of 46 steps in 802 s on a fresh clone of 5b722f9 with an empty HOME and no other run on the machine). It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes share the other three, since the metal fixes' steps take under two minutes together.
+The test command is ``bash .ci/run``. CI runs it on every landing, and it takes about 13 minutes (47 of 47 steps in 775 s on a fresh clone of d72688d with an empty HOME and no other run on the machine, and 46 of 46 in 802 s on 5b722f9 before the correction units' hold count was added). It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes share the other three, since the metal fixes' steps take under two minutes together.
 
 For the base, the final revision and both fast grades, CI runs:
 

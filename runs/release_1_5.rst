@@ -8,7 +8,7 @@ Runs
 
 * Recording run of the final revision's fast grade: ``signoff run signoff/lewisia_zre_final_fast.toml --record`` at 9442d41, which added its rows to runs/signoff.csv (c264856). The rows of the five 1.4 configurations are unchanged.
 * Release run: ``SIGNOFF_RELEASE=1 make signoff`` on a clean clone of c264856 beside the locked limits, which judges every configuration by the release bars and compares its figures with runs/signoff.csv.
-* CI: ``bash .ci/run`` on fresh clones with CI=true and an empty HOME, each alone on the machine (doc/build_and_test.rst, Testing in CI).
+* CI: ``bash .ci/run`` on fresh clones with CI=true and an empty HOME, each alone on the machine: 46 of 46 steps in 802 s on 5b722f9, and 47 of 47 in 775 s on d72688d, the record of the release included. A run on 0688986 was cut short when the machine's disk filled with build folders of earlier sessions, and is not counted.
 * The commits after c264856 change documents, CI and one check of our own outside the layout flow (checks/correction_hold.sv with its make target), which no stage of make signoff reads. make signoff was not run again on them.
 
 Verdicts of the release run
