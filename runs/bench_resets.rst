@@ -166,4 +166,133 @@ Not run
 * Verilator, which sign-off uses for the bench, was not run on the fixed benches.
 * No random start states and no netlists.
 * No run other than resets was swept over seeds.
-* rst_n can still fall exactly on a falling clk edge, where the bench samples the clk outputs. With the base bench this happened in 7 of the 200 seeds, and each time the bench's reset bookkeeping ran before the sampling, so no check was affected. Another simulator could order the two the other way and flag trig_ready or a tvalid falsely, as the ring side did.
+* rst_n could still fall exactly on a falling clk edge, where the bench samples the clk outputs. With the base bench this happened in 7 of the 200 seeds, and each time the bench's reset bookkeeping ran before the sampling, so no check was affected. Another simulator could order the two the other way and flag trig_ready or a tvalid falsely, as the ring side did. This has since been fixed for both resets against both clocks (Reset edges against sampling edges, below).
+
+Reset edges against sampling edges
+----------------------------------
+
+After the fixes above, a reset edge could still come at the same simulation time as a falling clock edge, where the bench samples the outputs and reads the resets. The ring_rst_n delays had been moved off ring_clk, but nothing kept any reset edge off clk, and the two rst_n pulses with a random delay (0 to 9.9 ns and 0.5 to 9.5 ns after a rising ring_clk edge, in steps of 0.1 ns) could still land at 5.0 ns, on the falling ring_clk edge. The other reset edges sit at fixed offsets (0.1 ns after a rising clk edge, 3.3 ns and 2.1 ns between the two resets, a rst_n low time of 32 clk periods and 2 ps), none of which follows from the clk period. At such an edge the outcome depends on the simulator's order of events. Our simulator ran the reset bookkeeping first every time, so no check went wrong, but a simulator that samples first could flag trig_ready or a tvalid falsely, as happened on the ring side.
+
+The fix is the ring side's, moving the reset edges, but with an offset taken from the clock periods instead of a fixed 0.05 ns. The bench now changes rst_n and ring_rst_n through two small tasks that first wait for an instant at least a sixteenth of the shorter clock period away from every edge of clk and ring_clk, rising and falling. That is 50.9 ps at 0.8138 ns and 42.4 ps at 0.6781 ns, and it follows any other ``+period_ns``. The clock generators note the time of their last tick, from which the next edges follow. Every reset edge of the bench now waits for such an instant, the two releases in every run as well as all edges of the resets run. The delays that a run asks for are unchanged, and the wait adds less than a third of a clk cycle. The 0.05 ns of the ring fix stay.
+
+To show the race, the bench now fails a run when a reset edge and a falling edge of clk or ring_clk come at the same simulation time. It reports the edge as an ``ERROR`` line, so the run ends with ``BENCH FAIL`` like any other mismatch. At the end of every run a line gives the number of reset edges and the shortest time between a reset edge and a falling clock edge. The check was first run on a copy of the bench with the old timing, where seed 8 of the resets run on the base revision failed:
+
+.. code-block:: text
+
+   test resets, seed 8, clk 0.8138 ns, ring_clk phase 4.90 ns
+   ERROR rst_n fell on a falling clk edge at 47212.000 ns
+   reset edges 33, on a sampling edge 1, nearest sampling edge 0.000 ns
+   FIGURE cycles 58000
+   BENCH FAIL (1 errors)
+
+With the old timing, seeds 1 to 50 of the resets run failed the check on 20 seeds on the base revision, 17 on the fast grade and 18 on the final revision's fast grade. A run stops at its first error, so the edges were counted on a second copy that goes on after an error, as ``+keep_going`` does. Each resets run has 80 reset edges, 4,000 over the 50 seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset edges on a falling clock edge, seeds 1 to 50
+     - Base, 0.8138 ns
+     - Fast grade, 0.6781 ns
+     - Final fast grade, 0.6781 ns
+   * - rst_n on a falling clk edge (fell, rose), old timing
+     - 7 (1, 6)
+     - 4 (4, 0)
+     - 4 (4, 0)
+   * - ring_rst_n on a falling clk edge (fell, rose), old timing
+     - 2 (0, 2)
+     - 7 (3, 4)
+     - 8 (6, 2)
+   * - rst_n on a falling ring_clk edge, old timing
+     - 15
+     - 8
+     - 13
+   * - Total, old timing
+     - 24
+     - 19
+     - 25
+   * - Total, new timing
+     - 0
+     - 0
+     - 0
+   * - Nearest reset edge to a falling clock edge, new timing
+     - 51 ps
+     - 43 ps
+     - 43 ps
+
+With the old timing, the listed runs at seed 1 of the base, fast and final fast benches met the check only in the base revision's resets run, where rst_n fell twice on a falling ring_clk edge. The other runs have only the two releases.
+
+Runs with the fixed bench, pinned to CPUs 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Runs
+     - Result
+     - Reset edges
+     - On a falling clock edge
+     - Nearest
+   * - ``make sim-bench``
+     - 11
+     - pass
+     - 100
+     - 0
+     - 51 ps
+   * - ``make final-sim-bench``
+     - 12
+     - pass
+     - 102
+     - 0
+     - 52 ps
+   * - ``make eco1-sim-bench``
+     - 12
+     - pass
+     - 112
+     - 0
+     - 24 ps
+   * - ``make final-eco1-sim-bench``
+     - 12
+     - pass
+     - 116
+     - 0
+     - 52 ps
+   * - ``make fast-sim-bench``
+     - 11
+     - pass
+     - 100
+     - 0
+     - 43 ps
+   * - ``make final-fast-sim-bench``
+     - 12
+     - pass
+     - 102
+     - 0
+     - 44 ps
+   * - ``make sim-seeds TEST=resets SEEDS="$(seq 1 50)"``
+     - 50
+     - pass
+     - 4,000
+     - 0
+     - 51 ps
+   * - ``make fast-sim-seeds TEST=resets SEEDS="$(seq 1 50)"``
+     - 50
+     - pass
+     - 4,000
+     - 0
+     - 43 ps
+   * - ``make final-fast-sim-seeds TEST=resets SEEDS="$(seq 1 50)"``
+     - 50
+     - pass
+     - 4,000
+     - 0
+     - 43 ps
+
+Each command was given a ``SIM_DIR`` of its own. Every run at seed 1 takes as many clk cycles as with the old timing (compared on the base, fast and final fast benches), and the base and final counts equal those in the tables above. The old-timing copies ran through the same targets with ``SOURCE`` and ``DESIGN`` pointing at the copy. A temporary probe that also watched the rising edges found no reset edge closer than 51 ps at 0.8138 ns and 43 ps at 0.6781 ns to any clock edge in seeds 1 to 3 of the resets run on the base RTL, and 82 ps at ``+period_ns=1.3``, where the margin is 81 ps.
+
+The eco1 figure of 24 ps comes from the record_misses run of metal fix 1. That run drives its own resets, with delays written in eco/record_misses.patch and eco/record_misses_final.patch, and both patches still apply to the changed bench as they are, so they were left unchanged and those edges keep their old timing. The check covers them all the same. Seeds 1 to 20 of that run on eco1 (``make eco1-sim-seeds TEST=record_misses``) passed, with 240 reset edges, none on a falling clock edge, the nearest 4 ps away.
+
+Not run:
+
+* Sign-off's bench in Verilator was not run on the changed bench. A lint pass of the bench in Verilator gave no errors and one more warning of a kind that the bench already has (a delay not known at compile time).
+* No random start states and no netlists.
+* The final, eco1 and final_eco1 revisions were not swept over seeds of the resets run, and no run other than resets and record_misses was swept over seeds.

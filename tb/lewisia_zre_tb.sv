@@ -180,6 +180,99 @@ module lewisia_zre_tb;
     return u - ring_rise_edge + 1;
   endfunction
 
+  // Reset edges against clock edges
+
+  // Last ticks of the clock generators, from which their next edges follow
+  realtime clk_tick_ns = 0.0;
+  realtime ring_tick_ns = 0.0;
+
+  // A sixteenth of the shorter period leaves room between the edges of both clocks at any ratio
+  function automatic realtime reset_margin_ns();
+    return (clk_period_ns < ring_period_ns ? clk_period_ns : ring_period_ns) / 16.0;
+  endfunction
+
+  function automatic realtime tick_distance(realtime tick_ns, realtime half_ns);
+    realtime phase;
+    phase = $realtime - tick_ns;
+    phase = phase - half_ns * $floor(phase / half_ns);
+    return phase < half_ns - phase ? phase : half_ns - phase;
+  endfunction
+
+  // Waits until no edge of clk or ring_clk lies within the margin, before a reset pin changes.
+  // A reset edge on a falling edge would leave the sampling to the simulator's order of events.
+  task automatic clear_of_clocks();
+    while (tick_distance(clk_tick_ns, clk_period_ns / 2.0) < reset_margin_ns()
+           || tick_distance(ring_tick_ns, ring_period_ns / 2.0) < reset_margin_ns()) begin
+      #(reset_margin_ns() / 4.0);
+    end
+  endtask
+
+  // Reset pins
+
+  task automatic set_rst_n(input logic value);
+    clear_of_clocks();
+    rst_n = value;
+  endtask
+
+  task automatic set_ring_rst_n(input logic value);
+    clear_of_clocks();
+    ring_rst_n = value;
+  endtask
+
+  // Reset edges on sampling edges
+
+  realtime clk_sample_ns = -1.0;
+  realtime ring_sample_ns = -1.0;
+  realtime rst_change_ns = -1.0;
+  realtime ring_rst_change_ns = -1.0;
+  int reset_edges = 0;
+  int reset_races = 0;
+  realtime reset_nearest_ns = 1.0e9;
+
+  function automatic void reset_on_sampling(string reset, logic level, string clock);
+    reset_races = reset_races + 1;
+    fail($sformatf("%s %s on a falling %s edge at %0.3f ns", reset, level ? "rose" : "fell", clock, $realtime));
+  endfunction
+
+  function automatic void reset_gap(realtime earlier_ns);
+    if (earlier_ns >= 0.0 && $realtime - earlier_ns < reset_nearest_ns) reset_nearest_ns = $realtime - earlier_ns;
+  endfunction
+
+  // Either process may run first in a shared time step, so each compares with the other's time
+  always @(negedge clk) begin
+    clk_sample_ns = $realtime;
+    reset_gap(rst_change_ns);
+    reset_gap(ring_rst_change_ns);
+    if (rst_change_ns == $realtime) reset_on_sampling("rst_n", rst_n, "clk");
+    if (ring_rst_change_ns == $realtime) reset_on_sampling("ring_rst_n", ring_rst_n, "clk");
+  end
+
+  always @(negedge ring_clk) begin
+    ring_sample_ns = $realtime;
+    reset_gap(rst_change_ns);
+    reset_gap(ring_rst_change_ns);
+    if (rst_change_ns == $realtime) reset_on_sampling("rst_n", rst_n, "ring_clk");
+    if (ring_rst_change_ns == $realtime) reset_on_sampling("ring_rst_n", ring_rst_n, "ring_clk");
+  end
+
+  always @(rst_n) begin
+    rst_change_ns = $realtime;
+    reset_edges = reset_edges + 1;
+    reset_gap(clk_sample_ns);
+    reset_gap(ring_sample_ns);
+    if (clk_sample_ns == $realtime) reset_on_sampling("rst_n", rst_n, "clk");
+    if (ring_sample_ns == $realtime) reset_on_sampling("rst_n", rst_n, "ring_clk");
+  end
+
+  always @(ring_rst_n) begin
+    ring_rst_change_ns = $realtime;
+    reset_edges = reset_edges + 1;
+    reset_gap(clk_sample_ns);
+    reset_gap(ring_sample_ns);
+    if (clk_sample_ns == $realtime) reset_on_sampling("ring_rst_n", ring_rst_n, "clk");
+    if (ring_sample_ns == $realtime) reset_on_sampling("ring_rst_n", ring_rst_n, "ring_clk");
+  end
+
   // Capture source
 
   int gap_percent = 0;
@@ -1086,11 +1179,11 @@ module lewisia_zre_tb;
     fork
       begin
         #(60.0 + real'(random_range(0, 900)) / 100.0);
-        ring_rst_n = 1;
+        set_ring_rst_n(1);
       end
       begin
         #(90.0 + real'(random_range(0, 900)) / 100.0);
-        rst_n = 1;
+        set_rst_n(1);
       end
     join
   endtask
@@ -1131,6 +1224,8 @@ module lewisia_zre_tb;
         end
       end
     end
+    $display("reset edges %0d, on a sampling edge %0d, nearest sampling edge %0.3f ns", reset_edges, reset_races,
+             reset_nearest_ns);
     $display("records %0d: normal %0d, expired %0d, invalid %0d (either way %0d); ring accesses %0d, retries %0d, forwarded %0d",
              records_done, normal_records, expired_records, invalid_records, either_records, own_accesses, retries,
              forwarded_flits);
@@ -1476,7 +1571,7 @@ module lewisia_zre_tb;
     plan_foreign(r + 6, random_foreign_header(), 0);
     plan_foreign(r + 7, 32'(random64()), 0);
     #6;
-    ring_rst_n = 1;
+    set_ring_rst_n(1);
     fork
       begin
         ring_try(0, REG_CTRL, 0, r + 4, status, rdata, early, late);
@@ -1484,8 +1579,9 @@ module lewisia_zre_tb;
       end
     join_none
     wait_ring(20);
+    // The event, the time mark and the release of rst_n share one instant clear of both clocks
     @(posedge clk);
-    #0.1;
+    clear_of_clocks();
     serial = send_event(48'h1234, clk_cycle + 1);
     mark_request = 1;
     rst_n = 1;
@@ -1528,9 +1624,9 @@ module lewisia_zre_tb;
       begin
         while (ring_cycle < r + random_range(1, 7)) @(posedge ring_clk);
         #(real'(random_range(0, 99)) / 10.0);
-        rst_n = 0;
+        set_rst_n(0);
         #(clk_low_ns(32));
-        rst_n = 1;
+        set_rst_n(1);
       end
     join
     ready_mode[1] = READY_ON;
@@ -1541,13 +1637,13 @@ module lewisia_zre_tb;
 
     note("A longer rst_n: accesses in the middle are answered RETRY, and forwarding goes on");
     @(posedge clk);
-    rst_n = 0;
+    set_rst_n(0);
     wait_ring(8);
     ring_try(0, REG_ID, 0, -1, status, rdata, early, late);
     if (status != RETRY) fail($sformatf("read during rst_n answered %0d", status));
     ring_try(1, REG_CTRL, 32'h7, -1, status, rdata, early, late);
     if (status != RETRY) fail($sformatf("write during rst_n answered %0d", status));
-    rst_n = 1;
+    set_rst_n(1);
     wait_ring(16);
     check_reset_values("long rst_n");
 
@@ -1566,7 +1662,7 @@ module lewisia_zre_tb;
         wait_ring(random_range(1, 6));
         // Never on a falling ring_clk edge, where the bench samples ring_out
         #(real'(random_range(0, 99)) / 10.0 + 0.05);
-        ring_rst_n = 0;
+        set_ring_rst_n(0);
         #(ring_period_ns * 4.0 + 0.01);
         @(posedge ring_clk);
         #1;
@@ -1576,7 +1672,7 @@ module lewisia_zre_tb;
         join_none
         plan_foreign(r + 2, random_foreign_header(), 0);
         #6;
-        ring_rst_n = 1;
+        set_ring_rst_n(1);
       end
     join
     ring_try(0, REG_CTRL, 0, r + 4, status, rdata, early, late);
@@ -1595,21 +1691,21 @@ module lewisia_zre_tb;
       wait_accepted(serials[5]);
       wait_clk(random_range(0, 100));
       if (order == 0) begin
-        ring_rst_n = 0;
+        set_ring_rst_n(0);
         #3.3;
-        rst_n = 0;
+        set_rst_n(0);
         #(clk_low_ns(32));
-        rst_n = 1;
+        set_rst_n(1);
         #(ring_period_ns * 4.0);
-        ring_rst_n = 1;
+        set_ring_rst_n(1);
       end else begin
-        rst_n = 0;
+        set_rst_n(0);
         #2.1;
-        ring_rst_n = 0;
+        set_ring_rst_n(0);
         #(ring_period_ns * 4.0 + 0.01);
-        ring_rst_n = 1;
+        set_ring_rst_n(1);
         #(clk_low_ns(32));
-        rst_n = 1;
+        set_rst_n(1);
       end
       wait_ring(6);
       check_reset_values("both resets");
@@ -1632,9 +1728,9 @@ module lewisia_zre_tb;
         begin
           while (ring_cycle < r + cycle) @(posedge ring_clk);
           #(real'(random_range(5, 95)) / 10.0);
-          rst_n = 0;
+          set_rst_n(0);
           #(clk_low_ns(32));
-          rst_n = 1;
+          set_rst_n(1);
         end
       join
       if (status != OK && status != RETRY) fail($sformatf("access with rst_n in ring cycle %0d answered %0d", cycle, status));
@@ -1657,9 +1753,9 @@ module lewisia_zre_tb;
         begin
           while (ring_cycle < r + k) @(posedge ring_clk);
           #(real'(random_range(5, 95)) / 10.0 + 0.05);
-          ring_rst_n = 0;
+          set_ring_rst_n(0);
           #(ring_period_ns * 4.0 + 0.01);
-          ring_rst_n = 1;
+          set_ring_rst_n(1);
         end
       join
       if (k < 4 && status != NO_ANSWER) fail($sformatf("write with ring_rst_n in ring cycle %0d answered %0d", k, status));
@@ -1675,11 +1771,11 @@ module lewisia_zre_tb;
     wait_ring(20);
     @(posedge ring_clk);
     #1;
-    ring_rst_n = 0;
+    set_ring_rst_n(0);
     #0.1;
     for (longint k = ring_fall_edge; k <= ring_fall_edge + 3; k++) plan_foreign(k, random_foreign_header(), 0);
     #(ring_period_ns * 4.0 + 0.01);
-    ring_rst_n = 1;
+    set_ring_rst_n(1);
     wait_ring(12);
     test_mode = 0;
     check_registers("ring_rst_n in test mode");
@@ -1688,10 +1784,9 @@ module lewisia_zre_tb;
     test_mode = 1;
     wait_clk(10);
     @(posedge clk);
-    #0.1;
-    rst_n = 0;
+    set_rst_n(0);
     #(clk_low_ns(32));
-    rst_n = 1;
+    set_rst_n(1);
     wait_clk(10);
     test_mode = 0;
     wait_ring(6);
@@ -2412,11 +2507,17 @@ module lewisia_zre_tb;
     fork
       forever begin
         #(clk_period_ns / 2.0);
+        clk_tick_ns = $realtime;
         if (clk || !clk_stop) clk = ~clk;
       end
       begin
         #(ring_phase);
-        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+        ring_tick_ns = $realtime;
+        forever begin
+          #(ring_period_ns / 2.0);
+          ring_tick_ns = $realtime;
+          ring_clk = ~ring_clk;
+        end
       end
       begin
         #(watchdog_ns);
