@@ -8,14 +8,17 @@ source [file dirname [info script]]/../flow/setup.tcl
 # Metal fix 1 of either (eco1, final_eco1) is its parent's layout with some spares in use.
 # The fast grade (fast) is the base's function with more pipeline registers, a grade of its own
 # that no later drop grows. The fast grade of the final revision (final_fast) carries both.
+# Metal fix 1 of either fast grade (fast_eco1, final_fast_eco1) is that grade's layout with
+# some spares in use.
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-if {$revision ni {base final eco1 final_eco1 fast final_fast}} {
-  error "CHECK_REVISION $revision, not base, final, eco1, final_eco1, fast or final_fast"
+set revisions {base final eco1 final_eco1 fast final_fast fast_eco1 final_fast_eco1}
+if {$revision ni $revisions} {
+  error "CHECK_REVISION $revision, not one of $revisions"
 }
-set final_logic [expr {$revision in {final final_eco1 final_fast}}]
-set metal_fix [expr {$revision in {eco1 final_eco1}}]
-set fast_grade [expr {$revision in {fast final_fast}}]
-set target_util [expr {$revision eq "final_fast" ? 0.57 : $final_logic ? 0.55 : $fast_grade ? 0.53 : 0.51}]
+set final_logic [expr {$revision in {final final_eco1 final_fast final_fast_eco1}}]
+set metal_fix [expr {$revision in {eco1 final_eco1 fast_eco1 final_fast_eco1}}]
+set fast_grade [expr {$revision in {fast final_fast fast_eco1 final_fast_eco1}}]
+set target_util [expr {$revision in {final_fast final_fast_eco1} ? 0.57 : $final_logic ? 0.55 : $fast_grade ? 0.53 : 0.51}]
 set target_aspect 1.4
 set util_tolerance 0.02
 set aspect_tolerance 0.1
