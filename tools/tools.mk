@@ -181,6 +181,18 @@ reset-check: $(CELL_MODELS) $(NETLIST)
 # Scan flush of a stitched netlist in shift mode, with the kit's cell models
 SCAN_DIR ?= $(BUILD)/scan_flush/$(notdir $(basename $(NETLIST)))
 
+# A metal fix keeps its parent's chains: each chain's length and polarity must equal those of the
+# parent's scan flush of its final netlist, which therefore runs first.
+PARENT_SCAN_LOG = $(if $(FIX_PARENT_LAYOUT),$(dir $(FIX_PARENT_LAYOUT))scan_flush/final/scan_flush.log)
+
 .PHONY: scan-flush
 scan-flush: $(CELL_MODELS) $(NETLIST)
 	$(call netlist_sim,checks/scan_flush_tb.sv,scan_flush_tb,$(SCAN_DIR)/scan_flush.log,scan flush: passed)
+ifneq ($(FIX_PARENT_LAYOUT),)
+	@test -s $(PARENT_SCAN_LOG) || { echo "no scan flush of the parent's final netlist: $(PARENT_SCAN_LOG)"; exit 1; }
+	@grep '^chain' $(PARENT_SCAN_LOG) > $(SCAN_DIR)/parent_chains.txt
+	@grep '^chain' $(SCAN_DIR)/scan_flush.log > $(SCAN_DIR)/chains.txt
+	@test -s $(SCAN_DIR)/chains.txt && diff $(SCAN_DIR)/parent_chains.txt $(SCAN_DIR)/chains.txt \
+	  && echo "scan chains: as in the parent ($$(wc -l < $(SCAN_DIR)/chains.txt) chains)" \
+	  || { echo "scan chains: FAIL, not the parent's"; exit 1; }
+endif
