@@ -13,6 +13,7 @@ KLAYOUT ?= klayout
 DESIGN_GDS ?= lewisia_zre.gds
 
 LAYOUT_STAGES := floorplan pdn scan place detail clock route eco
+CLASSES_STAGE ?= detail
 LAYOUT_CONSTRAINTS := $(filter-out constraints/lewisia_zre_fast.%,$(wildcard constraints/*.sdc)) $(GRADE_CONSTRAINTS)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
@@ -187,7 +188,10 @@ layout-clock-check: $(LAYOUT_DIR)/final.def
 	  > $(LAYOUT_DIR)/check_clock.log 2>&1; status=$$?; \
 	  grep -E '^(ok|FAIL|clock|slow|fast|      )' $(LAYOUT_DIR)/check_clock.log; exit $$status
 
-layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-check
+# A revision's placement and class reports are renewed with its own layout, so that none stands
+# stale beside a newer layout of another configuration; a metal fix has no placement of its own.
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-check \
+  $(if $(FIX_PARENT),,$(LAYOUT_DIR)/reports/done $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt)
 
 # Floorplan, utilization, SLVT, pin and layer check of the routed layout, regions reported
 layout-final-check: $(LAYOUT_DIR)/final.def

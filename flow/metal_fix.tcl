@@ -597,6 +597,33 @@ dict for {master insts} $spares {
   puts [format "  %-22s %3d used %4d left" $master $taken [expr {[llength $insts] - $taken}]]
 }
 
+# The same by cluster, for each cluster that the fix drew on: kind, used and left
+set clusters [dict create]
+dict for {master insts} $spares {
+  foreach inst $insts {
+    regexp {^(spare\d+)_} [$inst getName] -> cluster
+    dict incr clusters "$cluster $master"
+  }
+}
+set drawn [dict create]
+dict for {master names} $used {
+  foreach name $names {
+    regexp {^(spare\d+)_} $name -> cluster
+    dict incr drawn "$cluster $master"
+  }
+}
+puts "spares used and left by cluster"
+foreach cluster [lsort -unique [lmap key [dict keys $drawn] { lindex $key 0 }]] {
+  set line [format "  %-8s" $cluster]
+  foreach key [lsort [dict keys $clusters "$cluster *"]] {
+    set master [lindex $key 1]
+    set taken [expr {[dict exists $drawn $key] ? [dict get $drawn $key] : 0}]
+    if {!$taken} continue
+    append line [format " %s %d, %d left;" [regsub {_ASAP7_75t_R$} $master ""] $taken [expr {[dict get $clusters $key] - $taken}]]
+  }
+  puts [string trimright $line ";"]
+}
+
 # Routing of the touched nets only
 set rerouted 0
 dict for {name net} $touched {
