@@ -42,8 +42,18 @@ Every configuration of Lewisia-ZRE builds from one checkout. The base revision's
      - 0x5A524502
      - the final revision with eco/fast.patch and then eco/final_fast.patch in build/final_fast, ``final-fast-``
      - signoff/lewisia_zre_final_fast.toml
+   * - Fast grade, metal fix 1 (release 1.6)
+     - 1.47456 GHz
+     - 0x5A524511
+     - the fast grade with eco/record_misses.patch and then eco/record_misses_fast.patch in build/fast_eco1, ``fast-eco1-``
+     - signoff/lewisia_zre_fast_eco1.toml
+   * - Final revision, fast grade, metal fix 1 (release 1.6)
+     - 1.47456 GHz
+     - 0x5A524512
+     - the final revision's fast grade with eco/record_misses_final.patch and then eco/record_misses_final_fast.patch in build/final_fast_eco1, ``final-fast-eco1-``
+     - signoff/lewisia_zre_final_fast_eco1.toml
 
-Note that the block does not tell the two grades apart, so the chip must know which one it carries (doc/integration.rst, Fast grade). ``make final-source`` builds the final revision's copy and ``make final-patch`` writes the copy's changes back into the patch. The other configurations have the same pair (``eco1-source``, ``fast-patch``, ``final-fast-patch`` and so on). The final revision's fast grade stacks two patches, and ``make final-fast-patch`` writes its copy's changes against the final revision's copy with eco/fast.patch applied.
+Note that the block does not tell the two grades apart, so the chip must know which one it carries (doc/integration.rst, Fast grade). ``make final-source`` builds the final revision's copy and ``make final-patch`` writes the copy's changes back into the patch. The other configurations have the same pair (``eco1-source``, ``fast-patch``, ``final-fast-patch`` and so on). The final revision's fast grade stacks two patches, and ``make final-fast-patch`` writes its copy's changes against the final revision's copy with eco/fast.patch applied. Each fast grade's metal fix stacks the 1.2288 GHz fix's patch, as released, and a patch of its own, which ``make fast-eco1-patch`` and ``make final-fast-eco1-patch`` write against the parent's copy with the first patch applied.
 
 Building
 --------
@@ -67,7 +77,11 @@ The main steps of a configuration have targets of their own:
    * - ``make layout``
      - placement with its reports and the floorplan check
    * - ``make layout-route``, ``make layout-final``
-     - the clock tree and routing, then the final DEF, GDS and the clock check
+     - the clock tree and routing, then the final DEF, GDS and the clock check; a revision's placement and class reports are renewed with it. For a metal fix, the fix stage on its parent's routed layout, then GDS and the clock check.
+   * - ``make fast-eco1-layout-final FIX_HOLD_ABOVE=M5``
+     - a metal fix that routes only its own nets, on M2 to the layer named, with every other wire held (the attempt of runs/metal_fix_1_fast.rst)
+   * - ``make eco1-layout-fix-nets``
+     - a metal fix's wire and via statements changed by layer against its parent (scripts/layer_diff.py), and the parent's setup and hold slack of every net whose wiring changed; it fails where such a net is within 20 ps of its setup limit
    * - ``make layout-paths``, ``make layout-capture``
      - the worst-path and capture reports
    * - ``make layout-port-compare``
@@ -79,7 +93,7 @@ The main steps of a configuration have targets of their own:
    * - ``make sim-seeds TEST=NAME SEEDS=...``
      - one bench run over several seeds
    * - ``make handoff``
-     - the hand-off views of all six configurations in build/handoff
+     - the hand-off views of all eight configurations in build/handoff
    * - ``make pin-table PIN_TABLE_DEF=...``
      - the pin assignment table from a final DEF
    * - ``make model``
@@ -90,7 +104,7 @@ scripts/slack_classes.py lists sign-off's setup or hold slack by register class 
 Pictures
 ~~~~~~~~
 
-``make layout-picture`` draws the placed layout by unit, ``make layout-routed-picture`` the routed layout (doc/layout_routed.png), ``make layout-spares-picture`` the spare clusters and ``make eco1-layout-fix-picture`` the nets that metal fix 1 routed (doc/layout_fix1.png). doc/layout_placed_final.png shows the final revision's registers by unit, doc/layout_placed_fast.png and doc/layout_routed_fast.png show the fast grade placed by unit and routed, and doc/layout_placed_final_fast.png and doc/layout_routed_final_fast.png the final revision's fast grade.
+``make layout-picture`` draws the placed layout by unit, ``make layout-routed-picture`` the routed layout (doc/layout_routed.png), ``make layout-spares-picture`` the spare clusters and ``make eco1-layout-fix-picture`` the nets that metal fix 1 routed (doc/layout_fix1.png; doc/layout_fix1_final.png, doc/layout_fix1_fast.png and doc/layout_fix1_final_fast.png for the other fixes). doc/layout_placed_final.png shows the final revision's registers by unit, doc/layout_placed_fast.png and doc/layout_routed_fast.png show the fast grade placed by unit and routed, and doc/layout_placed_final_fast.png and doc/layout_routed_final_fast.png the final revision's fast grade.
 
 .. image:: layout_spares.png
 
@@ -99,7 +113,7 @@ The placed base revision with its 21 spare clusters in yellow. The bank band of 
 Testing in CI
 -------------
 
-The test command is ``bash .ci/run``. CI runs it on every landing, and it takes about 13 minutes (47 of 47 steps in 775 s on a fresh clone of d72688d with an empty HOME and no other run on the machine, and 46 of 46 in 802 s on 5b722f9 before the correction units' hold count was added). It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes share the other three, since the metal fixes' steps take under two minutes together.
+The test command is ``bash .ci/run``. CI runs it on every landing, and it takes about 13 minutes (47 of 47 steps in 775 s on a fresh clone of d72688d with an empty HOME and no other run on the machine, and 46 of 46 in 802 s on 5b722f9 before the correction units' hold count was added). It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes of the 1.2288 GHz grade share the other three, since the metal fixes' steps take under two minutes together. Metal fix 1 of the final revision's fast grade follows the base revision on its cores, and that of the fast grade follows the final revision.
 
 For the base, the final revision and both fast grades, CI runs:
 
@@ -109,7 +123,7 @@ For the base, the final revision and both fast grades, CI runs:
 * the equivalence proof, the reset check and the scan flush of the placed netlist
 * the early sign-off on the placed DEF
 
-For the final revision's fast grade it also counts the beats that its correction units hold back in the stalls run (checks/correction_hold.sv). For metal fix 1 of each revision it runs every bench run in the simulator, the two RECORD_MISSES runs among them, then synthesis of the patched RTL and its equivalence proof. The log of each block is printed in turn, and the last line counts the passed and failed steps over all blocks. With the fast grade's steps cut to its bench, synthesis and equivalence, the run took 756 s for 40 steps (fresh clone of cd6ae1f), so the full block costs less than a minute.
+For the final revision's fast grade it also counts the beats that its correction units hold back in the stalls run (checks/correction_hold.sv). For metal fix 1 of each revision and of each fast grade it runs every bench run in the simulator, the two RECORD_MISSES runs among them, then synthesis of the patched RTL and its equivalence proof. The log of each block is printed in turn, and the last line counts the passed and failed steps over all blocks. With the fast grade's steps cut to its bench, synthesis and equivalence, the run took 756 s for 40 steps (fresh clone of cd6ae1f), so the full block costs less than a minute.
 
 The layout beyond global placement, the metal fix itself, the whole sign-off of every configuration and the hand-off views are left to make signoff.
 
@@ -118,14 +132,14 @@ Sign-off
 
 The sign-off command ``signoff`` judges every result. The configurations share signoff/lewisia_zre.common.toml, and each includes its grade's locked limits. Each names its own modes, because a grade's constraints hold its clk period (constraints/lewisia_zre.period.sdc and constraints/lewisia_zre_fast.period.sdc).
 
-``make signoff`` (scripts/signoff.sh) rebuilds both revisions from a clean checkout, base first. For each it runs synthesis, the layout to GDS with the spares and the ECO stage, our own checks, the sign-off command, the worst-path, capture and port reports, and the hand-off views with their read-back. It then makes metal fix 1 on each revision's layout and runs the same checks on the fixed layouts, except the placement checks. Last it builds both fast grades as it builds a revision. Every verdict is listed with the commit in build/signoff/summary.txt.
+``make signoff`` (scripts/signoff.sh) rebuilds both revisions from a clean checkout, base first. For each it runs synthesis, the layout to GDS with the spares and the ECO stage, our own checks, the sign-off command, the worst-path, capture and port reports, and the hand-off views with their read-back. It then makes metal fix 1 on each revision's layout and runs the same checks on the fixed layouts, except the placement checks, with the layers that each fix changed and the parent's slack of every net that it rewired (make layout-fix-nets). Then it builds both fast grades as it builds a revision, and last metal fix 1 of each fast grade as of a revision. For those two our own equivalence proof takes the synthesized netlist, because its proof of the final netlist ends without an answer (runs/metal_fix_1_fast.rst), and sign-off's equivalence check proves the final netlist equal to the synthesized one. Every verdict is listed with the commit in build/signoff/summary.txt.
 
 ``SIGNOFF_RECORD=1 make signoff`` also records the figures of all six in runs/signoff.csv. ``SIGNOFF_RELEASE=1 make signoff`` judges each by the release bars (``signoff run --release``).
 
 Our own checks
 --------------
 
-Our own scripts cover only what the sign-off command does not measure, and make signoff runs each of them on all six configurations.
+Our own scripts cover only what the sign-off command does not measure, and make signoff runs each of them on all eight configurations.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +148,7 @@ Our own scripts cover only what the sign-off command does not measure, and make 
    * - Check
      - Script
      - Target
-   * - Scan flush through all 16 chains in shift mode
+   * - Scan flush through all 16 chains in shift mode; for a metal fix, every chain's length and polarity equal to its parent's
      - checks/scan_flush_tb.sv
      - ``make scan-flush NETLIST=...``
    * - Four-state reset, in which no control output may be unknown after reset
@@ -146,12 +160,15 @@ Our own scripts cover only what the sign-off command does not measure, and make 
    * - Utilization of the placed scan netlist with and without spares, region density, SLVT share, pin sides and layers, macro orientation, routing layers, chains, and the spare cells against their plan (count by kind, clusters, ties, reach from each register group, clocks)
      - checks/floorplan_check.tcl
      - ``make layout-check``, ``make layout-final-check``
-   * - Equivalence of the final netlist with the RTL, a second proof beside the sign-off's RTL comparison. A metal fix's spare flip-flops are paired with their registers through the fix's map.
+   * - Equivalence of the final netlist with the RTL, a second proof beside the sign-off's RTL comparison. A metal fix's spare flip-flops are paired with their registers through the fix's map. For the fast grades' fixes the proof of the final netlist ends without an answer, so it proves the synthesized netlist (runs/metal_fix_1_fast.rst).
      - the equivalence script in tools/ (tools/README.rst)
      - ``make equiv NETLIST=...``
    * - Read-back of the hand-off views. Every pin of the final DEF is FIXED, the abstract and GDS match the final DEF, every pin matches the pin assignment table, the final pins match the base, and each timing view in a small top is within 40 ps of the flat sign-off.
      - checks/views_check.py, checks/views_timing.py
      - ``make views-check``
+   * - A metal fix's wire and via statements changed by layer, and the parent's setup and hold slack of every net whose wiring changed; a rewired net within 20 ps of its setup limit fails
+     - flow/fix_nets_slack.tcl, scripts/layer_diff.py
+     - ``make eco1-layout-fix-nets`` and the other fixes'
    * - Beats that the correction units of the final revision's fast grade hold back, in the stalls run (CI only)
      - checks/correction_hold.sv
      - ``make final-fast-correction-hold``
@@ -164,6 +181,8 @@ Each check was seen to fail once on a bad input:
 * the read-back in runs/final_revision.rst, runs/release_1_1.rst and runs/release_1_2.rst
 * the register map of the equivalence proof in runs/metal_fix_1.rst
 * the correction units' hold count on the registers run, which sends no record, in runs/final_fast_grade.rst
+* the fix nets check with a floor of 60 ps, and a fix's chain comparison on a netlist with one spare flip-flop bypassed, in runs/metal_fix_1_fast.rst
+* the bench's check of reset edges against sampling edges with the old reset timing, in runs/bench_resets.rst
 
 Results of release 1.4
 ----------------------

@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst).
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst). The plan of metal fix 1 on the fast grades was read against its budgets with the 1.2288 GHz fixes' records, the fast grades' records and the fix stage, and K1 to K3 are those findings. A reader who had not written the fix then tried to break it, from the plan, both fixes' patches, the fix stage with its logs and the parents' layouts, and the L rows are that review's findings. Where a K or L row names a fix's sign-off, it is the run of runs/metal_fix_1_fast.rst.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -420,3 +420,43 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - medium
      - None beyond the trigger's input registers, which are kept beside their pins. The layout's repair closes the ports.
      - Sign-off's port budgets, make layout-port-compare on the configuration
+   * - K1
+     - At 813.8 ps the 1.2288 GHz fixes' own paths, from the request registers to the answer registers and the new flip-flops, used 697.8 ps (base) and 753.8 ps (final) of the crossing's one-period bound, 20 and 76 ps over 678.1 ps, and spares cannot be resized.
+     - high
+     - The address terms that the fix adds are decoded into spare clk flip-flops that sample the request word in every cycle (hit_misses, and hit_id_fix in the fast grade), with the reason in the specification (Register ring) and the assertion ``decode_held``. The fix's terms enter at the answer registers' last gates, and every existing signal is read from its copy with the most slack.
+     - Sign-off's slack of the crossing and of the fix's paths by class in func and shift, before and after (runs/metal_fix_1_fast.rst); every bench run at 678.1 ps with ``decode_held``; sign-off's equivalence and RTL checks
+   * - K2
+     - Holding M6, V6 and M7 cannot be done by removing each touched net's wiring and letting the router move neighbours; a trial on M2 to M5 in the base fix still changed M6 and M7 and cost an existing path 14 ps.
+     - high
+     - One attempt with every other net's wiring held as fixed shapes and only the fix's nets routed, on M2 to M5 (flow/fix_route.tcl). It missed in both fixes, so both keep M6 and M7 open and hold V7 and above, as the 1.2288 GHz fixes do.
+     - The attempt's sign-off and layer counts (runs/metal_fix_1_fast.rst), [frozen] layers V7 to M9 in both sign-offs, make layout-fix-nets
+   * - K3
+     - On M1 to M5 a fix net cannot cross a macro east to west, and the 1.2288 GHz fixes ran the channel's state decode 95 um on M6 over the easternmost bank.
+     - medium
+     - The four RECORD_MISSES flip-flops and each channel's set term are taken beside the channels' header beat and status registers in the east strip, and each gate that reads an existing net beside that net's driver; the state decode is buffered onto the channel above the bank band.
+     - Sign-off's slack of the fix's paths, the fixes' pictures (doc/layout_fix1_fast.png, doc/layout_fix1_final_fast.png)
+   * - L1
+     - Sign-off's crossings check failed on the fix's decode flip-flops: they take request_address with no select, enable or clock gate from the request's synchroniser, which the qualified scheme asks for.
+     - high
+     - They sample in every cycle by design (K1), so the crossing is listed as scheme other with its reason in each fast fix's configuration, and the common entry for held words now names the design's own receiving registers (u_*), each fix listing its spare flip-flops that take the word through qualified terms. An enable taken from the synchroniser, which the review offered, would cost a spare AO22 and inverters in front of each flip-flop and is not the plan's scheme. The data's stability, which sign-off leaves to the bench, is the assertion ``decode_held``.
+     - Sign-off's crossings check of all four fixes and of the base and fast grade (release run), ``decode_held`` in every bench run
+   * - L2
+     - The scan flush accepted a chain of any length, so a fix netlist with one spare flip-flop bypassed in chain 10 passed with 719 flip-flops against the parent's 720.
+     - medium
+     - A metal fix's scan flush now compares every chain's length and polarity with its parent's flush of the final netlist, and fails on any difference.
+     - make fast-eco1-scan-flush and the other fixes' (make signoff); seen to fail on the review's bypassed netlist
+   * - L3
+     - ``decode_held`` is a zero-delay check: a mutant that decodes the word one edge earlier, with no time to settle, passed it and the bench over 6,000 accesses.
+     - low
+     - None in the bench: the settling time is a timing property. The crossing's one-period bound times the decode flip-flops' inputs, which sample at the edge where the request leaves the synchroniser, a period after its first stage took it; the constraints' comment and the specification (Register ring) say so. The review measured about 260 ps of margin at SS on the routed fast fix.
+     - Sign-off's slack of the paths from request_address to the decode flip-flops in func and shift
+   * - L4
+     - The specification said that the ring side holds the access word until it sees the acknowledge fall. After a ring reset it may load a new word as soon as it sees the acknowledge low, and with start raised in later reset cycles, or a ring_clk near clk, a bench of the review fired ``decode_held`` and a write of 0x0006 was answered ERROR.
+     - low
+     - The specification (Register ring) gives what the guarantee rests on: no access raised during a ring reset after its first cycle, ring resets of at least 4 ring_clk cycles and a ring_clk far slower than clk. All failing cases lie outside the interface; none was found inside it.
+     - Run ``resets`` over seeds (ring resets of 4 cycles and more), the review's differential runs at the interface's clock ratios
+   * - L5
+     - The fix stage reported spares by kind only, so it hid that the clusters nearest the answer registers and the channels ran out of several kinds (spare00 of NAND2, NOR3, AND2, OR2 and BUFx4 in the fast fix) and that gates spilled to clusters up to 55 um from their loads.
+     - low
+     - The fix stage now lists each cluster that it drew on with the kinds used and left, and the run record gives them. The spill cost no timing: every fix path is positive at SS in sign-off.
+     - The fix log's cluster table (runs/metal_fix_1_fast.rst), sign-off's slack

@@ -515,7 +515,7 @@ Disabling a channel (CHn_EN to 0) lets it finish its record, and it then takes n
 Record misses
 ~~~~~~~~~~~~~
 
-RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. It is metal fix 1 of each revision: the base and the final revision each exist without it (ID 0x5A524501 and 0x5A524502, where 0x0006 is outside the map and refused with ERROR) and with it (ID 0x5A524511 and 0x5A524512). Software tells them apart by ID[7:4], which is 0 without the fix and 1 with it, and by ID[3:0], which names the revision. Everything else in this document holds for all four.
+RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. It is metal fix 1 of each revision: the base and the final revision each exist without it (ID 0x5A524501 and 0x5A524502, where 0x0006 is outside the map and refused with ERROR) and with it (ID 0x5A524511 and 0x5A524512). Software tells them apart by ID[7:4], which is 0 without the fix and 1 with it, and by ID[3:0], which names the revision. Everything else in this document holds for all four. Since release 1.6 both fast grades (1.47456 GHz) carry the fix too, with the same IDs and the same behaviour as their 1.2288 GHz siblings, so a fixed fast part reads 0x5A524511 or 0x5A524512; the grade is not in ID, and the chip knows it from its own part number.
 
 * Set. CHn_EXPIRED is set when channel n sends a record with status expired (1), CHn_INVALID when it sends one with status invalid (2). A normal record sets nothing. The bit is set at the rising clk edge that ends the cycle in which the record's third header beat (the beat with tlast) is written into the channel's output FIFO. STATUS.CHn_BUSY falls for that record at the same edge, so a read of STATUS that shows the channel idle after such a record is never followed by a read of RECORD_MISSES without its bit.
 * On the replay port. Take cycle w as the cycle in which header beat 0 is written into the FIFO. When no earlier beat of the channel is waiting in the FIFO or on the port at that time, which the port shows as tvalid low in the two cycles before header beat 0 is first valid, header beat 0 is valid on the port from cycle w+2, header beat 2 is written in cycle w+2, and the bit reads 1 from cycle w+3, one cycle after header beat 0 is first valid. With tready held high the bit is then 1 from the cycle in which header beat 1 is valid, one cycle before header beat 2. With tready held low it is 1 from the second cycle in which header beat 0 waits on the port. With beats of an earlier record still waiting, header beat 2 is written only when the FIFO has room. The bit then reads 1 from the cycle before header beat 2 is first valid at the latest, and never while nine or more beats that have not been accepted stand ahead of header beat 2 (at the set, at most seven wait in the FIFO beside it and one on the port).

@@ -154,6 +154,8 @@ The ring node forwards every flit with a latency of two ring_clk cycles and answ
 
 Coefficient accesses go from the registers to the channel's resampler, which does a read-modify-write of the 256-bit row, since the macro has no write mask. They are accepted only while the channel is disabled and idle, checked on clk (R4).
 
+The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request, and holds it until it has seen the acknowledge fall again, or until a ring reset. After a ring reset it may load a new word once it sees the acknowledge low, whether or not the clk side has seen the old request fall; the word is still safe there because the ring node raises no access during a ring reset after its first cycle, a ring reset lasts at least 4 ring_clk cycles, and ring_clk (100 MHz) is far slower than clk (250 MHz or more), so the clk side has returned to idle before the next request rises. The request reaches the clk side through a two-stage synchronizer, and access_valid comes from its output, so the clk side acts at least two clk edges after the word was loaded. A clk register that samples the word in every cycle, with the crossing's one-period bound on its input, therefore holds the decode of the current word in every cycle in which access_valid is high. Metal fix 1 of both fast grades decodes its address terms into such registers (Metal fix 1 of the fast grades), and the assertion ``decode_held`` in the register file checks in every bench run that each of them equals the decode of the word whenever access_valid is high.
+
 Memories
 --------
 
@@ -654,6 +656,30 @@ The budget is the fast grade's, plus the correction units and their term copies,
      - 68.33 mW
 
 The combinational group runs 0.9 mW over its share, in the correction unit's operand and alignment selections and the saturation that now feeds the output FIFO. The shared multiplier and the resampler's merged stage leave the sequential and clock groups under theirs.
+
+Metal fix 1 of the fast grades
+------------------------------
+
+Both fast grades carry metal fix 1 (architecture plan, Metal fix 1 on the fast grades): configurations lewisia_zre_fast_eco1 on the fast grade's layout of release 1.4 and lewisia_zre_final_fast_eco1 on the final revision's fast grade of release 1.5. Their function, register map and ID are the 1.2288 GHz fixes' (interface document, Record misses). Each is judged by the fast grade's limits, with its parent's power goal (68 and 70 mW).
+
+RTL
+~~~
+
+Each fix's RTL is the 1.2288 GHz fix's patch applied to its parent's copy, then one more patch (eco/record_misses_fast.patch, eco/record_misses_final_fast.patch). At 813.8 ps the fix's own paths, from the request registers through the address decode to the answer registers, used 697.8 and 753.8 ps of the crossing's one-period bound (design review, K1). The second patch therefore decodes the fix's address terms into registers that sample the access word in every cycle (Register ring): hit_misses (0x0006) in both, and hit_id_fix (0x0000) in the fast grade, whose ID read is decoded from the word. The final revision's fast grade already decodes ID into one of its 16 hit registers, and hit_misses stands beside them; it samples in every cycle where they load only in the request cycle, because a spare flip-flop has no enable, and in the access cycle both hold the decode of the same word.
+
+The decode registers are not exclusive with the parent's combinational decode in a proof that takes registers as free, so the patch keeps the parent's read multiplexer, write checks and map as they are and adds the fix's terms at the answer registers, as the gates do: an access to 0x0006 clears ERROR in result_status[1], a read of it ORs RECORD_MISSES into result_rdata[3:0], and a read of ID ORs the fix count into result_rdata[4]. A write of 0x0006 clears the bits written 1. In every reachable state this is the 1.2288 GHz fix's function.
+
+Gates
+~~~~~
+
+The fix stage is the 1.2288 GHz fixes' (Metal fix 1), with the fast grades' part chosen by the grade. It decodes the address into the spare flip-flops beside the answer registers through trees of spare NAND and NOR gates, and reads every existing signal from one copy: the register's own net, or the output of an inverter that the net drives, inverted again beside that inverter. It takes the net itself where it has 100 ps of slack or more in the parent, else the copy with the most slack, so that the new loads stay off the parents' slowest answer paths; the address bits take the copy with the most slack, since the decode tree takes either level. The merge in front of each answer register is the register's last gate: a NAND2 where an inverter drives the register alone, as at 813.8 ps, and otherwise a spare OR2x2 with the term made ahead of it, which is quicker than an AO21x1. The four RECORD_MISSES flip-flops stand beside the channels' status registers, where their set terms are made, and the read term takes the long way to the answer registers.
+
+Layout
+~~~~~~
+
+The fix routes its nets in place on the flow's layers, as the 1.2288 GHz fixes do, and sign-off holds V7 and above. The one attempt at holding M6, V6 and M7 as well routed only the fix's nets, on M2 to M5, with every other net's wiring held as fixed shapes (``FIX_HOLD_ABOVE=M5``), and chose copies without wiring above M5. It missed in both (design review, K2; runs/metal_fix_1_fast.rst): in the fast grade three address bits have no such copy but their registers' own nets, and sign-off's setup fell to -4.1 ps; in the final revision's fast grade the old inputs of four answer registers run on M6, and the merge must rewire them.
+
+No existing net that the fix rewires was within 20 ps of its setup limit in the parent (make layout-fix-nets, which fails on one). Ten nets of the fast grade and nine of the final revision's fast grade were within 20 ps of their hold limit; the fix only adds load to them, and sign-off judges hold after the fix.
 
 Test
 ----
