@@ -1,7 +1,7 @@
 Lewisia-ZRE integration notes
 =============================
 
-These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below), and since release 1.5 the final revision does too (Final revision's fast grade, below).
+These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below), and since release 1.5 the final revision does too (Final revision's fast grade, below). Since release 1.6 both fast grades also come with metal fix 1 (Metal fix 1 of the fast grades, below), so each of the eight layouts drops into the same place.
 
 Neighbours and port timing
 --------------------------
@@ -308,6 +308,82 @@ Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from 
 
 As in the fast grade, the trigger and replay inputs have the least setup margin, and a chip-level check of those ports should use this configuration's timing views.
 
+Metal fix 1 of the fast grades
+------------------------------
+
+Every part that ships from release 1.6 on carries metal fix 1, the fast parts included. lewisia_zre_fast_eco1 is metal fix 1 on the fast grade's layout of release 1.4, and lewisia_zre_final_fast_eco1 on the final revision's fast grade of release 1.5. Their function, register map and ID are exactly those of their 1.2288 GHz siblings: 0x5A524511 and 0x5A524512, RECORD_MISSES at 0x0006 (interface document, Record misses). Software needs nothing new; the chip still knows its grade from its own part number, not from ID.
+
+.. list-table:: Which layout the chip takes
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Stepping
+     - Fix
+     - 1.2288 GHz
+     - 1.47456 GHz
+   * - First stepping, base function
+     - none
+     - lewisia_zre (ID 0x5A524501)
+     - lewisia_zre_fast (0x5A524501)
+   * - First stepping, base function
+     - metal fix 1
+     - lewisia_zre_eco1 (0x5A524511)
+     - lewisia_zre_fast_eco1 (0x5A524511)
+   * - Second stepping, final function
+     - none
+     - lewisia_zre_final (0x5A524502)
+     - lewisia_zre_final_fast (0x5A524502)
+   * - Second stepping, final function
+     - metal fix 1
+     - lewisia_zre_final_eco1 (0x5A524512)
+     - lewisia_zre_final_fast_eco1 (0x5A524512)
+
+Each configuration's hand-off views are in build/handoff/ under its name without the lewisia_zre prefix (base for lewisia_zre). A fast fix keeps every cell, fill cell and tap of its parent and its clock tree, changes wires and vias on M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they are; its abstract, outline and pins are its parent's, and so every abstract's is 1.2's. In its netlist the spare flip-flops that became RECORD_MISSES and the two decode registers keep their layout names (register_map.txt beside the layout).
+
+Port timing of each fast fix against its parent, setup at SS and hold at FF in ps, from the fixes' recording runs and the parents' sign-off (``scripts/port_slack.py``, runs/metal_fix_1_fast.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Fast grade
+     - Fast grade, fix
+     - Final fast grade
+     - Final fast grade, fix
+   * - cap_* in
+     - 50.9 / 33.0
+     - 52.3 / 33.7
+     - 51.2 / 35.2
+     - 49.3 / 34.7
+   * - trig_valid, trig_data in
+     - 4.7 / 18.6
+     - 6.1 / 19.4
+     - 7.2 / 16.6
+     - 5.4 / 16.1
+   * - trig_ready out
+     - 76.1 / 81.8
+     - 74.5 / 81.1
+     - 77.2 / 84.6
+     - 79.0 / 85.2
+   * - rep0_tready, rep1_tready in
+     - 9.5 / 27.5
+     - 11.1 / 28.1
+     - 10.4 / 27.1
+     - 8.6 / 26.5
+   * - rep0_*, rep1_* out
+     - 89.2 / 59.0
+     - 87.8 / 58.4
+     - 124.0 / 51.8
+     - 125.8 / 52.3
+   * - scan_in in, scan_out out
+     - 19.3 / 33.5, 41.0 / 56.2
+     - 21.1 / 34.2, 39.5 / 55.5
+     - 30.1 / 30.1, 53.8 / 51.6
+     - 28.2 / 30.1, 55.6 / 52.1
+
+The ring ports keep more than 5.5 ns of setup. No port moves by more than 1.9 ps; the fix rewires no wire of a port path, and the small moves come from the clock nets' coupling to rerouted neighbours. A chip-level check of the trigger and replay inputs should use the fixed configuration's own timing views. Power is the parent's within 0.01 mW (67.2 and 68.3 mW on the sustained workload at TT).
+
 Supplies
 --------
 
@@ -319,6 +395,11 @@ Power
 On the sustained two-channel workload at TT, sign-off reads 54.0 mW for the base and 54.3 mW for the final revision (run record, Release 1.2). The figure is the mean over the workload's sustained part, 41 to 48 us in which capture runs and both channels replay records back to back. It holds the 32 mW that the specification states for the twelve macros (3 mW a bank, 2 mW a coefficient macro) and each cell's Liberty power at the workload's activity, with extracted wires. Over the whole workload run, whose first 331 us load coefficients over the ring with capture off, the block reads 42.3 mW (base) and 42.7 mW (final), against 89.2 and 89.6 mW in 1.1, because the macros and the large register groups are then behind closed gates.
 
 Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICGx8DC_ASAP7_75t_SL at the pin), whose enable is the macro's ce_in. A macro therefore gets a clock edge only in the cycles in which it is read or written: a bank in about 4% of the cycles on this workload, a coefficient macro in 9 to 11%. A chip-level power analysis that takes the block's netlist should take the macro clock pins' activity from simulation rather than from the clock. The gates' test enable is tied low, so in scan shift and test mode, too, a macro is clocked only when its access registers set ce_in. The macros are on no scan chain.
+
+Changes from release 1.5
+------------------------
+
+Metal fix 1 of both fast grades is new (above). Nothing changes for the six configurations of 1.5: their RTL, netlists, layouts and abstracts are those of 1.5, built from the same sources (runs/release_1_6.rst compares the final DEFs byte for byte). The bench places every reset edge clear of both clocks' edges (runs/bench_resets.rst), which changes no run's outcome.
 
 Changes from release 1.4
 ------------------------

@@ -398,4 +398,35 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - base 8,562.1, final 9,366.2, fast 9,005.4, final_fast 9,427.8
      - release_1_5.rst
 
+   * - metal fix 1 of the fast grade, first drafts (decode near the answer registers, then near the request registers, then through inverter copies)
+     - uncommitted drafts of flow/metal_fix.tcl on 620dd7c
+     - fix routed in place, router's timing
+     - -85.9, -24.6, +10.7 (result_rdata[2], router's timer)
+     - -168.9, -24.6, 0
+     - +9.9 (FF, router)
+     - 0
+     - 0 router
+     - 9,005.4 (parent's)
+     - metal_fix_1_fast.rst
+   * - metal fix 1 of both fast grades, attempt at holding M6 and M7 (FIX_HOLD_ABOVE=M5)
+     - 38b47fc
+     - fix routed on M2 to M5 with every other wire held, sign-off timing and frozen
+     - fast -4.1, final fast +5.5 (sign-off)
+     - fast -4.1
+     - +9.1, +6.5 (FF, sign-off)
+     - 0
+     - fast 0, final fast 6 router markers, sign-off DRC passed
+     - 9,005.4, 9,427.8 (parents')
+     - metal_fix_1_fast.rst
+   * - metal fix 1 of both fast grades, recorded
+     - 01e2397 (later commits change documents and runs/signoff.csv only)
+     - metal fix, whole sign-off
+     - fast +6.1, final fast +5.4
+     - 0
+     - +9.1, +6.5 (FF, sign-off)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 9,005.4, 9,427.8 (parents')
+     - metal_fix_1_fast.rst, signoff.csv
+
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.
