@@ -60,6 +60,29 @@ lewisia_zre_fast,synth_cells,47481
 lewisia_zre_fast,tap_cycles_per_output,16
 lewisia_zre_fast,timed_endpoints,49638
 lewisia_zre_fast,wire_length_um,480937
+lewisia_zre_fast_eco1,bench_busy_end_ns,369379
+lewisia_zre_fast_eco1,bench_busy_start_ns,331061
+lewisia_zre_fast_eco1,bench_cycles,544807
+lewisia_zre_fast_eco1,bench_header_latency_ch0_status1,22
+lewisia_zre_fast_eco1,bench_header_latency_ch0_status2,22
+lewisia_zre_fast_eco1,bench_header_latency_ch1_status1,22
+lewisia_zre_fast_eco1,bench_header_latency_ch1_status2,22
+lewisia_zre_fast_eco1,bench_output_interval_cycles,8
+lewisia_zre_fast_eco1,bench_taps_per_cycle,2
+lewisia_zre_fast_eco1,cell_area_um2,9005.35
+lewisia_zre_fast_eco1,core_area_um2,32136.7
+lewisia_zre_fast_eco1,die_area_um2,33726.7
+lewisia_zre_fast_eco1,excepted_endpoints,1188
+lewisia_zre_fast_eco1,exceptions,8
+lewisia_zre_fast_eco1,hold_slack_ns,0.009093
+lewisia_zre_fast_eco1,max_delays_ns,0.6781
+lewisia_zre_fast_eco1,period_ns,0.6781
+lewisia_zre_fast_eco1,power_mw,67.2022
+lewisia_zre_fast_eco1,setup_slack_ns,0.006109
+lewisia_zre_fast_eco1,synth_cells,47284
+lewisia_zre_fast_eco1,tap_cycles_per_output,16
+lewisia_zre_fast_eco1,timed_endpoints,49650
+lewisia_zre_fast_eco1,wire_length_um,482556
 lewisia_zre_final,bench_busy_end_ns,378115
 lewisia_zre_final,bench_busy_start_ns,332681
 lewisia_zre_final,bench_cycles,464514
@@ -121,3 +144,26 @@ lewisia_zre_final_fast,synth_cells,50557
 lewisia_zre_final_fast,tap_cycles_per_output,16
 lewisia_zre_final_fast,timed_endpoints,50026
 lewisia_zre_final_fast,wire_length_um,498709
+lewisia_zre_final_fast_eco1,bench_busy_end_ns,372583
+lewisia_zre_final_fast_eco1,bench_busy_start_ns,332341
+lewisia_zre_final_fast_eco1,bench_cycles,549532
+lewisia_zre_final_fast_eco1,bench_header_latency_ch0_status1,22
+lewisia_zre_final_fast_eco1,bench_header_latency_ch0_status2,22
+lewisia_zre_final_fast_eco1,bench_header_latency_ch1_status1,22
+lewisia_zre_final_fast_eco1,bench_header_latency_ch1_status2,22
+lewisia_zre_final_fast_eco1,bench_output_interval_cycles,8
+lewisia_zre_final_fast_eco1,bench_taps_per_cycle,2
+lewisia_zre_final_fast_eco1,cell_area_um2,9427.79
+lewisia_zre_final_fast_eco1,core_area_um2,32136.7
+lewisia_zre_final_fast_eco1,die_area_um2,33726.7
+lewisia_zre_final_fast_eco1,excepted_endpoints,1728
+lewisia_zre_final_fast_eco1,exceptions,8
+lewisia_zre_final_fast_eco1,hold_slack_ns,0.006508
+lewisia_zre_final_fast_eco1,max_delays_ns,0.6781
+lewisia_zre_final_fast_eco1,period_ns,0.6781
+lewisia_zre_final_fast_eco1,power_mw,68.3331
+lewisia_zre_final_fast_eco1,setup_slack_ns,0.005425
+lewisia_zre_final_fast_eco1,synth_cells,50937
+lewisia_zre_final_fast_eco1,tap_cycles_per_output,16
+lewisia_zre_final_fast_eco1,timed_endpoints,50036
+lewisia_zre_final_fast_eco1,wire_length_um,500177
