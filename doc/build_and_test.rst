@@ -113,7 +113,7 @@ The placed base revision with its 21 spare clusters in yellow. The bank band of 
 Testing in CI
 -------------
 
-The test command is ``bash .ci/run``. CI runs it on every landing, and it takes about 13 minutes (47 of 47 steps in 775 s on a fresh clone of d72688d with an empty HOME and no other run on the machine, and 46 of 46 in 802 s on 5b722f9 before the correction units' hold count was added). It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes of the 1.2288 GHz grade share the other three, since the metal fixes' steps take under two minutes together. Metal fix 1 of the final revision's fast grade follows the base revision on its cores, and that of the fast grade follows the final revision.
+The test command is ``bash .ci/run``. CI runs it on every landing, in under 20 minutes: 54 of 54 steps in 1,126 s on a fresh clone of 962f6f2 with an empty HOME, while a sign-off run of the fast fix held 12 cores for most of it and the release run of 1.6 had started. Before the fast fixes' steps it took 775 s for 47 steps on a fresh clone of d72688d with no other run on the machine. It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes of the 1.2288 GHz grade share the other three, since the metal fixes' steps take under two minutes together. Metal fix 1 of the final revision's fast grade follows the base revision on its cores, and that of the fast grade follows the final revision.
 
 For the base, the final revision and both fast grades, CI runs:
 

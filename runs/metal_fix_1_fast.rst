@@ -124,7 +124,7 @@ Nets and layers
      - 104, 0, 10
      - 79, 0, 9
 
-Sign-off holds V7 to M9 and the base layers (frozen, 8 of 8 items in both). No cell is added, removed, moved or resized. The clock trees are the parents': insertion at SS 272.3 to 311.8 ps, mean 287.2, skew 39.5 ps in the fast fix (parent 272.2 to 311.8, 287.1, 39.5) and 271.7 to 306.8 ps, mean 289.4, skew 35.1 ps in the final fast fix (as its parent), from our clock check of the final layouts.
+Sign-off holds V7 to M9 and the base layers (frozen, 8 of 8 items in both), and its frozen figures give no cell added, removed, resized or moved, and 226 and 206 nets rerouted, as scripts/layer_diff.py counts. The clock trees are the parents': insertion at SS 272.3 to 311.8 ps, mean 287.2, skew 39.5 ps in the fast fix (parent 272.2 to 311.8, 287.1, 39.5) and 271.7 to 306.8 ps, mean 289.4, skew 35.1 ps in the final fast fix (as its parent), from our clock check of the final layouts.
 
 The attempt at holding M6, V6 and M7
 ------------------------------------

@@ -53,7 +53,7 @@ Open:
 
 ## Building and testing
 
-The test command is `bash .ci/run`. CI runs it on every landing in about 13 minutes (775 s on a fresh clone of d72688d, doc/build_and_test.rst), as four blocks side by side, through global placement with function checks, equivalence and early sign-off for the revisions and both fast grades, and to synthesis and equivalence for the metal fixes. `make signoff` builds all eight configurations from a clean checkout to GDS with the sign-off command, our own checks and the hand-off views. The layout beyond global placement and the full sign-off run there only.
+The test command is `bash .ci/run`. CI runs it on every landing in under 20 minutes (1,126 s on a fresh clone of 962f6f2 beside a sign-off run, doc/build_and_test.rst), as four blocks side by side, through global placement with function checks, equivalence and early sign-off for the revisions and both fast grades, and to synthesis and equivalence for the metal fixes. `make signoff` builds all eight configurations from a clean checkout to GDS with the sign-off command, our own checks and the hand-off views. The layout beyond global placement and the full sign-off run there only.
 
 The project needs the installed sign-off command `signoff`, which judges every result, and the tools listed in tools/README.rst, which says which tool runs each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. build/ holds every generated file and is not committed.
 
