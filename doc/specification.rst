@@ -599,6 +599,8 @@ Register crossing
 
 The crossing's bound is one clk period, 678.1 ps, with clock latency ignored. The final revision's read multiplexer, which also selects the eight correction terms, has 555.6 ps of cells from the request registers to the answer registers, 87 ps more than the base's. So the register file decodes the access in the cycle in which the clk side sees the request and keeps the 16 hits in registers, and the access is performed from them in the next cycle. The read multiplexer and the write enables are then clk paths, and the crossing holds only the decode and the write data. The ring answers a fixed 8 ring_clk cycles after the request header, about 80 ns, while the clk side needs about 3.4 ns with the added cycle, so the answer time is unchanged.
 
+Metal fix 1 of both fast grades adds decode registers that sample the access word in every clk cycle, beside these hit registers; Register ring gives why the word is stable whenever they are used, and Metal fix 1 of the fast grades gives the rest.
+
 Latency
 ~~~~~~~
 
