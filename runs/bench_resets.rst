@@ -293,6 +293,6 @@ The eco1 figure of 24 ps comes from the record_misses run of metal fix 1. That r
 
 Not run:
 
-* Sign-off's bench in Verilator was not run on the changed bench. A lint pass of the bench in Verilator gave no errors and one more warning of a kind that the bench already has (a delay not known at compile time).
+* Sign-off's bench in Verilator was not run on its own on the changed bench. It ran in every sign-off after it: both fast fixes' recording runs and the six configurations of 1.5 in the release run of 1.6 passed their bench check, all items each (15 or 16, runs/release_1_6.rst). A lint pass in Verilator gave no errors and one more warning of a kind that the bench already has (a delay not known at compile time).
 * No random start states and no netlists.
 * The final, eco1 and final_eco1 revisions were not swept over seeds of the resets run, and no run other than resets and record_misses was swept over seeds.
