@@ -17,7 +17,7 @@ Runs
 Where the run stood
 -------------------
 
-When this record was committed, 77 steps had passed and none had failed, and six configurations had finished:
+When this record was last committed, 89 steps had passed and none had failed, six configurations had finished and the fast fix's sign-off had passed:
 
 .. code-block:: text
 
@@ -27,10 +27,11 @@ When this record was committed, 77 steps had passed and none had failed, and six
    SIGNOFF PASS lewisia_zre_final_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lewisia_zre_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lewisia_zre_final_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lewisia_zre_fast_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Each of the six applied the release bars, and the record check passed on each. Their final DEFs are byte for byte the references above, and so are the abstracts of their hand-off views. Every one of our own checks passed on them, the new check of the layers and rewired nets on both 1.2288 GHz fixes among them (eco1: 71 parent nets rewired, none within 20 ps of setup, 6 within 20 ps of hold).
 
-The fast fix had started at 01:08, and the final fast fix was still to come.
+The fast fix's sign-off applied the release bars and its record check passed (setup +6.1 ps, hold +9.1 ps, 67.20 mW, as its row); its worst-path, capture and hand-off steps were running, and the final fast fix was still to come.
 
 .. list-table:: Sign-off of the six configurations of 1.5 in this run (ps, mW)
    :header-rows: 1
@@ -69,4 +70,4 @@ Timing equals the rows. The power of the four 1.2288 GHz configurations reads 0.
 Not yet run
 -----------
 
-* The release run of lewisia_zre_fast_eco1 (under way) and lewisia_zre_final_fast_eco1, with their hand-off views and read-back. Both fixes have passed whole sign-off runs of their own (runs/metal_fix_1_fast.rst), without the release bars.
+* The rest of lewisia_zre_fast_eco1 (worst paths, capture, hand-off views and their read-back) and all of lewisia_zre_final_fast_eco1. The final fast fix has passed a whole sign-off run of its own (runs/metal_fix_1_fast.rst), without the release bars.

@@ -38,7 +38,7 @@ Every configuration meets its port budgets (325 ps capture, 405 ps trigger, 365 
 
 ## Status
 
-Release 1.5 is commit c264856. Its release run built all six configurations to GDS, each metal fix on its revision's signed-off layout, and each gave SIGNOFF PASS by the release bars with its power goal (runs/release_1_5.rst). Release 1.6 adds metal fix 1 on both fast grades, at 678.1 ps with the fix's address terms decoded into spare flip-flops; both recording runs gave SIGNOFF PASS (runs/metal_fix_1_fast.rst), and the attempt at holding M6 and M7 missed. The bench keeps every reset edge off the clock edges (runs/bench_resets.rst). 1.6 is not yet declared: its release run on b0c74da had passed the six 1.5 configurations as released, and was still on the two fast fixes (runs/release_1_6.rst).
+Release 1.5 is commit c264856. Its release run built all six configurations to GDS, each metal fix on its revision's signed-off layout, and each gave SIGNOFF PASS by the release bars with its power goal (runs/release_1_5.rst). Release 1.6 adds metal fix 1 on both fast grades, at 678.1 ps with the fix's address terms decoded into spare flip-flops; both recording runs gave SIGNOFF PASS (runs/metal_fix_1_fast.rst), and the attempt at holding M6 and M7 missed. The bench keeps every reset edge off the clock edges (runs/bench_resets.rst). 1.6 is not yet declared: its release run on b0c74da had passed the six 1.5 configurations as released and the fast fix, and was still on the final fast fix (runs/release_1_6.rst).
 
 Earlier releases are 1.5 (c264856), 1.4 (40db5b2), 1.3 (f980212), 1.2 (ab0ea07), 1.1 (57e384c) and 1.0 (c4b957d). An older release rebuilds as doc/build_and_test.rst (Building older releases) says.
 
