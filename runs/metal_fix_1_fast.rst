@@ -136,6 +136,17 @@ The attempt at holding M6, V6 and M7
 
 Both fixes therefore route in place on the flow's layers, as the 1.2288 GHz fixes do, and hold V7 and above.
 
+Sign-off excerpts
+-----------------
+
+.. code-block:: text
+
+   SIGNOFF PASS lewisia_zre_fast_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lewisia_zre_final_fast_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen (both): base_layers, pins, pin_order, outline, layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+   crossings (both): note: listed with a reason, and not verified: other/u_ring.u_bridge.request_address*
+   fast fix, rtl: not a full proof: 586 of 35974 compare points rest on 20000 random cycles
+
 Paths before and after
 ----------------------
 
