@@ -68,7 +68,8 @@
       "+test=stalls",
       "+test=records",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=record_misses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -412,6 +412,7 @@ This block's node number is the parameter NODE_ID of lewisia_zre (0x2A by defaul
 * Every flit that is not a request to this node is forwarded unchanged. A flit on ring_in in cycle t appears on ring_out in cycle t+2.
 * A request to this node (kind 0 or 1 with node number NODE_ID) is taken off the ring: both its flits leave as idle cycles (ring_out_valid = 0). The response header appears on ring_out exactly 8 ring_clk cycles after the request header was on ring_in, followed by the response data flit in the next cycle. The response carries kind 2 or 3, the status, NODE_ID and the request's address.
 * The ring master must leave ring_in idle 6 and 7 cycles after a request header to this node, since those slots would be forwarded into the response. If it does not, the response wins and the forwarded flits are lost.
+* A request header that is not followed by a data flit in the next cycle (ring_in_valid = 0 there, as when a ring reset upstream cuts the packet) has no effect. Its response comes at the same latency with status RETRY.
 * Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect. A request 2 cycles after the previous one always gets RETRY. One 3 to 15 cycles after it may get either answer, and one 16 or more cycles after it gets OK while clk runs at its nominal frequency and is out of reset.
 
 Status RETRY means that the access had no effect and may be repeated: the crossing was busy, the clk domain was in reset, or the clk domain did not answer in time (clk stopped or below 250 MHz, in which case a write may still take effect later). Status ERROR means the access was refused and had no effect: an address outside the map, a write to a read-only register, a value out of range, or a coefficient access to a channel that is enabled or busy.
@@ -434,7 +435,7 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
      - ID
      - RO
      - see fields
-     - Block identification. [31:8] 0x5A5245, [7:4] the number of metal fixes of the revision, [3:0] the revision: 1 base, 2 final. 0x5A524501 and 0x5A524502 without metal fix 1, 0x5A524511 and 0x5A524512 with it (Record misses, below)
+     - Block identification. [31:8] 0x5A5245, [7:4] the fix level, [3:0] the revision: 1 base, 2 final. The block reads 0x5A524521 (base) or 0x5A524522 (final), fix level 2. Parts of earlier releases read fix level 0 (no RECORD_MISSES) or 1 (RECORD_MISSES, made by metal fix 1, without the ring node's handling of cut packets and of a ring reset during an access that Node behaviour gives)
    * - 0x0001
      - CONFIG
      - RO
@@ -464,7 +465,7 @@ Addresses are word addresses. Reserved bits read as zero, and their written valu
      - RECORD_MISSES
      - RW1C
      - 0
-     - [0] CH0_EXPIRED, [1] CH1_EXPIRED, [2] CH0_INVALID, [3] CH1_INVALID, [31:4] reserved. Metal fix 1 only (Record misses, below)
+     - [0] CH0_EXPIRED, [1] CH1_EXPIRED, [2] CH0_INVALID, [3] CH1_INVALID, [31:4] reserved (Record misses, below)
    * - 0x0010 + 4n
      - CHn_OFFSET
      - RW
@@ -515,7 +516,7 @@ Disabling a channel (CHn_EN to 0) lets it finish its record, and it then takes n
 Record misses
 ~~~~~~~~~~~~~
 
-RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. It is metal fix 1 of each revision: the base and the final revision each exist without it (ID 0x5A524501 and 0x5A524502, where 0x0006 is outside the map and refused with ERROR) and with it (ID 0x5A524511 and 0x5A524512). Software tells them apart by ID[7:4], which is 0 without the fix and 1 with it, and by ID[3:0], which names the revision. Everything else in this document holds for all four. Since release 1.6 both fast grades (1.47456 GHz) carry the fix too, with the same IDs and the same behaviour as their 1.2288 GHz siblings, so a fixed fast part reads 0x5A524511 or 0x5A524512; the grade is not in ID, and the chip knows it from its own part number.
+RECORD_MISSES tells software that a channel has sent a header-only record, without watching the replay streams. Both revisions and both grades have it. Parts with ID[7:4] = 0 lack it, and answer an access to 0x0006 with ERROR. The grade is not in ID, and the chip knows it from its own part number.
 
 * Set. CHn_EXPIRED is set when channel n sends a record with status expired (1), CHn_INVALID when it sends one with status invalid (2). A normal record sets nothing. The bit is set at the rising clk edge that ends the cycle in which the record's third header beat (the beat with tlast) is written into the channel's output FIFO. STATUS.CHn_BUSY falls for that record at the same edge, so a read of STATUS that shows the channel idle after such a record is never followed by a read of RECORD_MISSES without its bit.
 * On the replay port. Take cycle w as the cycle in which header beat 0 is written into the FIFO. When no earlier beat of the channel is waiting in the FIFO or on the port at that time, which the port shows as tvalid low in the two cycles before header beat 0 is first valid, header beat 0 is valid on the port from cycle w+2, header beat 2 is written in cycle w+2, and the bit reads 1 from cycle w+3, one cycle after header beat 0 is first valid. With tready held high the bit is then 1 from the cycle in which header beat 1 is valid, one cycle before header beat 2. With tready held low it is 1 from the second cycle in which header beat 0 waits on the port. With beats of an earlier record still waiting, header beat 2 is written only when the FIFO has room. The bit then reads 1 from the cycle before header beat 2 is first valid at the latest, and never while nine or more beats that have not been accepted stand ahead of header beat 2 (at the set, at most seven wait in the FIFO beside it and one on the port).
@@ -551,14 +552,18 @@ Where requests meet
      - A term write answered with OK before the event's transfer on trig applies to that event's record. A term write whose request header is sent after the record's first header beat has left never applies to it. Between the two, the record gets either the old or the new terms, the same for all its data beats.
    * - Channel disable during a record
      - The record completes. No new event is taken.
-   * - A record sets a RECORD_MISSES bit at the clk edge at which a write of 1 clears it (metal fix 1)
+   * - A record sets a RECORD_MISSES bit at the clk edge at which a write of 1 clears it
      - The bit stays 1. The set wins.
-   * - Both channels end header-only records at the same clk edge (metal fix 1)
+   * - Both channels end header-only records at the same clk edge
      - Both channels' bits are set.
    * - Ring access while the clk domain is in reset
      - Answered RETRY, no effect.
    * - Ring access during ring_rst_n
-     - Dropped with no answer. An access already crossing may or may not take effect.
+     - Dropped with no answer. An access already crossing may or may not take effect. If it does, it takes effect whole, at its own address with its own data.
+   * - Ring reset that cuts a write packet between its header and its data flit
+     - The write has no effect, whichever data the idle cycle carries.
+   * - Ring access after a ring reset, while clk is stopped with an access that crossed before the reset
+     - Answered RETRY, no effect, until clk runs again and the clk domain has finished the earlier access. That access may still take effect, whole.
    * - Write acknowledged just before rst_n
      - The register takes its reset value, since rst_n clears it.
    * - Event against a full trigger queue

@@ -12,7 +12,7 @@ diff -ruN a/design.json b/design.json
      },
      {
        "port": "ring_clk",
-@@ -81,7 +81,7 @@
+@@ -82,7 +82,7 @@
    "flow": {
      "config": "flow/setup.tcl",
      "sdc": [
@@ -39,7 +39,7 @@ diff -ruN a/rtl/lewisia_zre.sv b/rtl/lewisia_zre.sv
    logic [WORD_ADDR_BITS-1:0]     rd_addr_1;
    logic                          rd_grant_1;
    logic                          rd_valid_1;
-@@ -155,12 +155,12 @@
+@@ -157,12 +157,12 @@
      .wr_valid   (wr_valid),
      .wr_addr    (wr_addr),
      .wr_data    (wr_data),
@@ -54,7 +54,7 @@ diff -ruN a/rtl/lewisia_zre.sv b/rtl/lewisia_zre.sv
      .rd_addr_1  (rd_addr_1),
      .rd_grant_1 (rd_grant_1),
      .rd_valid_1 (rd_valid_1),
-@@ -203,7 +203,7 @@
+@@ -207,7 +207,7 @@
      .committed_time (committed_time),
      .time_event     (time_event),
      .hold_mask      (hold_mask0),
@@ -63,7 +63,7 @@ diff -ruN a/rtl/lewisia_zre.sv b/rtl/lewisia_zre.sv
      .rd_addr        (rd_addr_0),
      .rd_grant       (rd_grant_0),
      .rd_valid       (rd_valid_0),
-@@ -243,7 +243,7 @@
+@@ -249,7 +249,7 @@
      .committed_time (committed_time),
      .time_event     (time_event),
      .hold_mask      (hold_mask1),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/zre_bank.sv b/rtl/zre_bank.sv
 diff -ruN a/rtl/zre_channel.sv b/rtl/zre_channel.sv
 --- a/rtl/zre_channel.sv
 +++ b/rtl/zre_channel.sv
-@@ -32,7 +32,7 @@
+@@ -34,7 +34,7 @@
    input  logic                        time_event,
    output logic [BLOCKS-1:0]           hold_mask,
  
@@ -116,7 +116,7 @@ diff -ruN a/rtl/zre_channel.sv b/rtl/zre_channel.sv
    output logic [WORD_ADDR_BITS-1:0]   rd_addr,
    input  logic                        rd_grant,
    input  logic                        rd_valid,
-@@ -288,6 +288,7 @@
+@@ -290,6 +290,7 @@
    end
  
    // read requests
@@ -124,7 +124,7 @@ diff -ruN a/rtl/zre_channel.sv b/rtl/zre_channel.sv
    logic       read_active;
    logic [2:0] read_tag;
    logic [6:0] read_word;
-@@ -321,15 +322,19 @@
+@@ -323,15 +324,19 @@
    assign transfer = rd_req & rd_grant;
    assign issue    = read_active & (~rd_req | rd_grant) & (read_left != '0) & (reserved < 3'(WORD_SLOTS));
  

@@ -184,7 +184,7 @@ diff -ruN a/rtl/zre_correction.sv b/rtl/zre_correction.sv
 diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
 --- a/rtl/zre_reg_bridge.sv
 +++ b/rtl/zre_reg_bridge.sv
-@@ -169,6 +169,7 @@
+@@ -184,6 +184,7 @@
  
    typedef enum logic [1:0] {
      CLK_IDLE,
@@ -192,7 +192,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
      CLK_ACCESS,
      CLK_ACK
    } clk_state_t;
-@@ -180,10 +181,13 @@
+@@ -195,10 +196,13 @@
    logic [1:0]  access_status;
    logic [31:0] access_rdata;
  
@@ -205,12 +205,12 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
 -  assign access_valid = clk_state == CLK_IDLE && request_clk && armed && !clk_reset;
 +  assign access_valid = clk_state == CLK_LOAD && !clk_reset;
  
-   always_ff @(posedge clk) begin
-     if (clk_reset) begin
-@@ -197,14 +201,22 @@
-       case (clk_state)
+   // clk_held is high exactly while clk_state is not CLK_IDLE, as a register of its own so that
+   // it crosses to the ring side without glitches.
+@@ -216,14 +220,22 @@
          CLK_IDLE: begin
            if (request_clk) begin
+             clk_held <= 1'b1;
 -            if (!armed || access_done) begin
 +            if (!armed) begin
                clk_state <= CLK_ACK;
@@ -232,7 +232,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
          CLK_ACCESS: begin
            if (access_done) begin
              clk_state <= CLK_ACK;
-@@ -234,6 +246,7 @@
+@@ -254,6 +266,7 @@
      .clk            (clk),
      .rst            (clk_reset),
      .scan_en        (scan_en),
@@ -264,17 +264,19 @@ diff -ruN a/rtl/zre_regs.sv b/rtl/zre_regs.sv
    input  logic        access_valid,
    input  logic        access_write,
    input  logic [15:0] access_address,
-@@ -61,18 +63,45 @@
+@@ -62,18 +64,48 @@
    localparam logic [15:0] GAIN_UNITY = 16'h4000;
  
    // Address decode
 +  // The access word is decoded in the cycle that the request is seen (access_load) and the hits
 +  // are held in registers, so that the read multiplexer and the write enables start from clk
-+  // registers. The word itself stays in the ring side's registers until the acknowledge.
++  // registers. The word itself stays in the ring side's registers until the clk side has let
++  // go of the request, also across a ring reset, so the access is performed from the hits and
++  // the data of one word.
    logic global_space;
    logic channel_space;
-+  logic [15:0] decode_next;
-+  logic [15:0] decode;
++  logic [16:0] decode_next;
++  logic [16:0] decode;
 +
 +  assign global_space  = access_address[15:3] == 13'd0;
 +  assign channel_space = access_address[15:3] == 13'd2;
@@ -295,7 +297,8 @@ diff -ruN a/rtl/zre_regs.sv b/rtl/zre_regs.sv
 +    access_address[15:3] == 13'd5 && access_address[1:0] == 2'd0,
 +    access_address[15:3] == 13'd5 && access_address[1:0] == 2'd1,
 +    access_address[15:3] == 13'd5 && access_address[1:0] == 2'd2,
-+    access_address[15:3] == 13'd5 && access_address[1:0] == 2'd3
++    access_address[15:3] == 13'd5 && access_address[1:0] == 2'd3,
++    global_space && access_address[2:0] == 3'd6
 +  };
 +
 +  always_ff @(posedge clk) begin
@@ -317,9 +320,11 @@ diff -ruN a/rtl/zre_regs.sv b/rtl/zre_regs.sv
    logic hit_id;
    logic hit_config;
    logic hit_ctrl;
-@@ -87,20 +116,9 @@
+@@ -87,29 +119,17 @@
+   logic hit_term_b;
    logic hit_term_offset_i;
    logic hit_term_offset_q;
++  logic hit_misses;
  
 -  assign hit_id        = global_space && access_address[2:0] == 3'd0;
 -  assign hit_config    = global_space && access_address[2:0] == 3'd1;
@@ -337,10 +342,28 @@ diff -ruN a/rtl/zre_regs.sv b/rtl/zre_regs.sv
 -  assign hit_term_offset_q = correction_space && access_address[1:0] == 2'd3;
 +  assign {correction_space, coef_space, channel, hit_id,
 +          hit_config, hit_ctrl, hit_status, hit_time_low, hit_time_high, hit_offset,
-+          hit_step, hit_length, hit_term_a, hit_term_b, hit_term_offset_i, hit_term_offset_q} = decode;
++          hit_step, hit_length, hit_term_a, hit_term_b, hit_term_offset_i, hit_term_offset_q,
++          hit_misses} = decode;
  
+   // RECORD_MISSES
+-  logic       hit_misses;
+   logic [3:0] record_misses;
+   logic [3:0] misses_clear;
+ 
+-  assign hit_misses    = global_space && access_address[2:0] == 3'd6;
+-
    // Write checks
    logic writable;
+   logic step_in_range;
+@@ -239,6 +259,8 @@
+   end
+ 
+ `ifndef SYNTHESIS
++  decode_held: assert property (@(posedge clk) access_valid |-> decode == decode_next);
++
+   // Ports show a clearing write only across the clock crossing, so the bench cannot meet a set
+   // in the same cycle on purpose. This checks every set that it does meet.
+   set_wins: assert property (@(posedge clk) disable iff (rst)
 diff -ruN a/rtl/zre_resampler.sv b/rtl/zre_resampler.sv
 --- a/rtl/zre_resampler.sv
 +++ b/rtl/zre_resampler.sv

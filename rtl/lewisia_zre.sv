@@ -124,6 +124,8 @@ module lewisia_zre
   logic [31:0]                   coef_wdata;
   logic                          coef_done0;
   logic                          coef_done1;
+  logic [1:0]                    record_expired;
+  logic [1:0]                    record_invalid;
   logic [31:0]                   coef_rdata0;
   logic [31:0]                   coef_rdata1;
 
@@ -194,6 +196,8 @@ module lewisia_zre
     .event_stale    (event_stale),
     .event_ready    (event_ready[0]),
     .busy           (busy[0]),
+    .record_expired (record_expired[0]),
+    .record_invalid (record_invalid[0]),
     .offset         (offset0),
     .step           (step0),
     .length         (length0),
@@ -234,6 +238,8 @@ module lewisia_zre
     .event_stale    (event_stale),
     .event_ready    (event_ready[1]),
     .busy           (busy[1]),
+    .record_expired (record_expired[1]),
+    .record_invalid (record_invalid[1]),
     .offset         (offset1),
     .step           (step1),
     .length         (length1),
@@ -287,6 +293,7 @@ module lewisia_zre
     .time_valid     (time_valid),
     .busy           (busy),
     .queue_count    (queue_count),
+    .record_misses_set ({record_invalid, record_expired}),
     .coef_req0      (coef_req0),
     .coef_req1      (coef_req1),
     .coef_write     (coef_write),

@@ -20,6 +20,8 @@ module zre_channel
   input  logic                        event_stale,
   output logic                        event_ready,
   output logic                        busy,
+  output logic                        record_expired,
+  output logic                        record_invalid,
 
   input  logic [31:0]                 offset,
   input  logic [17:0]                 step,
@@ -490,6 +492,8 @@ module zre_channel
   assign hdr_last        = (header_beat == 2'd2) & (status != STATUS_NORMAL);
   assign header_transfer = hdr_valid & hdr_ready;
   assign header_done     = header_transfer & (header_beat == 2'd2);
+  assign record_expired  = header_done & (status == STATUS_EXPIRED);
+  assign record_invalid  = header_done & (status == STATUS_INVALID);
 
   always_comb begin
     case (header_beat)

@@ -2,7 +2,8 @@
 // in its own registers, the clk side performs it in zre_regs and raises ack with the answer held,
 // and both fall again in turn (four-phase, each level through zre_sync). The ring side also
 // watches the clk domain's reset state, so that it can call an access RETRY that a clk reset
-// may have lost or cut short.
+// may have lost or cut short, and whether the clk side still holds a request, so that a ring
+// reset never lets it change the access word under a clk side that may still use it.
 module zre_reg_bridge
   import zre_pkg::*;
 #(
@@ -37,6 +38,7 @@ module zre_reg_bridge
   input  logic        time_valid,
   input  logic [1:0]  busy,
   input  logic [2:0]  queue_count,
+  input  logic [3:0]  record_misses_set,
 
   output logic        coef_req0,
   output logic        coef_req1,
@@ -60,6 +62,8 @@ module zre_reg_bridge
   logic [1:0]  ack_status;
   logic [31:0] ack_rdata;
   logic        clk_reset;
+  logic        request_clk;
+  logic        clk_held;
 
   // Ring side
 
@@ -78,6 +82,17 @@ module zre_reg_bridge
     .sync_out (clk_reset_ring)
   );
 
+  logic request_seen_ring;
+  logic clk_held_ring;
+
+  zre_sync #(
+    .WIDTH (2)
+  ) u_clk_held_sync (
+    .clk      (ring_clk),
+    .async_in ({request_clk, clk_held}),
+    .sync_out ({request_seen_ring, clk_held_ring})
+  );
+
   typedef enum logic [1:0] {
     RING_IDLE,
     RING_REQUEST,
@@ -88,9 +103,11 @@ module zre_reg_bridge
   logic        acked;
   logic        reset_seen;
 
-  // A new request waits for the last acknowledge to be seen low, which also covers an
-  // acknowledge still standing after a ring reset.
-  assign ready = ring_state == RING_IDLE && !ack_ring && !clk_reset_ring;
+  // A new request waits until the clk side is seen to hold no request: its synchronized
+  // request low, no access in progress and the acknowledge low. After a ring reset this keeps
+  // the old word in place while a stopped clk may still perform it.
+  assign ready = ring_state == RING_IDLE && !ack_ring && !request_seen_ring && !clk_held_ring
+               && !clk_reset_ring;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -151,8 +168,6 @@ module zre_reg_bridge
     clk_reset <= rst;
   end
 
-  logic request_clk;
-
   zre_sync u_request_sync (
     .clk      (clk),
     .async_in (request),
@@ -177,9 +192,12 @@ module zre_reg_bridge
   // without an access, so that the ring side can finish its handshake.
   assign access_valid = clk_state == CLK_IDLE && request_clk && armed && !clk_reset;
 
+  // clk_held is high exactly while clk_state is not CLK_IDLE, as a register of its own so that
+  // it crosses to the ring side without glitches.
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       clk_state <= CLK_IDLE;
+      clk_held  <= 1'b0;
       armed     <= 1'b0;
       ack       <= 1'b0;
     end else begin
@@ -189,6 +207,7 @@ module zre_reg_bridge
       case (clk_state)
         CLK_IDLE: begin
           if (request_clk) begin
+            clk_held <= 1'b1;
             if (!armed || access_done) begin
               clk_state <= CLK_ACK;
               ack       <= 1'b1;
@@ -206,6 +225,7 @@ module zre_reg_bridge
         default: begin
           if (!request_clk) begin
             clk_state <= CLK_IDLE;
+            clk_held  <= 1'b0;
             ack       <= 1'b0;
           end
         end
@@ -245,6 +265,7 @@ module zre_reg_bridge
     .time_valid     (time_valid),
     .busy           (busy),
     .queue_count    (queue_count),
+    .record_misses_set (record_misses_set),
     .coef_req0      (coef_req0),
     .coef_req1      (coef_req1),
     .coef_write     (coef_write),

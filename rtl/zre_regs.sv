@@ -31,6 +31,7 @@ module zre_regs
   input  logic        time_valid,
   input  logic [1:0]  busy,
   input  logic [2:0]  queue_count,
+  input  logic [3:0]  record_misses_set,
 
   output logic        coef_req0,
   output logic        coef_req1,
@@ -45,7 +46,7 @@ module zre_regs
   input  logic [31:0] coef_rdata1
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5A52_4501;
+  localparam logic [31:0] BLOCK_ID = 32'h5A52_4521;
   localparam logic [31:0] CONFIG   = {24'd0, 4'd2, 4'(TAPS_PER_CYCLE)};
   localparam logic [17:0] STEP_MIN = 18'h10000;
   localparam logic [17:0] STEP_MAX = 18'h20000;
@@ -82,13 +83,20 @@ module zre_regs
   assign hit_step      = channel_space && access_address[1:0] == 2'd1;
   assign hit_length    = channel_space && access_address[1:0] == 2'd2;
 
+  // RECORD_MISSES
+  logic       hit_misses;
+  logic [3:0] record_misses;
+  logic [3:0] misses_clear;
+
+  assign hit_misses    = global_space && access_address[2:0] == 3'd6;
+
   // Write checks
   logic writable;
   logic step_in_range;
   logic length_in_range;
   logic coef_allowed;
 
-  assign writable        = hit_ctrl || hit_time_low || hit_time_high || hit_offset
+  assign writable        = hit_ctrl || hit_time_low || hit_time_high || hit_offset || hit_misses
                          || (hit_step && step_in_range) || (hit_length && length_in_range);
   assign step_in_range   = access_wdata[17:0] >= STEP_MIN && access_wdata[17:0] <= STEP_MAX;
   assign length_in_range = access_wdata[11:0] != 12'd0 && access_wdata[11:0] <= LENGTH_MAX;
@@ -116,6 +124,9 @@ module zre_regs
     end
     if (hit_status) begin
       register_rdata[6:0] = {queue_count, 1'b0, busy, time_valid};
+    end
+    if (hit_misses) begin
+      register_rdata[3:0] = record_misses;
     end
     if (hit_time_low) begin
       register_rdata[31:9] = time_load[31:9];
@@ -162,7 +173,7 @@ module zre_regs
   logic refused;
 
   assign mapped  = hit_id || hit_config || hit_ctrl || hit_status || hit_time_low || hit_time_high
-                 || hit_offset || hit_step || hit_length;
+                 || hit_offset || hit_step || hit_length || hit_misses;
   // A coefficient access answered here is one that failed its guard.
   assign refused = coef_space || (access_write ? !writable : !mapped);
 
@@ -182,6 +193,24 @@ module zre_regs
       end
     end
   end
+
+  // The misses run on the free clock, since the channels set them in any cycle.
+  assign misses_clear = {4{register_write && hit_misses}} & access_wdata[3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_misses <= '0;
+    end else begin
+      record_misses <= (record_misses & ~misses_clear) | record_misses_set;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Ports show a clearing write only across the clock crossing, so the bench cannot meet a set
+  // in the same cycle on purpose. This checks every set that it does meet.
+  set_wins: assert property (@(posedge clk) disable iff (rst)
+    record_misses_set != '0 |=> rst || (record_misses & $past(record_misses_set)) == $past(record_misses_set));
+`endif
 
   // Register file, behind its clock gate
   logic gated_clk;

@@ -32,6 +32,7 @@ module zre_ring_node
   input  logic        time_valid,
   input  logic [1:0]  busy,
   input  logic [2:0]  queue_count,
+  input  logic [3:0]  record_misses_set,
 
   output logic        coef_req0,
   output logic        coef_req1,
@@ -98,8 +99,10 @@ module zre_ring_node
   logic [32*ANSWER_STAGE-1:0] pending_data;
 
   // One access at a time: a request that finds an earlier one still unanswered is refused,
-  // even when that one's handshake has already finished.
-  assign start = in_request && ready && !(|(pending_valid & pending_started));
+  // even when that one's handshake has already finished. A request whose data flit does not
+  // follow its header, as when a ring reset upstream cuts the packet, is never started and is
+  // answered RETRY, so a write takes no data from an idle cycle.
+  assign start = in_request && ring_in_valid && ready && !(|(pending_valid & pending_started));
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -197,6 +200,7 @@ module zre_ring_node
     .time_valid     (time_valid),
     .busy           (busy),
     .queue_count    (queue_count),
+    .record_misses_set (record_misses_set),
     .coef_req0      (coef_req0),
     .coef_req1      (coef_req1),
     .coef_write     (coef_write),

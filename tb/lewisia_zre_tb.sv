@@ -12,8 +12,9 @@ module lewisia_zre_tb;
   localparam logic [15:0] REG_STATUS = 16'h0003;
   localparam logic [15:0] REG_TIME_LO = 16'h0004;
   localparam logic [15:0] REG_TIME_HI = 16'h0005;
+  localparam logic [15:0] REG_MISSES = 16'h0006;
 
-  localparam logic [31:0] ID_VALUE = 32'h5A52_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5A52_4521;
 
   localparam int OK = 0;
   localparam int RETRY = 1;
@@ -106,6 +107,7 @@ module lewisia_zre_tb;
   // Run settings
 
   string test_name = "workload";
+  string then_name;
   longint unsigned seed = 1;
   real clk_period_ns = 0.8138;
   real ring_period_ns = 10.0;
@@ -638,6 +640,7 @@ module lewisia_zre_tb;
       rep_tready[c] = sink[c];
     end
     for (int c = 0; c < 2; c++) monitor_step(c, u, valid[c], data[c], last[c], sink[c]);
+    for (int c = 0; c < 2; c++) miss_watch(c, u, valid[c], data[c], last[c], sink[c]);
     if (fail_count > 0 && !keep_going) end_run();
   end
 
@@ -1439,7 +1442,7 @@ module lewisia_zre_tb;
     reg_write(REG_STATUS, 32'hFFFF_FFFF, ERROR, status);
     check_registers("refused writes");
 
-    unmapped = '{16'h0006, 16'h0007, 16'h000F, 16'h0013, 16'h0017, 16'h0018, 16'h001B, 16'h0020, 16'h0100,
+    unmapped = '{16'h0009, 16'h0007, 16'h000F, 16'h0013, 16'h0017, 16'h0018, 16'h001B, 16'h0020, 16'h0100,
                  16'h0FFF, 16'h1800, 16'h2000, 16'h8000, 16'hFFFF};
     foreach (unmapped[i]) begin
       reg_read(unmapped[i], value, ERROR);
@@ -2469,6 +2472,805 @@ module lewisia_zre_tb;
     wait_done();
   endtask
 
+  // RECORD_MISSES watch: when each header-only record could have set its bit
+
+  // The cycle-level bounds are checked with one ring_clk period of margin, the last-beat rule without
+  localparam real MISS_MARGIN_NS = 10.0;
+
+  typedef struct {
+    int bit_index;
+    real earliest_ns;
+    real latest_ns;
+    real valid_ns;
+    real last_ns;
+    longint valid_cycle;
+    bit exact;
+  } miss_record_t;
+
+  typedef struct {
+    logic [3:0] mask;
+    real header_ns;
+    real response_ns;
+  } miss_write_t;
+
+  typedef struct {
+    logic [3:0] value;
+    real header_ns;
+    real response_ns;
+    int writes_before;
+    string what;
+  } miss_read_t;
+
+  miss_record_t miss_records[$];
+  miss_write_t miss_writes[$];
+  miss_read_t miss_reads[$];
+  real ring_phase_ns = 0.0;
+  real clk_rise_ns = 0.0;
+  real clk_step_ns = 0.814;
+  int watch_index[2] = '{0, 0};
+  longint watch_seq[2] = '{0, 0};
+  real watch_accept_ns[2][16];
+  real watch_idle_ns[2] = '{0.0, 0.0};
+  int watch_idle_run[2] = '{0, 0};
+  real watch_valid_ns[2] = '{-1.0, -1.0};
+  longint watch_valid_cycle[2] = '{0, 0};
+  bit watch_exact[2] = '{0, 0};
+  real watch_earliest_ns[2] = '{0.0, 0.0};
+  real watch_beat2_ns[2] = '{-1.0, -1.0};
+  int miss_checked = 0;
+  int miss_sure_one = 0;
+  int miss_sure_zero = 0;
+  int miss_inside_margin = 0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  function automatic real ring_edge_ns(longint cycle);
+    return ring_phase_ns + real'(cycle - 1) * ring_period_ns;
+  endfunction
+
+  // First clk edge at or after a time
+  function automatic longint clk_edge_at(real ns);
+    return clk_cycle + longint'($ceil((ns - clk_rise_ns) / clk_step_ns));
+  endfunction
+
+  function automatic real min_real(real a, real b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic real max_real(real a, real b);
+    return a > b ? a : b;
+  endfunction
+
+  // Without earlier beats waiting (two idle cycles before header beat 0) the bit is set exactly at the
+  // edge that ends header beat 0's first valid cycle. Otherwise the bounds are: not before the edge
+  // after the port was last idle, not while nine beats stand ahead of header beat 2, and no later than
+  // two edges before header beat 2 is first valid and one edge before it is accepted.
+  function automatic void miss_watch(int c, longint u, logic valid, logic [31:0] data, logic last, bit ready);
+    miss_record_t m;
+    int status;
+    real edge_ns;
+    clk_step_ns = 2.0 * ($realtime - clk_rise_ns);
+    edge_ns = $realtime + clk_step_ns / 2.0;
+    if (!rst_n || u < clk_fall_edge + RESET_GRACE) begin
+      watch_index[c] = 0;
+      watch_seq[c] = 0;
+      watch_valid_ns[c] = -1.0;
+      watch_beat2_ns[c] = -1.0;
+      watch_idle_ns[c] = edge_ns;
+      watch_idle_run[c] = 2;
+      return;
+    end
+    if (valid !== 1'b1) begin
+      watch_idle_ns[c] = edge_ns;
+      watch_idle_run[c]++;
+      return;
+    end
+    if (watch_index[c] == 0 && watch_valid_ns[c] < 0.0) begin
+      watch_valid_ns[c] = edge_ns;
+      watch_valid_cycle[c] = u;
+      watch_exact[c] = watch_idle_run[c] >= 2 && watch_idle_ns[c] > edge_ns - 1.5 * clk_step_ns;
+      watch_earliest_ns[c] = watch_idle_ns[c] + clk_step_ns;
+    end
+    if (watch_index[c] == 2 && watch_beat2_ns[c] < 0.0) watch_beat2_ns[c] = edge_ns;
+    watch_idle_run[c] = 0;
+    if (!ready) return;
+
+    if (watch_index[c] == 2 && last === 1'b1) begin
+      status = int'(data[31:30]);
+      if (status == EXPIRED || status == INVALID) begin
+        m.bit_index = (status == EXPIRED ? 0 : 2) + c;
+        m.valid_ns = watch_valid_ns[c];
+        m.valid_cycle = watch_valid_cycle[c];
+        m.last_ns = edge_ns;
+        m.exact = watch_exact[c];
+        if (m.exact) begin
+          m.earliest_ns = watch_valid_ns[c];
+          m.latest_ns = watch_valid_ns[c];
+        end else begin
+          m.earliest_ns = watch_earliest_ns[c];
+          if (watch_seq[c] >= 9) m.earliest_ns = max_real(m.earliest_ns, watch_accept_ns[c][(watch_seq[c] - 9) % 16]);
+          m.latest_ns = min_real(edge_ns - clk_step_ns, watch_beat2_ns[c] - 2.0 * clk_step_ns);
+        end
+        miss_records.push_back(m);
+      end
+    end
+
+    watch_accept_ns[c][watch_seq[c] % 16] = edge_ns;
+    watch_seq[c]++;
+    watch_index[c]++;
+    if (watch_index[c] == 1 && watch_valid_ns[c] < 0.0) watch_valid_ns[c] = edge_ns;
+    if (last === 1'b1) begin
+      watch_index[c] = 0;
+      watch_valid_ns[c] = -1.0;
+      watch_beat2_ns[c] = -1.0;
+    end
+  endfunction
+
+  // Judges the reads made so far against every record and clearing write; records still open would be
+  // unknown, so callers wait for them first
+  function automatic void miss_judge();
+    foreach (miss_reads[i]) begin
+      miss_read_t rd;
+      rd = miss_reads[i];
+      for (int b = 0; b < 4; b++) begin
+        bit must_one;
+        bit may_one;
+        bit must_one_exact;
+        bit may_one_exact;
+        must_one = 0;
+        may_one = 0;
+        must_one_exact = 0;
+        may_one_exact = 0;
+        foreach (miss_records[j]) begin
+          miss_record_t m;
+          bit cleared_after;
+          bit cleared_maybe;
+          m = miss_records[j];
+          if (m.bit_index != b) continue;
+          cleared_after = 0;
+          cleared_maybe = 0;
+          for (int k = 0; k < rd.writes_before; k++) begin
+            if (!miss_writes[k].mask[b]) continue;
+            if (miss_writes[k].header_ns > m.last_ns || miss_writes[k].header_ns > m.latest_ns + MISS_MARGIN_NS) cleared_after = 1;
+            else if (miss_writes[k].response_ns >= m.earliest_ns - MISS_MARGIN_NS) cleared_maybe = 1;
+          end
+          if (!cleared_after && !cleared_maybe && (m.last_ns < rd.header_ns || m.latest_ns + MISS_MARGIN_NS < rd.header_ns)) begin
+            must_one = 1;
+          end
+          if (!cleared_after && m.earliest_ns - MISS_MARGIN_NS < rd.response_ns) may_one = 1;
+          // The same bounds without the margin, only counted
+          if (!cleared_after && !cleared_maybe && m.latest_ns < rd.header_ns) must_one_exact = 1;
+          if (!cleared_after && m.earliest_ns < rd.response_ns) may_one_exact = 1;
+        end
+        if ((must_one_exact && !rd.value[b]) || (!may_one_exact && rd.value[b])) miss_inside_margin++;
+        if (must_one) miss_sure_one++;
+        if (!may_one) miss_sure_zero++;
+        if (must_one && !rd.value[b]) begin
+          fail($sformatf("%s: RECORD_MISSES read at %0.3f ns shows bit %0d clear after a record that set it", rd.what,
+                         rd.header_ns, b));
+        end
+        if (!may_one && rd.value[b]) begin
+          fail($sformatf("%s: RECORD_MISSES read at %0.3f ns shows bit %0d set with no record to set it", rd.what,
+                         rd.header_ns, b));
+        end
+      end
+      miss_checked++;
+    end
+    miss_reads.delete();
+  endfunction
+
+  // rst_n clears the bits, so what came before no longer counts
+  always @(negedge rst_n) begin
+    miss_judge();
+    miss_records.delete();
+    miss_writes.delete();
+  end
+
+  // Ring slot for the next own request, at least from a given ring cycle
+  task automatic miss_slot(input longint earliest, output longint t);
+    while (ring_planning) @(posedge ring_clk);
+    t = max2(max2(ring_cycle + 4, last_own_header + 16), earliest);
+    while (!ring_slots_free(t)) t++;
+  endtask
+
+  // One RECORD_MISSES access at a chosen slot, booked for the judge
+  task automatic miss_access(input bit write, input logic [31:0] value, input longint at_cycle, input int expect_status,
+                             output int status, output logic [31:0] rdata, input string what);
+    longint t;
+    longint early;
+    longint late;
+    real header_ns;
+    miss_write_t w;
+    miss_read_t rd;
+    if (at_cycle < 0) miss_slot(0, t);
+    else t = at_cycle;
+    header_ns = ring_edge_ns(t);
+    ring_try(write, REG_MISSES, value, t, status, rdata, early, late);
+    if (expect_status != ANY && status != expect_status) begin
+      fail($sformatf("%s: %s of RECORD_MISSES answered %0d, expected %0d", what, write ? "write" : "read", status,
+                     expect_status));
+    end
+    if (status != OK) return;
+    if (write) begin
+      w.mask = value[3:0];
+      w.header_ns = header_ns;
+      w.response_ns = header_ns + 8.0 * ring_period_ns;
+      miss_writes.push_back(w);
+    end else begin
+      if (rdata[31:4] != 0) fail($sformatf("%s: RECORD_MISSES reads %08h, reserved bits set", what, rdata));
+      rd.value = rdata[3:0];
+      rd.header_ns = header_ns;
+      rd.response_ns = header_ns + 8.0 * ring_period_ns;
+      rd.writes_before = miss_writes.size();
+      rd.what = what;
+      miss_reads.push_back(rd);
+    end
+  endtask
+
+  task automatic miss_read(output logic [31:0] value, input string what);
+    int status;
+    miss_access(0, 0, -1, OK, status, value, what);
+  endtask
+
+  task automatic miss_write(input logic [31:0] value, input string what);
+    int status;
+    logic [31:0] rdata;
+    miss_access(1, value, -1, OK, status, rdata, what);
+  endtask
+
+  task automatic miss_expect(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    miss_read(value, what);
+    if (value !== expected) fail($sformatf("%s: RECORD_MISSES reads %08h, expected %08h", what, value, expected));
+  endtask
+
+  // Waits for every record, then judges the reads
+  task automatic miss_settle();
+    wait_done();
+    wait_clk(4);
+    miss_judge();
+  endtask
+
+  // Record misses (metal fix 1)
+
+  localparam logic [31:0] MISS_ALL = 32'h0000_000F;
+
+  function automatic logic [31:0] miss_bit(int c, int status);
+    return 32'(1) << ((status == EXPIRED ? 0 : 2) + c);
+  endfunction
+
+  // Settings that make every event of a channel invalid, or leave it expired while capture is off
+  task automatic miss_settings(input int c, input int status);
+    if (status == INVALID) set_channel(c, 32'sh0, 18'h20000, 2048);
+    else set_channel(c, 32'sh0, 18'h10000, 16);
+  endtask
+
+  // One header-only record on channel c with capture off, the other channel disabled
+  task automatic miss_record(input int c, input int status, output int serial);
+    miss_settings(c, status);
+    set_ctrl(0, c == 0, c == 1);
+    serial = send_event(48'h0000_0000_1000);
+    expect_status(serial, status, "header-only record");
+  endtask
+
+  // Clocks from event transfer to header beat 0 on the port, measured on one record
+  task automatic miss_latency(input int c, input int status, output longint latency);
+    int serial;
+    miss_record(c, status, serial);
+    latency = event_of[serial].record.header_cycle - event_of[serial].accept_cycle;
+    $display("FIGURE header_latency_ch%0d_status%0d %0d", c, status, latency);
+  endtask
+
+  task automatic misses_set_clear();
+    int serial;
+    int status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic [31:0] echo_values[4];
+
+    note("ID carries the metal fix count");
+    check_reg(REG_ID, ID_VALUE, "ID");
+    reg_read(REG_ID, value);
+    if (value[31:8] != 24'h5A5245 || value[7:4] != 4'h1) fail($sformatf("ID %08h does not show metal fix 1", value));
+    miss_expect(0, "after reset");
+
+    note("Writes of 0 and of reserved bits change nothing");
+    echo_values = '{32'h0000_0000, 32'hFFFF_FFF0, 32'h8000_0010, 32'h5A5A_5A50};
+    foreach (echo_values[i]) begin
+      miss_access(1, echo_values[i], -1, OK, status, rdata, "reserved write");
+      miss_expect(0, "reserved write");
+    end
+
+    note("Each bit set by its own record");
+    expected = 0;
+    for (int s = EXPIRED; s <= INVALID; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        miss_record(c, s, serial);
+        expected |= miss_bit(c, s);
+        miss_expect(expected, $sformatf("channel %0d status %0d", c, s));
+      end
+    end
+
+    note("A record whose bit is already set leaves it set");
+    miss_record(1, EXPIRED, serial);
+    miss_expect(MISS_ALL, "second record");
+
+    note("Writes of 0 and reserved bits leave the bits");
+    foreach (echo_values[i]) begin
+      miss_access(1, echo_values[i], -1, OK, status, rdata, "write of 0");
+      miss_expect(MISS_ALL, "write of 0");
+    end
+
+    note("Each bit cleared alone");
+    for (int b = 0; b < 4; b++) begin
+      miss_access(1, 32'hFFFF_FFF0 & 32'(random64()) | (32'(1) << b), -1, OK, status, rdata, "clear one bit");
+      expected = MISS_ALL & ~(32'(1) << b);
+      miss_expect(expected, $sformatf("bit %0d cleared", b));
+      miss_record(b % 2, b < 2 ? EXPIRED : INVALID, serial);
+      miss_expect(MISS_ALL, $sformatf("bit %0d set again", b));
+    end
+
+    note("Two bits cleared at once, then the rest");
+    miss_write(32'h0000_0005, "clear 0 and 2");
+    miss_expect(32'h0000_000A, "bits 0 and 2 cleared");
+    miss_write(32'h0000_000A, "clear 1 and 3");
+    miss_expect(0, "all cleared");
+    miss_write(MISS_ALL, "clear when clear");
+    miss_expect(0, "all cleared");
+    check_reg(REG_STATUS, 0, "idle after header-only records");
+    miss_settle();
+  endtask
+
+  // A normal record sets nothing
+  task automatic misses_normal();
+    int serial;
+    int rows[$];
+    rows = '{0};
+    set_ctrl(0, 0, 0);
+    load_rows(0, SET_LOWPASS, rows);
+    load_rows(1, SET_LOWPASS, rows);
+    start_capture(BASE_TIME, 1, 1);
+    wait_clk(2500);
+    set_channel(0, offset_of(-20, 1, 0), 18'h10000, 16);
+    set_channel(1, offset_of(-20, 1, 0), 18'h10000, 8);
+    serial = send_event(48'(now_time() - 300));
+    expect_status(serial, NORMAL, "normal record");
+    serial = send_event(48'(now_time() - 300));
+    wait_done();
+    miss_expect(0, "normal records");
+    set_ctrl(0, 0, 0);
+    miss_settle();
+  endtask
+
+  // Clearing writes swept across the set: the set edge lands from 30 ns before the write's header to
+  // 120 ns after it, in steps of about one clk cycle
+  task automatic misses_clear_sweep(input int b, input int step_cycles);
+    int c;
+    int s;
+    int serial;
+    int status;
+    int ones;
+    int zeros;
+    longint latency;
+    longint t;
+    longint target;
+    real offset_ns;
+    real first_one_ns;
+    real last_zero_ns;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    miss_record_t m;
+    c = b % 2;
+    s = b < 2 ? EXPIRED : INVALID;
+    miss_latency(c, s, latency);
+    ones = 0;
+    zeros = 0;
+    first_one_ns = 1.0e9;
+    last_zero_ns = -1.0e9;
+    for (int k = 0; k * step_cycles * clk_step_ns < 150.0; k++) begin
+      offset_ns = -30.0 + real'(k * step_cycles) * clk_step_ns;
+      miss_slot(ring_cycle + 12, t);
+      @(posedge clk);
+      #0.1;
+      target = clk_edge_at(ring_edge_ns(t) + offset_ns);
+      serial = send_event(48'h0000_0000_1000, target - latency);
+      miss_access(1, 32'(1) << b, t, OK, status, rdata, "sweep clear");
+      wait_record(serial);
+      if (status_of(serial) != s) fail($sformatf("sweep: event %0d status %0d", serial, status_of(serial)));
+      m = miss_records[$];
+      miss_read(value, "sweep");
+      if (value[b]) begin
+        ones++;
+        first_one_ns = min_real(first_one_ns, m.valid_ns - ring_edge_ns(t));
+      end else begin
+        zeros++;
+        last_zero_ns = max_real(last_zero_ns, m.valid_ns - ring_edge_ns(t));
+      end
+      if (verbose) $display("sweep bit %0d: set %0.3f ns after the clear's header, reads %0d", b, m.valid_ns - ring_edge_ns(t), value[b]);
+    end
+    $display("sweep bit %0d: %0d records left the bit set, %0d cleared; earliest kept %0.3f ns, latest cleared %0.3f ns after the write header",
+             b, ones, zeros, first_one_ns, last_zero_ns);
+    if (ones == 0 || zeros == 0) fail($sformatf("sweep bit %0d never crossed the clear (%0d set, %0d cleared)", b, ones, zeros));
+    miss_write(MISS_ALL, "after sweep");
+    miss_settle();
+  endtask
+
+  // Channel c holds a record that waits on the future; a time mark at a chosen edge expires it while the
+  // other channel sends a record of status other_status, released d cycles from the mark
+  task automatic misses_pair(input int c, input int other_status, input int d, output longint gap);
+    int waiting;
+    int other;
+    longint mark;
+    logic [31:0] expected;
+    miss_write(MISS_ALL, "pair clear");
+    set_ctrl(1, c == 0, c == 1);
+    waiting = send_event(48'(now_time() + 100000));
+    wait_accepted(waiting);
+    wait_clk(12);
+    // Channel c finishes its record and takes nothing more, so the other one takes the next event
+    set_ctrl(1, c == 1, c == 0);
+    wait_clk(4);
+    @(posedge clk);
+    #0.1;
+    mark = clk_cycle + 40;
+    // An event far behind the history comes out expired
+    other = send_event(48'(now_time() - (other_status == EXPIRED ? 40000 : 100)), mark + d);
+    while (clk_cycle < mark - 1) begin
+      @(posedge clk);
+      #0.1;
+    end
+    mark_request = 1;
+    wait_record(waiting);
+    wait_record(other);
+    if (last_mark_edge != mark) fail($sformatf("pair: time mark at edge %0d, planned %0d", last_mark_edge, mark));
+    expect_channel(waiting, c, "pair");
+    expect_channel(other, 1 - c, "pair");
+    if (status_of(waiting) != EXPIRED) fail($sformatf("pair: waiting record came out %0d", status_of(waiting)));
+    if (status_of(other) != other_status) fail($sformatf("pair: record on channel %0d came out %0d", 1 - c, status_of(other)));
+    gap = event_of[other].record.header_cycle - event_of[waiting].record.header_cycle;
+    expected = miss_bit(c, EXPIRED) | miss_bit(1 - c, other_status);
+    miss_expect(expected, $sformatf("both channels, offset %0d", d));
+  endtask
+
+  task automatic misses_both_channels();
+    int same;
+    longint gap;
+    int serials[$];
+    set_time_load(BASE_TIME);
+    start_capture(BASE_TIME, 1, 1);
+    wait_clk(2500);
+
+    note("Both channels expire at one time mark");
+    for (int c = 0; c < 2; c++) set_channel(c, 32'sh0, 18'h10000, 16);
+    same = 0;
+    for (int k = 0; k < 3; k++) begin
+      int a;
+      int b;
+      miss_write(MISS_ALL, "both expired clear");
+      a = send_event(48'(now_time() + 100000));
+      b = send_event(48'(now_time() + 100000));
+      wait_accepted(b);
+      wait_clk(12 + k);
+      time_mark();
+      expect_status(a, EXPIRED, "both expired");
+      expect_status(b, EXPIRED, "both expired");
+      if (event_of[a].record.header_cycle == event_of[b].record.header_cycle) same++;
+      if (verbose) $display("both expired: header beat 0 %0d cycles apart", event_of[b].record.header_cycle - event_of[a].record.header_cycle);
+      miss_expect(32'h0000_0003, "both expired");
+    end
+    $display("both expired: %0d of 3 pairs with header beat 0 in the same cycle", same);
+
+    note("Expired on one channel and invalid on the other, the invalid one swept around the mark");
+    for (int c = 0; c < 2; c++) begin
+      same = 0;
+      miss_settings(c, EXPIRED);
+      miss_settings(1 - c, INVALID);
+      for (int d = -30; d <= 0; d++) begin
+        misses_pair(c, INVALID, d, gap);
+        if (gap == 0) same++;
+        if (verbose) $display("pair: invalid event released %0d cycles from the mark, header beat 0 %0d cycles apart", d, gap);
+      end
+      $display("expired on channel %0d, invalid on channel %0d: %0d pairs with header beat 0 in the same cycle", c,
+               1 - c, same);
+      if (same == 0) fail("expired and invalid records never set their bits at the same edge");
+    end
+
+    note("Expired on both channels, one at a time mark and one behind the history, swept around the mark");
+    same = 0;
+    for (int c = 0; c < 2; c++) miss_settings(c, EXPIRED);
+    for (int d = -24; d <= -12; d++) begin
+      misses_pair(0, EXPIRED, d, gap);
+      if (gap == 0) same++;
+    end
+    $display("expired on both channels: %0d pairs with header beat 0 in the same cycle", same);
+    if (same == 0) fail("expired records on both channels never set their bits at the same edge");
+
+    note("Both invalid, back to back");
+    for (int c = 0; c < 2; c++) miss_settings(c, INVALID);
+    set_ctrl(1, 1, 1);
+    miss_write(MISS_ALL, "both invalid clear");
+    serials.delete();
+    serials.push_back(send_event(48'(now_time() - 100)));
+    serials.push_back(send_event(48'(now_time() - 100)));
+    foreach (serials[i]) expect_status(serials[i], INVALID, "both invalid");
+    miss_expect(32'h0000_000C, "both invalid");
+    for (int c = 0; c < 2; c++) miss_settings(c, EXPIRED);
+    set_ctrl(0, 0, 0);
+    miss_settle();
+  endtask
+
+  // After a STATUS read shows the channel idle, the bit must be set
+  task automatic misses_busy_then_bit(input int c, input int b, input string what);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      tries++;
+    end while (value[1 + c] && tries < 50);
+    if (value[1 + c]) fail($sformatf("%s: channel %0d still busy", what, c));
+    miss_read(value, what);
+    if (!value[b]) fail($sformatf("%s: STATUS showed channel %0d idle, RECORD_MISSES bit %0d still clear", what, c, b));
+  endtask
+
+  // Header-only records with tready held low: reads swept across header beat 0, a STATUS poll, then the port
+  // is opened after a while
+  task automatic misses_held_low(input int c, input int s, input int step_cycles);
+    int b;
+    int serial;
+    int status;
+    longint latency;
+    longint t;
+    longint target;
+    real offset_ns;
+    logic [31:0] value;
+    b = (s == EXPIRED ? 0 : 2) + c;
+    miss_latency(c, s, latency);
+    for (int k = 0; k * step_cycles * clk_step_ns < 200.0; k++) begin
+      offset_ns = -120.0 + real'(k * step_cycles) * clk_step_ns;
+      miss_write(32'(1) << b, "held low clear");
+      ready_mode[c] = READY_OFF;
+      miss_slot(ring_cycle + 12, t);
+      @(posedge clk);
+      #0.1;
+      target = clk_edge_at(ring_edge_ns(t) + offset_ns);
+      serial = send_event(48'h0000_0000_1000, target - latency);
+      miss_access(0, 0, t, OK, status, value, $sformatf("held low, header %0.1f ns from the read", offset_ns));
+      wait_header_valid(c);
+      if (k % 4 == 0) misses_busy_then_bit(c, b, "held low, STATUS idle");
+      wait_clk(random_range(0, 60));
+      ready_mode[c] = READY_ON;
+      wait_record(serial);
+      miss_read(value, "held low, after the record");
+    end
+    miss_settle();
+  endtask
+
+  task automatic wait_header_valid(input int c);
+    while (rep_tvalid[c] !== 1'b1) @(posedge clk);
+  endtask
+
+  // Random stalls with normal records in between, so header beats wait behind data; reads and clears
+  // come at random times and the judge checks each against the bounds
+  task automatic misses_random_stalls();
+    int rows[$];
+    rows = '{0};
+    set_ctrl(0, 0, 0);
+    load_rows(0, SET_LOWPASS, rows);
+    load_rows(1, SET_LOWPASS, rows);
+    start_capture(BASE_TIME, 1, 1);
+    wait_clk(2500);
+    set_channel(0, offset_of(-40, 1, 0), 18'h10000, 24);
+    miss_settings(1, INVALID);
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < 2; c++) begin
+        ready_mode[c] = round % 3 == 2 ? READY_BURST : READY_RANDOM;
+        ready_percent[c] = int'(random_range(15, 60));
+      end
+      fork
+        begin
+          for (int i = 0; i < 10; i++) begin
+            // An event far behind the history expires, a recent one is normal on channel 0
+            if (random_chance(50)) void'(send_event(48'(now_time() - 40000)));
+            else void'(send_event(48'(now_time() - 300)));
+            wait_clk(random_range(0, 120));
+          end
+        end
+        begin
+          for (int i = 0; i < 14; i++) begin
+            logic [31:0] value;
+            if (random_chance(30)) miss_write(32'(random_range(1, 15)), "random clear");
+            else miss_read(value, "random stalls");
+          end
+        end
+      join
+      miss_settle();
+    end
+    for (int c = 0; c < 2; c++) ready_mode[c] = READY_ON;
+    set_ctrl(0, 0, 0);
+    miss_settle();
+  endtask
+
+  // Each reset alone, with a RECORD_MISSES access in the first cycle after it
+  task automatic misses_resets();
+    int serial;
+    int status;
+    longint r;
+    logic [31:0] rdata;
+    logic [31:0] value;
+
+    for (int write = 0; write < 2; write++) begin
+      note("rst_n alone, RECORD_MISSES accessed at once after the release");
+      miss_write(MISS_ALL, "before rst_n");
+      miss_record(0, EXPIRED, serial);
+      miss_record(1, INVALID, serial);
+      miss_expect(32'h0000_0009, "before rst_n");
+      miss_settle();
+      wait_ring(4);
+      @(posedge clk);
+      #(real'(random_range(1, 99)) / 10.0);
+      rst_n = 0;
+      #(clk_low_ns(32));
+      rst_n = 1;
+      // The first ring cycle whose flits are still to be driven
+      while (ring_planning) #0.1;
+      r = ring_driven + 1;
+      while (!ring_slots_free(r)) r++;
+      status = RETRY;
+      for (int k = 0; k < 10 && status == RETRY; k++) begin
+        miss_access(write, write ? MISS_ALL : 0, k == 0 ? r : -1, ANY, status, rdata, "first access after rst_n");
+        if (status != RETRY && status != OK) fail($sformatf("access after rst_n answered %0d", status));
+        if (k == 0) $display("first access after rst_n (%s) answered %0d", write ? "write" : "read", status);
+        if (!write && status == OK && rdata != 0) fail($sformatf("first read after rst_n shows %08h", rdata));
+      end
+      if (status != OK) fail("RECORD_MISSES never answered OK after rst_n");
+      miss_expect(0, "after rst_n");
+      check_reset_values("rst_n with bits set");
+    end
+
+    note("A longer rst_n: RECORD_MISSES accesses are answered RETRY");
+    miss_record(1, EXPIRED, serial);
+    miss_settle();
+    @(posedge clk);
+    rst_n = 0;
+    wait_ring(8);
+    miss_access(0, 0, -1, RETRY, status, rdata, "read in rst_n");
+    miss_access(1, MISS_ALL, -1, RETRY, status, rdata, "write in rst_n");
+    rst_n = 1;
+    wait_ring(16);
+    miss_expect(0, "after a long rst_n");
+
+    note("ring_rst_n alone: the bits stay, read in the first cycle the node handles flits");
+    miss_record(1, EXPIRED, serial);
+    miss_record(0, INVALID, serial);
+    miss_expect(32'h0000_0006, "before ring_rst_n");
+    miss_settle();
+    wait_ring(20);
+    @(posedge ring_clk);
+    #(real'(random_range(5, 95)) / 10.0 + 0.05);
+    ring_rst_n = 0;
+    #(ring_period_ns * 4.0 + 0.01);
+    @(posedge ring_clk);
+    #1;
+    r = ring_cycle + 1;
+    #6;
+    ring_rst_n = 1;
+    miss_access(0, 0, r + 4, OK, status, value, "first read after ring_rst_n");
+    if (value != 32'h0000_0006) fail($sformatf("RECORD_MISSES after ring_rst_n reads %08h, expected 00000006", value));
+    miss_expect(32'h0000_0006, "after ring_rst_n");
+
+    note("ring_rst_n alone, a clearing write in the first handled cycle");
+    wait_ring(20);
+    @(posedge ring_clk);
+    #(real'(random_range(5, 95)) / 10.0 + 0.05);
+    ring_rst_n = 0;
+    #(ring_period_ns * 4.0 + 0.01);
+    @(posedge ring_clk);
+    #1;
+    r = ring_cycle + 1;
+    #6;
+    ring_rst_n = 1;
+    miss_access(1, 32'h0000_0004, r + 4, OK, status, rdata, "first write after ring_rst_n");
+    miss_expect(32'h0000_0002, "cleared after ring_rst_n");
+    check_registers("RECORD_MISSES resets");
+    miss_settle();
+  endtask
+
+  task automatic test_record_misses();
+    noise_percent = 10;
+    power_on();
+    first_contact();
+    misses_set_clear();
+    misses_normal();
+    for (int b = 0; b < 4; b++) misses_clear_sweep(b, b == 0 ? 1 : 3);
+    misses_both_channels();
+    misses_resets();
+    misses_stalls();
+    $display("RECORD_MISSES reads judged %0d: %0d bits bound to 1, %0d bound to 0, %0d within the margin only", miss_checked,
+             miss_sure_one, miss_sure_zero, miss_inside_margin);
+  endtask
+
+  // STATUS.CHn_BUSY falls at the edge that sets the bit. A STATUS read and a RECORD_MISSES read placed
+  // alike against header beat 0 sample at the same point, since both cross the same way, so the offset
+  // at which the bit first reads 0 must meet the one at which the channel first reads busy, within the
+  // jitter of the crossing.
+  localparam int MISS_JITTER_CYCLES = 4;
+
+  task automatic misses_against_busy(input int c, input int s, input bit held_low);
+    int b;
+    int serial;
+    int status;
+    longint latency;
+    longint t;
+    longint target;
+    real offset_ns;
+    real last_set_ns;
+    real first_busy_ns;
+    longint early;
+    longint late;
+    logic [31:0] value;
+    b = (s == EXPIRED ? 0 : 2) + c;
+    miss_latency(c, s, latency);
+    last_set_ns = -1.0e9;
+    first_busy_ns = 1.0e9;
+    for (int k = 0; k < 60; k++) begin
+      offset_ns = real'(k) * clk_step_ns;
+      for (int pass = 0; pass < 2; pass++) begin
+        miss_write(32'(1) << b, "busy sweep clear");
+        if (held_low) ready_mode[c] = READY_OFF;
+        miss_slot(ring_cycle + 20, t);
+        @(posedge clk);
+        #0.1;
+        target = clk_edge_at(ring_edge_ns(t) + offset_ns);
+        serial = send_event(48'h0000_0000_1000, target - latency);
+        if (pass == 0) begin
+          ring_try(0, REG_STATUS, 0, t, status, value, early, late);
+          if (status != OK) fail($sformatf("busy sweep: STATUS read answered %0d", status));
+          else if (value[1 + c]) first_busy_ns = min_real(first_busy_ns, offset_ns);
+        end else begin
+          miss_access(0, 0, t, OK, status, value, "busy sweep");
+          if (value[b]) last_set_ns = max_real(last_set_ns, offset_ns);
+        end
+        wait_clk(random_range(0, 20));
+        ready_mode[c] = READY_ON;
+        wait_record(serial);
+      end
+    end
+    $display("busy sweep channel %0d status %0d%s: bit last read 1 with header beat 0 %0.3f ns after the read header, channel first busy at %0.3f ns",
+             c, s, held_low ? ", tready low" : "", last_set_ns, first_busy_ns);
+    if (last_set_ns < 0.0 || first_busy_ns > 1.0e8) fail("busy sweep did not cross the set");
+    else if (first_busy_ns - last_set_ns > real'(MISS_JITTER_CYCLES + 1) * clk_step_ns
+             || last_set_ns - first_busy_ns > real'(MISS_JITTER_CYCLES - 1) * clk_step_ns) begin
+      fail($sformatf("busy sweep channel %0d: the bit is set %0.3f ns away from the fall of CH%0d_BUSY", c,
+                     first_busy_ns - last_set_ns - clk_step_ns, c));
+    end
+    miss_settle();
+  endtask
+
+  // tready held low and stalled, after the set and clear cases of the same run
+  task automatic misses_stalls();
+    misses_held_low(0, EXPIRED, 2);
+    misses_held_low(1, INVALID, 2);
+    misses_held_low(1, EXPIRED, 5);
+    misses_held_low(0, INVALID, 5);
+    misses_against_busy(0, EXPIRED, 0);
+    misses_against_busy(1, INVALID, 1);
+    misses_random_stalls();
+  endtask
+
+  // A second test in the same run (+then=NAME) starts after both resets, so that the metal fix's
+  // tests fit the twelve runs that sign-off allows a bench.
+  task automatic restart();
+    wait_done();
+    @(posedge clk);
+    #0.1;
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(clk_low_ns(40));
+    wait_ring(6);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2481,8 +3283,16 @@ module lewisia_zre_tb;
       "stalls": test_stalls();
       "records": test_records();
       "random": test_random();
+      "record_misses": test_record_misses();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", then_name)) begin
+      restart();
+      case (then_name)
+        "record_misses": test_record_misses();
+        default: fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
     wait_done();
   endtask
 
@@ -2503,6 +3313,7 @@ module lewisia_zre_tb;
     scan_in = 16'(random64());
     if (!examples_hold()) fail("the reference model misses the examples of the specification");
     ring_phase = real'(random_range(10, 990)) / 100.0;
+    ring_phase_ns = ring_phase;
     $display("test %s, seed %0d, clk %0.4f ns, ring_clk phase %0.2f ns", test_name, seed, clk_period_ns, ring_phase);
     fork
       forever begin
