@@ -6,14 +6,8 @@ TAPS_PER_CYCLE ?= 2
 # Revisions
 # The base revision builds from the checkout. The final revision builds from a copy of its RTL,
 # testbench and design.json with eco/final.patch applied (make final-source), in build/final.
-# Metal fix 1 of each (eco1, final_eco1) is a further copy with eco/record_misses.patch or
-# eco/record_misses_final.patch, laid out by rewiring its parent's routed layout.
-# Both fast grades carry metal fix 1 too (fast_eco1, final_fast_eco1): the 1.2288 GHz fix's patch on
-# the fast grade's copy, then a patch that decodes the fix's address terms into registers.
-# A fix routes its nets in place on the flow's layers; FIX_HOLD_ABOVE=M5 holds every other wire and
-# routes them on M2 to M5 alone, the attempt at holding M6 and M7 (runs/metal_fix_1_fast.rst).
-# Any target of another revision is reached as final-TARGET, eco1-TARGET, final-eco1-TARGET,
-# fast-TARGET, final-fast-TARGET, fast-eco1-TARGET or final-fast-eco1-TARGET.
+# Each has a fast grade, built from a copy with eco/fast.patch (and eco/final_fast.patch) on top.
+# Any target of another revision is reached as final-TARGET, fast-TARGET or final-fast-TARGET.
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD  := build
@@ -25,20 +19,6 @@ BUILD  := build/final
 DESIGN := $(BUILD)/design.json
 SOURCE := $(BUILD)/source
 CONFIG := signoff/$(TOP)_final.toml
-else ifeq ($(REVISION),eco1)
-BUILD  := build/eco1
-DESIGN := $(BUILD)/design.json
-SOURCE := $(BUILD)/source
-CONFIG := signoff/$(TOP)_eco1.toml
-FIX_PARENT := base
-FIX_PARENT_LAYOUT := build/layout
-else ifeq ($(REVISION),final_eco1)
-BUILD  := build/final_eco1
-DESIGN := $(BUILD)/design.json
-SOURCE := $(BUILD)/source
-CONFIG := signoff/$(TOP)_final_eco1.toml
-FIX_PARENT := final
-FIX_PARENT_LAYOUT := build/final/layout
 else ifeq ($(REVISION),fast)
 BUILD  := build/fast
 DESIGN := $(BUILD)/design.json
@@ -51,24 +31,8 @@ DESIGN := $(BUILD)/design.json
 SOURCE := $(BUILD)/source
 CONFIG := signoff/$(TOP)_final_fast.toml
 GRADE  := fast
-else ifeq ($(REVISION),fast_eco1)
-BUILD  := build/fast_eco1
-DESIGN := $(BUILD)/design.json
-SOURCE := $(BUILD)/source
-CONFIG := signoff/$(TOP)_fast_eco1.toml
-GRADE  := fast
-FIX_PARENT := fast
-FIX_PARENT_LAYOUT := build/fast/layout
-else ifeq ($(REVISION),final_fast_eco1)
-BUILD  := build/final_fast_eco1
-DESIGN := $(BUILD)/design.json
-SOURCE := $(BUILD)/source
-CONFIG := signoff/$(TOP)_final_fast_eco1.toml
-GRADE  := fast
-FIX_PARENT := final_fast
-FIX_PARENT_LAYOUT := build/final_fast/layout
 else
-$(error REVISION is base, final, eco1, final_eco1, fast, final_fast, fast_eco1 or final_fast_eco1, not $(REVISION))
+$(error REVISION is base, final, fast or final_fast, not $(REVISION))
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -158,12 +122,8 @@ signoff:
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory final-handoff-views
-	$(MAKE) --no-print-directory eco1-handoff-views
-	$(MAKE) --no-print-directory final-eco1-handoff-views
 	$(MAKE) --no-print-directory fast-handoff-views
 	$(MAKE) --no-print-directory final-fast-handoff-views
-	$(MAKE) --no-print-directory fast-eco1-handoff-views
-	$(MAKE) --no-print-directory final-fast-eco1-handoff-views
 
 # Protocol models, outside CI
 model:
@@ -204,24 +164,9 @@ define source_patch
 	sed -E '/^(---|\+\+\+) /s/\t.*$$$$//' $(dir $(2))patch/raw.patch > $(3)
 endef
 
-.PHONY: final-patch eco1-patch final-eco1-patch
+.PHONY: final-patch
 final-patch:
 	$(call source_patch,.,build/final/source,eco/final.patch)
-
-eco1-patch:
-	$(call source_patch,.,build/eco1/source,eco/record_misses.patch)
-
-final-eco1-patch:
-	$(call source_patch,build/final/source,build/final_eco1/source,eco/record_misses_final.patch)
-
-# Metal fix 1 of each revision
-ECO1_INPUTS := eco/record_misses.patch $(FINAL_INPUTS)
-
-build/eco1/design.json: $(ECO1_INPUTS)
-	$(call patched_copy,.,eco/record_misses.patch,build/eco1)
-
-build/final_eco1/design.json: eco/record_misses_final.patch build/final/design.json
-	$(call patched_copy,build/final/source,eco/record_misses_final.patch,build/final_eco1)
 
 # Fast grade: the base revision's function at 1.47456 GHz, so that the released revisions'
 # sources stay as they are
@@ -263,58 +208,6 @@ final-fast-patch:
 
 final-fast-%: build/final_fast/design.json
 	@$(MAKE) --no-print-directory REVISION=final_fast $*
-
-# Metal fix 1 of both fast grades: the 1.2288 GHz fix's patch on the fast grade's source, then the
-# decode registers that its paths need at 678.1 ps
-FAST_ECO1_INPUTS := eco/record_misses.patch eco/record_misses_fast.patch build/fast/design.json
-
-build/fast_eco1/design.json: $(FAST_ECO1_INPUTS)
-	$(call patched_copy,build/fast/source,eco/record_misses.patch,build/fast_eco1)
-	patch -d build/fast_eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses_fast.patch
-	python3 scripts/source_design.py build/fast_eco1/source $@
-
-FINAL_FAST_ECO1_INPUTS := eco/record_misses_final.patch eco/record_misses_final_fast.patch build/final_fast/design.json
-
-build/final_fast_eco1/design.json: $(FINAL_FAST_ECO1_INPUTS)
-	$(call patched_copy,build/final_fast/source,eco/record_misses_final.patch,build/final_fast_eco1)
-	patch -d build/final_fast_eco1/source -p1 --no-backup-if-mismatch --quiet < eco/record_misses_final_fast.patch
-	python3 scripts/source_design.py build/final_fast_eco1/source $@
-
-.PHONY: fast-eco1-source final-fast-eco1-source fast-eco1-patch final-fast-eco1-patch
-fast-eco1-source: build/fast_eco1/design.json
-final-fast-eco1-source: build/final_fast_eco1/design.json
-
-# Each decode patch is the copy's difference from its parent's source with the 1.2288 GHz fix's
-# patch applied.
-fast-eco1-patch:
-	rm -rf build/fast_eco1/stacked
-	mkdir -p build/fast_eco1/stacked
-	cp -r $(addprefix build/fast/source/,rtl tb design.json) build/fast_eco1/stacked/
-	patch -d build/fast_eco1/stacked -p1 --no-backup-if-mismatch --quiet < eco/record_misses.patch
-	$(call source_patch,build/fast_eco1/stacked,build/fast_eco1/source,eco/record_misses_fast.patch)
-
-final-fast-eco1-patch:
-	rm -rf build/final_fast_eco1/stacked
-	mkdir -p build/final_fast_eco1/stacked
-	cp -r $(addprefix build/final_fast/source/,rtl tb design.json) build/final_fast_eco1/stacked/
-	patch -d build/final_fast_eco1/stacked -p1 --no-backup-if-mismatch --quiet < eco/record_misses_final.patch
-	$(call source_patch,build/final_fast_eco1/stacked,build/final_fast_eco1/source,eco/record_misses_final_fast.patch)
-
-final-fast-eco1-%: build/final_fast_eco1/design.json
-	@$(MAKE) --no-print-directory REVISION=final_fast_eco1 $*
-
-fast-eco1-%: build/fast_eco1/design.json
-	@$(MAKE) --no-print-directory REVISION=fast_eco1 $*
-
-.PHONY: eco1-source final-eco1-source
-eco1-source: build/eco1/design.json
-final-eco1-source: build/final_eco1/design.json
-
-final-eco1-%: build/final_eco1/design.json
-	@$(MAKE) --no-print-directory REVISION=final_eco1 $*
-
-eco1-%: build/eco1/design.json
-	@$(MAKE) --no-print-directory REVISION=eco1 $*
 
 final-%: build/final/design.json
 	@$(MAKE) --no-print-directory REVISION=final $*

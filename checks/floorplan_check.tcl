@@ -5,20 +5,16 @@
 source [file dirname [info script]]/../flow/setup.tcl
 
 # The final revision (CHECK_REVISION=final) carries the correction logic in the same outline.
-# Metal fix 1 of either (eco1, final_eco1) is its parent's layout with some spares in use.
 # The fast grade (fast) is the base's function with more pipeline registers, a grade of its own
 # that no later drop grows. The fast grade of the final revision (final_fast) carries both.
-# Metal fix 1 of either fast grade (fast_eco1, final_fast_eco1) is that grade's layout with
-# some spares in use.
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-set revisions {base final eco1 final_eco1 fast final_fast fast_eco1 final_fast_eco1}
+set revisions {base final fast final_fast}
 if {$revision ni $revisions} {
   error "CHECK_REVISION $revision, not one of $revisions"
 }
-set final_logic [expr {$revision in {final final_eco1 final_fast final_fast_eco1}}]
-set metal_fix [expr {$revision in {eco1 final_eco1 fast_eco1 final_fast_eco1}}]
-set fast_grade [expr {$revision in {fast final_fast fast_eco1 final_fast_eco1}}]
-set target_util [expr {$revision in {final_fast final_fast_eco1} ? 0.57 : $final_logic ? 0.55 : $fast_grade ? 0.53 : 0.51}]
+set final_logic [expr {$revision in {final final_fast}}]
+set fast_grade [expr {$revision in {fast final_fast}}]
+set target_util [expr {$revision eq "final_fast" ? 0.57 : $final_logic ? 0.55 : $fast_grade ? 0.53 : 0.51}]
 set target_aspect 1.4
 set util_tolerance 0.02
 set aspect_tolerance 0.1
@@ -299,10 +295,7 @@ if {[llength $scattered]} {
   pass "every spare within $spare_spread um of its cluster's centre"
 }
 set used [tcl::mathop::+ 0 {*}[dict values $in_use]]
-if {$metal_fix} {
-  puts "note $used spares in use: [lsort [dict keys $in_use]]"
-  dict for {master count} $in_use { puts [format "note   %-22s %3d" $master $count] }
-} elseif {$used} {
+if {$used} {
   fail "$used spares in use before any metal fix"
 }
 if {$untied} { fail "$untied free spare inputs not tied low in their cluster, or spare flop pins open" } elseif {[dict size $clusters]} {

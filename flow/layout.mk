@@ -78,7 +78,7 @@ $(LAYOUT_DIR)/hold_trial.def: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/hold_
 	$(layout_env) $(PNR) -exit flow/hold_trial.tcl > $(LAYOUT_DIR)/hold_trial.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/hold_trial.log; exit 1; }
 
-layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(or $(FIX_PARENT_LAYOUT),$(LAYOUT_DIR))/scan.def \
+layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
   $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
@@ -95,21 +95,16 @@ layout-check: $(LAYOUT_DIR)/detail.odb $(LAYOUT_DIR)/hold_trial.def
 layout: layout-report layout-check
 
 # Pictures for the documents, one set for each revision
-picture = doc/layout_$(1)$(if $(filter final final_eco1 final_fast final_fast_eco1,$(REVISION)),_final)$(if $(filter fast final_fast fast_eco1 final_fast_eco1,$(REVISION)),_fast).png
+picture = doc/layout_$(1)$(if $(filter final final_fast,$(REVISION)),_final)$(if $(filter fast final_fast,$(REVISION)),_fast).png
 
 layout-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
 	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
 	  -rd def_file=$(LAYOUT_DIR)/detail.def -rd out_file=$(call picture,placed)
 
-.PHONY: layout-spares-picture layout-fix-picture
+.PHONY: layout-spares-picture
 layout-spares-picture: $(LAYOUT_DIR)/detail.odb flow/placement_picture.py
 	$(PIN) $(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
 	  -rd def_file=$(LAYOUT_DIR)/detail.def -rd spares=1 -rd out_file=$(call picture,spares)
-
-layout-fix-picture: $(LAYOUT_DIR)/final.def flow/fix_picture.py
-	$(PIN) $(KLAYOUT) -zz -r flow/fix_picture.py -rd platform=$(abspath $(PLATFORM_DIR)) \
-	  -rd def_file=$(LAYOUT_DIR)/final.def -rd nets_file=$(LAYOUT_DIR)/reports/touched_nets.txt \
-	  -rd out_file=$(call picture,fix1)
 
 # CI subset: through global placement on four threads, into its own folder
 CI_LAYOUT_THREADS ?= 4
@@ -144,38 +139,10 @@ pin-table:
 
 layout-route: $(LAYOUT_DIR)/route.odb
 
-ifeq ($(FIX_PARENT),)
 # Fillers, final checks and views, with the timing in reports/final_*.rpt
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.sum
 	$(layout_env) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/finish.time \
 	  $(PNR) -exit flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/finish.log; exit 1; }
-else
-# A metal fix: the parent revision's signed-off routed layout, rewired from its spares
-fix_inputs := flow/setup.tcl flow/metal_fix.tcl flow/fix_report.tcl $(FIX_PARENT_LAYOUT)/final.odb \
-  $(FIX_PARENT_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) \
-  $(if $(FIX_HOLD_ABOVE),flow/fix_route.tcl flow/fix_finish.tcl scripts/splice_nets.py)
-fix_settings := $(if $(FIX_HOLD_ABOVE),FIX_HOLD_ABOVE=$(FIX_HOLD_ABOVE))
-$(LAYOUT_DIR)/fix.sum: | $(FIX_PARENT_LAYOUT)/final.odb
-.SECONDARY: $(LAYOUT_DIR)/fix.sum
-
-$(FIX_PARENT_LAYOUT)/final.odb: FORCE
-	$(MAKE) --no-print-directory REVISION=$(FIX_PARENT) $(FIX_PARENT_LAYOUT)/final.def
-
-# With FIX_HOLD_ABOVE (a layer), the fix's nets are routed in a session of their own with every
-# other wire held, spliced into the patched DEF and read back.
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/fix.sum
-	$(layout_env) FIX_START=$(FIX_PARENT_LAYOUT)/final.odb FIX_HOLD_ABOVE=$(FIX_HOLD_ABOVE) \
-	  /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/fix.time \
-	  $(PNR) -exit flow/metal_fix.tcl > $(LAYOUT_DIR)/fix.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/fix.log; exit 1; }
-ifneq ($(FIX_HOLD_ABOVE),)
-	$(layout_env) FIX_HOLD_ABOVE=$(FIX_HOLD_ABOVE) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/fix_route.time \
-	  $(PNR) -exit flow/fix_route.tcl > $(LAYOUT_DIR)/fix_route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/fix_route.log; exit 1; }
-	python3 scripts/splice_nets.py --patched $(LAYOUT_DIR)/fix_patched.def --routed $(LAYOUT_DIR)/fix_routed.def \
-	  --nets $(LAYOUT_DIR)/reports/routed_nets.txt --out $@
-	$(layout_env) /usr/bin/time -f '%e s, %M kB' -o $(LAYOUT_DIR)/fix_finish.time \
-	  $(PNR) -exit flow/fix_finish.tcl > $(LAYOUT_DIR)/fix_finish.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/fix_finish.log; exit 1; }
-endif
-endif
 
 # The cells keep their own layout from the platform's libraries, as instances
 $(LAYOUT_DIR)/$(DESIGN_GDS): $(LAYOUT_DIR)/final.def flow/stream_gds.py
@@ -189,9 +156,9 @@ layout-clock-check: $(LAYOUT_DIR)/final.def
 	  grep -E '^(ok|FAIL|clock|slow|fast|      )' $(LAYOUT_DIR)/check_clock.log; exit $$status
 
 # A revision's placement and class reports are renewed with its own layout, so that none stands
-# stale beside a newer layout of another configuration; a metal fix has no placement of its own.
+# stale beside a newer layout of another configuration.
 layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN_GDS) layout-clock-check \
-  $(if $(FIX_PARENT),,$(LAYOUT_DIR)/reports/done $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt)
+  $(LAYOUT_DIR)/reports/done $(LAYOUT_DIR)/reports/classes_$(CLASSES_STAGE).txt
 
 # Floorplan, utilization, SLVT, pin and layer check of the routed layout, regions reported
 layout-final-check: $(LAYOUT_DIR)/final.def
@@ -309,19 +276,3 @@ layout-port-compare: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/port_timing.tcl
 	    || { tail -n 30 $(LAYOUT_DIR)/ports_$$view.log; exit 1; }; \
 	done
 	python3 scripts/port_slack.py router=$(LAYOUT_DIR)/reports/router_ports signoff=$(SIGNOFF_OUT)
-
-# A metal fix against its parent: wire and via statements changed by layer, and the parent's
-# setup and hold slack of every net whose wiring changed. It fails where such a net of the parent
-# is within FIX_SLACK_FLOOR ps of a limit.
-FIX_SLACK_FLOOR ?= 20
-.PHONY: layout-fix-nets
-layout-fix-nets: $(LAYOUT_DIR)/final.def flow/fix_nets_slack.tcl scripts/layer_diff.py
-	test -n "$(FIX_PARENT_LAYOUT)" || { echo "$(REVISION) is no metal fix"; exit 1; }
-	mkdir -p $(LAYOUT_DIR)/reports
-	python3 scripts/layer_diff.py $(FIX_PARENT_LAYOUT)/final.def $(LAYOUT_DIR)/final.def \
-	  --nets $(LAYOUT_DIR)/reports/changed_nets.txt > $(LAYOUT_DIR)/reports/layer_diff.txt
-	cat $(LAYOUT_DIR)/reports/layer_diff.txt
-	$(layout_env) FIX_START=$(FIX_PARENT_LAYOUT)/final.odb NETS_FILE=$(LAYOUT_DIR)/reports/changed_nets.txt \
-	  NETS_OUT=$(LAYOUT_DIR)/reports/fix_nets_slack.txt FIX_SLACK_FLOOR=$(FIX_SLACK_FLOOR) \
-	  $(PNR) -exit flow/fix_nets_slack.tcl > $(LAYOUT_DIR)/fix_nets_slack.log 2>&1; status=$$?; \
-	  grep -E '^(fix nets|FAIL)' $(LAYOUT_DIR)/fix_nets_slack.log || tail -n 20 $(LAYOUT_DIR)/fix_nets_slack.log; exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # make signoff: every configuration from a clean checkout to GDS, the base and final revisions
-# first, then metal fix 1 of each, both fast grades and metal fix 1 of each fast grade, each with
-# the sign-off command, our own checks and the hand-off views. The summary lists every verdict.
+# first, then both fast grades, each with the sign-off command, our own checks and the hand-off
+# views. The summary lists every verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,39 +45,10 @@ revision() {
   step "$name: read-back of the hand-off views" make ${prefix}views-check
 }
 
-# A metal fix rewires its parent's routed layout, so it has no placement of its own to check.
-# At the fast grade our own proof of the final netlist against the RTL ends without an answer
-# (runs/metal_fix_1_fast.rst), so it proves the synthesized netlist, and sign-off's equivalence
-# proves the final netlist equal to that.
-metal_fix() {
-  local name=$1 prefix=$2 build=$3 config=$4 grade=${5:-base}
-  echo "--- $name" | tee -a "$summary"
-  step "$name: synthesis of the patched RTL" make ${prefix}synth
-  step "$name: metal fix of the parent's layout to GDS, with the clock check" make ${prefix}layout-final
-  step "$name: floorplan, SLVT, pin, layer, region and spare check of the final layout" make ${prefix}layout-final-check
-  step "$name: layers changed and the parent's slack of every net rewired" make ${prefix}layout-fix-nets
-  if [[ $grade == fast ]]; then
-    step "$name: equivalence of the synthesized netlist with the patched RTL" make ${prefix}equiv
-  else
-    step "$name: equivalence of the final netlist with the patched RTL" make ${prefix}equiv NETLIST=$build/layout/final.v
-  fi
-  step "$name: four-state reset check of the final netlist" make ${prefix}reset-check NETLIST=$build/layout/final.v
-  step "$name: scan flush of the final netlist" make ${prefix}scan-flush NETLIST=$build/layout/final.v
-  step "$name: sign-off" sign_off "$config" "$build/signoff/full"
-  step "$name: worst paths on the sign-off's wires" make ${prefix}layout-paths
-  step "$name: capture interface on the sign-off's wires" make ${prefix}layout-capture
-  step "$name: hand-off views in build/handoff/$name" make ${prefix}handoff-views
-  step "$name: read-back of the hand-off views" make ${prefix}views-check
-}
-
 revision base "" build signoff/lewisia_zre.toml
 revision final final- build/final signoff/lewisia_zre_final.toml
-metal_fix eco1 eco1- build/eco1 signoff/lewisia_zre_eco1.toml
-metal_fix final_eco1 final-eco1- build/final_eco1 signoff/lewisia_zre_final_eco1.toml
 revision fast fast- build/fast signoff/lewisia_zre_fast.toml
 revision final_fast final-fast- build/final_fast signoff/lewisia_zre_final_fast.toml
-metal_fix fast_eco1 fast-eco1- build/fast_eco1 signoff/lewisia_zre_fast_eco1.toml fast
-metal_fix final_fast_eco1 final-fast-eco1- build/final_fast_eco1 signoff/lewisia_zre_final_fast_eco1.toml fast
 
 # A recording run rewrites runs/signoff.csv, which is no change of the design.
 echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with local changes')" \
