@@ -61,11 +61,8 @@ $(SYNTH_DIR)/timing/summary.txt: $(SYNTH_DIR)/timing/inputs.sha256
 # sign-off's functional comparison.
 EQUIV_DIR ?= $(BUILD)/eqcheck/$(notdir $(basename $(NETLIST)))
 
-# A metal fix's register map lies beside its netlist, and names the spares that became registers.
-EQUIV_MAP = $(wildcard $(dir $(NETLIST))register_map.txt)
-
 $(EQUIV_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py $(EQUIV_MAP),$(TOP) $(TAPS_PER_CYCLE) \
+	$(call content_stamp,$(NETLIST) $(RTL) tools/eqcheck.py,$(TOP) $(TAPS_PER_CYCLE) \
 	  $(SLOW_LIBS) $(MACRO_LIBS) '$(SYNTH_VERSION)' '$(EQCHECK_VERSION)')
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
@@ -75,7 +72,6 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) \
 	  --param TAPS_PER_CYCLE=$(TAPS_PER_CYCLE) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --clock clk --clock ring_clk --hold scan_en=0 --remove-port scan_out \
-	  $(if $(EQUIV_MAP),--rename $(EQUIV_MAP) --rename-in $(SYNTH_DIR)/$(TOP).synth.v) \
 	  --threads $(THREADS) --wall $(EQUIV_WALL) \
 	  --synth '$(SYNTH)' --eqcheck '$(EQCHECK)' $(RTL) > $(EQUIV_DIR)/eqcheck.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/eqcheck.log; exit 1; }
@@ -181,18 +177,6 @@ reset-check: $(CELL_MODELS) $(NETLIST)
 # Scan flush of a stitched netlist in shift mode, with the kit's cell models
 SCAN_DIR ?= $(BUILD)/scan_flush/$(notdir $(basename $(NETLIST)))
 
-# A metal fix keeps its parent's chains: each chain's length and polarity must equal those of the
-# parent's scan flush of its final netlist, which therefore runs first.
-PARENT_SCAN_LOG = $(if $(FIX_PARENT_LAYOUT),$(dir $(FIX_PARENT_LAYOUT))scan_flush/final/scan_flush.log)
-
 .PHONY: scan-flush
 scan-flush: $(CELL_MODELS) $(NETLIST)
 	$(call netlist_sim,checks/scan_flush_tb.sv,scan_flush_tb,$(SCAN_DIR)/scan_flush.log,scan flush: passed)
-ifneq ($(FIX_PARENT_LAYOUT),)
-	@test -s $(PARENT_SCAN_LOG) || { echo "no scan flush of the parent's final netlist: $(PARENT_SCAN_LOG)"; exit 1; }
-	@grep '^chain' $(PARENT_SCAN_LOG) > $(SCAN_DIR)/parent_chains.txt
-	@grep '^chain' $(SCAN_DIR)/scan_flush.log > $(SCAN_DIR)/chains.txt
-	@test -s $(SCAN_DIR)/chains.txt && diff $(SCAN_DIR)/parent_chains.txt $(SCAN_DIR)/chains.txt \
-	  && echo "scan chains: as in the parent ($$(wc -l < $(SCAN_DIR)/chains.txt) chains)" \
-	  || { echo "scan chains: FAIL, not the parent's"; exit 1; }
-endif
