@@ -1,7 +1,7 @@
 Lewisia-ZRE integration notes
 =============================
 
-These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Since release 1.4 the base revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade, below), and since release 1.5 the final revision does too (Final revision's fast grade, below). Since release 1.6 both fast grades also come with metal fix 1 (Metal fix 1 of the fast grades, below), so each of the eight layouts drops into the same place.
+These notes are for the chip team that places ``lewisia_zre`` beside the capture front end, the trigger sources, the zoom FFT engines and the register ring. The block comes in two revisions with one outline and one set of pins. The base revision is the first stepping. The final revision adds IQ gain and phase correction with DC removal on each replay channel (Lewisia-ZRE interface, IQ correction). Each revision also comes as a fast grade, for a clk of 1.47456 GHz, in the same outline and pins (Fast grade and Final revision's fast grade, below). All four layouts carry RECORD_MISSES and drop into the same place.
 
 Neighbours and port timing
 --------------------------
@@ -49,7 +49,7 @@ Using the block
 
 A typical start-up over the ring:
 
-1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset. ID tells the revisions apart: 0x5A524501 is the base, 0x5A524502 the final revision, and 0x5A524511 and 0x5A524512 are the same two with metal fix 1 (below).
+1. Release both resets. Read ID (0x0000) until the answer is OK, since the ring answers RETRY while the clk domain is still in reset. ID tells the revisions apart: 0x5A524521 is the base and 0x5A524522 the final revision (Layouts and ID, below).
 2. With both channels disabled, load the coefficient and difference memories of each channel (0x1000 onwards), then write OFFSET, STEP and LENGTH of each channel. On the final revision write the four correction terms of each channel too (0x0028 + 4n to 0x002B + 4n), or leave their reset values, which pass samples unchanged.
 3. Write TIME_LOAD and set CTRL to enable capture and the channels. The capture front end then sends a time mark (cap_tuser) with the sample that takes TIME_LOAD, and the trigger sources count from the same mark.
 4. Events are accepted on trig_* and records leave on rep0_* and rep1_*.
@@ -69,8 +69,8 @@ The two revisions
      - Base revision
      - Final revision
    * - ID register
-     - 0x5A524501
-     - 0x5A524502
+     - 0x5A524521
+     - 0x5A524522
    * - 0x0028 to 0x002F
      - outside the map, answered ERROR
      - CHn_CORR_A, CHn_CORR_B, CHn_CORR_OFFSET_I, CHn_CORR_OFFSET_Q of each channel
@@ -92,49 +92,31 @@ The two revisions
 
 The chip swaps one revision for the other by replacing the block's views: the GDS, abstract, timing views and netlist come in one folder for each revision, with the same cell name ``lewisia_zre``, and the abstract of the final revision equals the base's in outline and every pin (checked by the sign-off's frozen table and by our own read-back of the views). Nothing at the top changes but the views. Software tells the revision by ID. With the correction terms at their reset values the final revision's records equal the base's bit for bit, only five cycles later.
 
-Metal fix 1
------------
+Layouts and ID
+--------------
 
-Metal fix 1 adds RECORD_MISSES at 0x0006 and the fix count in ID[7:4] to each revision (interface document, Record misses). It is made on the metal and via masks alone, from spare cells that every revision carries since release 1.3, so each revision exists in two versions with the same base layers.
-
-.. list-table::
+.. list-table:: Which layout the chip takes
    :header-rows: 1
-   :widths: 22 20 20 19 19
+   :widths: 28 36 36
 
-   * - Item
-     - Base
-     - Base, metal fix 1
-     - Final
-     - Final, metal fix 1
-   * - ID
-     - 0x5A524501
-     - 0x5A524511
-     - 0x5A524502
-     - 0x5A524512
-   * - 0x0006
-     - outside the map, answered ERROR
-     - RECORD_MISSES
-     - outside the map, answered ERROR
-     - RECORD_MISSES
-   * - Sign-off configuration
-     - lewisia_zre
-     - lewisia_zre_eco1
-     - lewisia_zre_final
-     - lewisia_zre_final_eco1
-   * - Hand-off views
-     - build/handoff/base
-     - build/handoff/eco1
-     - build/handoff/final
-     - build/handoff/final_eco1
+   * - Stepping
+     - 1.2288 GHz
+     - 1.47456 GHz
+   * - First stepping, base function
+     - lewisia_zre, build/handoff/base
+     - lewisia_zre_fast, build/handoff/fast
+   * - Second stepping, final function
+     - lewisia_zre_final, build/handoff/final
+     - lewisia_zre_final_fast, build/handoff/final_fast
 
-Software tells the four apart by ID alone: [3:0] names the revision and [7:4] the metal fixes. Nothing else in the register map, the records, the latencies or the port timing changes with the fix.
+Each entry is the sign-off configuration and the folder of its hand-off views. Each layout is built from its sources, which carry RECORD_MISSES at 0x0006 (interface document, Record misses), and reads ID 0x5A524521 (base function) or 0x5A524522 (final function). The grade is not in ID, so the chip must know which one it carries, from its own part number or a strap.
 
-The fix keeps every cell, fill cell and tap where it is, so the masks from the wells to the first metal's cells stay those of its revision. It changes wires and vias on M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 (the supply mesh) as they are, which sign-off holds (frozen base layers and those four layers). The abstract, the outline and every pin are those of the revision without the fix. In the netlist, four spare flip-flops become the RECORD_MISSES register and keep their layout names (the map is in register_map.txt beside the layout), and the answer registers of the register crossing take a new gate in front of their D inputs. The port timing of a fixed revision equals its parent's within 4.5 ps (Changes from release 1.2, below).
+ID[7:4] is the fix level. Parts built from the layouts of earlier releases read level 0 (releases 1.0 to 1.5 without metal fix 1, no RECORD_MISSES) or level 1 (metal fix 1 of releases 1.3 to 1.5, made on the metal masks of the released layouts). Both lack two mends of level 2. On them a ring reset that cuts a write packet to this block between its header and its data flit lets the write take whatever the idle cycle carries, and on the final revision's fast grade, or either fast grade with metal fix 1, a ring reset while clk is stopped during an access can let a later write's data land at the earlier write's address. Software for such parts should write the block's registers and coefficients again after a ring reset.
 
 Fast grade
 ----------
 
-The fast grade is the base revision for a clk of 1.47456 GHz (678.1 ps), built for the chip's next product, which samples at that rate. It drops into the same place as the 1.2288 GHz grade: the abstract is byte for byte the base's, and so are the pins, the outline, the register map and the ID. The block cannot tell the two grades apart, so the chip must know which one it carries, from its own part number or a strap, and software must not read it from ID. The grade has no metal fix, so 0x0006 is outside its map and answered ERROR.
+The fast grade is the base revision for a clk of 1.47456 GHz (678.1 ps), built for the chip's next product, which samples at that rate. It drops into the same place as the 1.2288 GHz grade: the abstract is byte for byte the base's, and so are the pins, the outline, the register map and the ID. The block cannot tell the two grades apart, so the chip must know which one it carries, from its own part number or a strap, and software must not read it from ID.
 
 The base's figures below are from the release run of 1.3, the fast grade's from its recording run (runs/fast_grade.rst), whose layout the release run of 1.4 rebuilt byte for byte.
 
@@ -152,7 +134,7 @@ The base's figures below are from the release run of 1.3, the fast grade's from 
      - 325 ps capture, 405 ps trigger, 365 ps replay
      - the same, so the block keeps 353, 273 and 313 ps
    * - ID, register map, records
-     - 0x5A524501
+     - 0x5A524521
      - the same
    * - First data beat after the header, busy per normal record
      - as the interface document gives
@@ -216,21 +198,7 @@ The trigger and replay inputs have the least setup margin, because their neighbo
 Final revision's fast grade
 ---------------------------
 
-The final revision's fast grade (lewisia_zre_final_fast) is the final revision for a clk of 1.47456 GHz, for the fast part of the chip's second stepping. It has the final revision's register map, ID (0x5A524502) and IQ correction, and the base's pins, outline and abstract, so it drops into the same place as every other layout. As with the fast grade, the block cannot tell the two grades apart, and the chip must know which one it carries. It has no metal fix, so 0x0006 is outside its map and answered ERROR.
-
-.. list-table:: Which layout the chip takes
-   :header-rows: 1
-   :widths: 26 37 37
-
-   * - Stepping
-     - 1.2288 GHz
-     - 1.47456 GHz
-   * - First stepping, base function
-     - lewisia_zre (base), or lewisia_zre_eco1 with RECORD_MISSES
-     - lewisia_zre_fast
-   * - Second stepping, final function
-     - lewisia_zre_final, or lewisia_zre_final_eco1 with RECORD_MISSES
-     - lewisia_zre_final_fast
+The final revision's fast grade (lewisia_zre_final_fast) is the final revision for a clk of 1.47456 GHz, for the fast part of the chip's second stepping. It has the final revision's register map, ID and IQ correction, and the base's pins, outline and abstract, so it drops into the same place as every other layout. As with the fast grade, the block cannot tell the two grades apart, and the chip must know which one it carries.
 
 Its figures are from its recording run (runs/final_fast_grade.rst), the final revision's from the release run of 1.4.
 
@@ -248,7 +216,7 @@ Its figures are from its recording run (runs/final_fast_grade.rst), the final re
      - 325 ps capture, 405 ps trigger, 365 ps replay
      - the same, so the block keeps 353, 273 and 313 ps
    * - ID, register map, records
-     - 0x5A524502
+     - 0x5A524522
      - the same
    * - First data beat after the header, busy per normal record
      - as the interface document gives
@@ -308,82 +276,6 @@ Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from 
 
 As in the fast grade, the trigger and replay inputs have the least setup margin, and a chip-level check of those ports should use this configuration's timing views.
 
-Metal fix 1 of the fast grades
-------------------------------
-
-Every part that ships from release 1.6 on carries metal fix 1, the fast parts included. lewisia_zre_fast_eco1 is metal fix 1 on the fast grade's layout of release 1.4, and lewisia_zre_final_fast_eco1 on the final revision's fast grade of release 1.5. Their function, register map and ID are exactly those of their 1.2288 GHz siblings: 0x5A524511 and 0x5A524512, RECORD_MISSES at 0x0006 (interface document, Record misses). Software needs nothing new; the chip still knows its grade from its own part number, not from ID.
-
-.. list-table:: Which layout the chip takes
-   :header-rows: 1
-   :widths: 22 12 33 33
-
-   * - Stepping
-     - Fix
-     - 1.2288 GHz
-     - 1.47456 GHz
-   * - First stepping, base function
-     - none
-     - lewisia_zre (ID 0x5A524501)
-     - lewisia_zre_fast (0x5A524501)
-   * - First stepping, base function
-     - metal fix 1
-     - lewisia_zre_eco1 (0x5A524511)
-     - lewisia_zre_fast_eco1 (0x5A524511)
-   * - Second stepping, final function
-     - none
-     - lewisia_zre_final (0x5A524502)
-     - lewisia_zre_final_fast (0x5A524502)
-   * - Second stepping, final function
-     - metal fix 1
-     - lewisia_zre_final_eco1 (0x5A524512)
-     - lewisia_zre_final_fast_eco1 (0x5A524512)
-
-Each configuration's hand-off views are in build/handoff/ under its name without the lewisia_zre prefix (base for lewisia_zre). A fast fix keeps every cell, fill cell and tap of its parent and its clock tree, changes wires and vias on M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they are; its abstract, outline and pins are its parent's, and so every abstract's is 1.2's. In its netlist the spare flip-flops that became RECORD_MISSES and the two decode registers keep their layout names (register_map.txt beside the layout).
-
-Port timing of each fast fix against its parent, setup at SS and hold at FF in ps, from the fixes' recording runs and the parents' sign-off (``scripts/port_slack.py``, runs/metal_fix_1_fast.rst):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Ports
-     - Fast grade
-     - Fast grade, fix
-     - Final fast grade
-     - Final fast grade, fix
-   * - cap_* in
-     - 50.9 / 33.0
-     - 52.3 / 33.7
-     - 51.2 / 35.2
-     - 49.3 / 34.7
-   * - trig_valid, trig_data in
-     - 4.7 / 18.6
-     - 6.1 / 19.4
-     - 7.2 / 16.6
-     - 5.4 / 16.1
-   * - trig_ready out
-     - 76.1 / 81.8
-     - 74.5 / 81.1
-     - 77.2 / 84.6
-     - 79.0 / 85.2
-   * - rep0_tready, rep1_tready in
-     - 9.5 / 27.5
-     - 11.1 / 28.1
-     - 10.4 / 27.1
-     - 8.6 / 26.5
-   * - rep0_*, rep1_* out
-     - 89.2 / 59.0
-     - 87.8 / 58.4
-     - 124.0 / 51.8
-     - 125.8 / 52.3
-   * - scan_in in, scan_out out
-     - 19.3 / 33.5, 41.0 / 56.2
-     - 21.1 / 34.2, 39.5 / 55.5
-     - 30.1 / 30.1, 53.8 / 51.6
-     - 28.2 / 30.1, 55.6 / 52.1
-
-The ring ports keep more than 5.5 ns of setup. No port moves by more than 1.9 ps; the fix rewires no wire of a port path, and the small moves come from the clock nets' coupling to rerouted neighbours. A chip-level check of the trigger and replay inputs should use the fixed configuration's own timing views. Power is the parent's within 0.01 mW (67.2 and 68.3 mW on the sustained workload at TT).
-
 Supplies
 --------
 
@@ -399,7 +291,7 @@ Since release 1.2 each macro's clock pin is driven by its own clock gate (an ICG
 Changes from release 1.5
 ------------------------
 
-Metal fix 1 of both fast grades is new (above). Nothing changes for the six configurations of 1.5: their RTL, netlists, layouts and abstracts are those of 1.5, built from the same sources (runs/release_1_6.rst compares the final DEFs byte for byte). The bench places every reset edge clear of both clocks' edges (runs/bench_resets.rst), which changes no run's outcome.
+Every layout is new, built from sources that carry RECORD_MISSES and two mends of the register ring (interface document, Node behaviour and Where requests meet), so ID reads fix level 2: 0x5A524521 and 0x5A524522 (Layouts and ID, above). The metal-fix layouts of 1.5 (lewisia_zre_eco1, lewisia_zre_final_eco1) are replaced by the revisions' own layouts, and both fast grades now have RECORD_MISSES too. Pins, outline and abstract are unchanged, and every abstract is still 1.2's. Netlists, timing views and port timing are new, so a chip that took the 1.5 views should check its port paths to this block again with the new ones (runs/ring_mends.rst).
 
 Changes from release 1.4
 ------------------------
@@ -647,7 +539,7 @@ The clock's mean arrival at SS is 309.5 ps in the base and 322.2 ps in the final
 Hand-off views
 --------------
 
-The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every revision, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/eco1, build/handoff/final_eco1, build/handoff/fast and build/handoff/final_fast. make signoff builds them too. Both fast grades' constraints and timing views are at their own period of 678.1 ps.
+The block is flat, so its timing is signed off on the flat layout with extracted parasitics, and no timing across a hierarchy of hardened partitions applies. ``make handoff`` collects the views of every configuration, each from its signed-off layout, into build/handoff/base, build/handoff/final, build/handoff/fast and build/handoff/final_fast. make signoff builds them too. Both fast grades' constraints and timing views are at their own period of 678.1 ps.
 
 .. list-table::
    :header-rows: 1

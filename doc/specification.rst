@@ -154,7 +154,13 @@ The ring node forwards every flit with a latency of two ring_clk cycles and answ
 
 Coefficient accesses go from the registers to the channel's resampler, which does a read-modify-write of the 256-bit row, since the macro has no write mask. They are accepted only while the channel is disabled and idle, checked on clk (R4).
 
-The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request, and holds it until it has seen the acknowledge fall again, or until a ring reset. After a ring reset it may load a new word once it sees the acknowledge low, whether or not the clk side has seen the old request fall; the word is still safe there because the ring node raises no access during a ring reset after its first cycle, a ring reset lasts at least 4 ring_clk cycles, and ring_clk (100 MHz) is far slower than clk (250 MHz or more), so the clk side has returned to idle before the next request rises. The request reaches the clk side through a two-stage synchronizer, and access_valid comes from its output, so the clk side acts at least two clk edges after the word was loaded. A clk register that samples the word in every cycle, with the crossing's one-period bound on its input, therefore holds the decode of the current word in every cycle in which access_valid is high. Metal fix 1 of both fast grades decodes its address terms into such registers (Metal fix 1 of the fast grades), and the assertion ``decode_held`` in the register file checks in every bench run that each of them equals the decode of the word whenever access_valid is high.
+The ring node starts an access only when the request's data flit follows its header. A header with ring_in_valid low in the next cycle, which is what a ring reset upstream leaves of a packet, is answered RETRY and never reaches the crossing, so no write takes its data from an idle cycle.
+
+The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request. It loads a new word only when it sees, through synchronizers, the acknowledge low, the clk side's synchronized request low and clk_held low. clk_held is a clk register that is high exactly while the clk side is not idle. A ring reset drops the request and returns the ring side to idle, but a stopped clk keeps its synchronized request or clk_held high, so the old word stays in place until clk runs again and the clk side has finished with it. The access that the clk side then performs is the old one, whole, which the interface allows for an access that was crossing at the reset. With clk running, the clk side lets go within a few clk cycles, long before the ring reset ends.
+
+The request reaches the clk side through a two-stage synchronizer, and the clk side acts on its output, so the word has been stable for at least two clk edges when it is decoded. The final revision's fast grade decodes the word into its hit registers in every cycle in which the clk side is idle and performs the access from them in the next cycle (Register crossing, below). The assertion ``decode_held`` in its register file checks in every bench run that the hit registers still equal the decode of the word in that cycle.
+
+One case is left open. If clk stops in the one clk cycle in which the request has reached the synchronizer's first stage but not its output, the ring side sees neither the request nor clk_held, and after a ring reset it may load a new word. When clk runs again, the stale first stage lets the clk side act one clk edge after the restart, instead of two edges after the word was loaded. The access is then still whole, the new one, unless the ring side loads the new word within about one clk cycle of the restart. We accept this, because it needs a clk stop in that one cycle, a ring reset and a new access that meets the restart.
 
 Memories
 --------
@@ -206,7 +212,7 @@ Because most logic lies outside the band, the floorplan check holds each region 
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 (Metal fix 1, below), which takes 81 to 85 gates and 4 flip-flops, most of them at the register crossing, and from a typical fix of that kind, which touches one or two register groups. The plan is 21 clusters of 59 cells each, 1,239 cells and 143.6 um\ :sup:`2`, 1.9% of the placed scan netlist's cell area:
+From release 1.3 both revisions carry spare cells in their base layers, so that a late functional fix can be made on the metal and via masks alone. Spares are sized from metal fix 1 of releases 1.3 to 1.5 (Record misses, below), which took 81 to 85 gates and 4 flip-flops, most of them at the register crossing, and from a typical fix of that kind, which touches one or two register groups. The plan is 21 clusters of 59 cells each, 1,239 cells and 143.6 um\ :sup:`2`, 1.9% of the placed scan netlist's cell area:
 
 .. list-table::
    :header-rows: 1
@@ -362,22 +368,12 @@ The sizing trial added 4,500 cells and 9.4% of cell area, which put the placed s
 
 At 678.1 ps the correction unit shares one multiplier over several cycles instead (Fast grade of the final revision, below).
 
-Metal fix 1
------------
+Record misses
+-------------
 
-Metal fix 1 adds RECORD_MISSES (interface document, Record misses) and the fix count in ID to each revision, on the metal and via masks alone, from the spare cells of the revision's base layers. The RTL of each revision gains the change as one patch in eco/ (eco/record_misses.patch for the base, eco/record_misses_final.patch on top of the final revision's patch), applied by make to a copy, so the revisions without the fix still build from the same checkout.
+RECORD_MISSES (interface document, Record misses) is part of every revision and grade. Each channel flags the cycle in which the third header beat of an expired or invalid record is written into its FIFO (the same condition that ends its header state). The register file maps RECORD_MISSES at 0x0006 like any other register, clears its bits on a write of 1, and holds them on the free-running clk, because the channels set them in any cycle. ID carries the fix level in [7:4].
 
-In the RTL the change is small. Each channel flags the cycle in which the third header beat of an expired or invalid record is written into its FIFO (the same condition that ends its header state). The register file maps RECORD_MISSES at 0x0006 like any other register, clears its bits on a write of 1, and holds them on the free-running clk, because the channels set them in any cycle. ID gains the fix count in [7:4].
-
-At the gate level the fix adds logic beside the existing cones and changes only the D inputs of six registers:
-
-* result_rdata[3:0] and result_rdata[4] of the crossing: an AO21 in front of each ORs the new read data into the old input, which enters at the gate's fastest pin. The read of 0x0006 or 0x0000 is decoded from the crossing's request registers, qualified by access_valid and by coef_done, which keeps its priority over the register file.
-* result_status[1]: an AND clears ERROR for an access to 0x0006.
-* Four spare flip-flops for the bits: reset, else set, else cleared by a write of 1, else held.
-
-access_valid is taken from the enable of the register file's clock gate, which is access_valid or the register file's reset, together with the reset register. Each set term decodes state 4, header beat 2, a FIFO count other than 8 and the status exactly, from the channel's own registers. The decodes are exact in every code, used or not, so the fixed layout is equal to the patched RTL from every matching state. The state register stands up to 100 um from the other set-term registers, so its decode is buffered by a spare BUFx4 next to it. Each gate is taken from the nearest cluster that has a free spare of its kind, nearest the drivers of its inputs, and the merge gates nearest their registers. The fix's new paths at SS are the request registers to the answer registers and to the new flip-flops (within the crossing's one-period delay limit), the channels' registers to the new flip-flops, and the new flip-flops to the answer registers.
-
-The fix stage of the flow makes the change on each revision's signed-off routed layout: it finds nets by the names of the registers that drive or load them and spares by kind and distance, connects them, removes the wires of the nets whose pins changed, and routes them again. No cell is added, removed, moved or resized, and no tie cell, fill or diode is added. Sign-off holds the base layers and every metal layer that the fix leaves unchanged (frozen), and its equivalence and RTL checks compare the fixed layout with the patched RTL. The spare flip-flops keep their layout names, so our own equivalence proof pairs them with the RTL's registers through a map that the fix stage writes.
+Releases 1.3 to 1.5 made RECORD_MISSES as metal fix 1, on the metal and via masks of the released layouts, from their spare cells. The fix stage (flow/metal_fix.tcl and the scripts it calls), its patches (eco/record_misses*.patch) and its sign-off configurations (signoff/lewisia_zre*_eco1.toml) stay in the tree, outside the build and CI, and run at commit 791d295 (doc/build_and_test.rst, Building older releases). Every layout is now built from sources that carry the function, and the spare cells stay in the base layers for a later fix.
 
 Fast grade
 ----------
@@ -597,9 +593,9 @@ The scale and tap stages of the fast grade become one stage, which sums the base
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-The crossing's bound is one clk period, 678.1 ps, with clock latency ignored. The final revision's read multiplexer, which also selects the eight correction terms, has 555.6 ps of cells from the request registers to the answer registers, 87 ps more than the base's. So the register file decodes the access in the cycle in which the clk side sees the request and keeps the 16 hits in registers, and the access is performed from them in the next cycle. The read multiplexer and the write enables are then clk paths, and the crossing holds only the decode and the write data. The ring answers a fixed 8 ring_clk cycles after the request header, about 80 ns, while the clk side needs about 3.4 ns with the added cycle, so the answer time is unchanged.
+The crossing's bound is one clk period, 678.1 ps, with clock latency ignored. The final revision's read multiplexer, which also selects the eight correction terms, has 555.6 ps of cells from the request registers to the answer registers, 87 ps more than the base's. So the register file decodes the access in the cycle in which the clk side sees the request and keeps the hits in registers, and the access is performed from them in the next cycle. The read multiplexer and the write enables are then clk paths, and the crossing holds only the decode and the write data. The ring answers a fixed 8 ring_clk cycles after the request header, about 80 ns, while the clk side needs about 3.4 ns with the added cycle, so the answer time is unchanged.
 
-Metal fix 1 of both fast grades adds decode registers that sample the access word in every clk cycle, beside these hit registers; Register ring gives why the word is stable whenever they are used, and Metal fix 1 of the fast grades gives the rest.
+The hit of RECORD_MISSES is a 17th hit register beside them. They load in every cycle in which the clk side is idle, and Register ring gives why the word is still the same in the cycle that uses them.
 
 Latency
 ~~~~~~~
@@ -658,30 +654,6 @@ The budget is the fast grade's, plus the correction units and their term copies,
      - 68.33 mW
 
 The combinational group runs 0.9 mW over its share, in the correction unit's operand and alignment selections and the saturation that now feeds the output FIFO. The shared multiplier and the resampler's merged stage leave the sequential and clock groups under theirs.
-
-Metal fix 1 of the fast grades
-------------------------------
-
-Both fast grades carry metal fix 1 (architecture plan, Metal fix 1 on the fast grades): configurations lewisia_zre_fast_eco1 on the fast grade's layout of release 1.4 and lewisia_zre_final_fast_eco1 on the final revision's fast grade of release 1.5. Their function, register map and ID are the 1.2288 GHz fixes' (interface document, Record misses). Each is judged by the fast grade's limits, with its parent's power goal (68 and 70 mW).
-
-RTL
-~~~
-
-Each fix's RTL is the 1.2288 GHz fix's patch applied to its parent's copy, then one more patch (eco/record_misses_fast.patch, eco/record_misses_final_fast.patch). At 813.8 ps the fix's own paths, from the request registers through the address decode to the answer registers, used 697.8 and 753.8 ps of the crossing's one-period bound (design review, K1). The second patch therefore decodes the fix's address terms into registers that sample the access word in every cycle (Register ring): hit_misses (0x0006) in both, and hit_id_fix (0x0000) in the fast grade, whose ID read is decoded from the word. The final revision's fast grade already decodes ID into one of its 16 hit registers, and hit_misses stands beside them; it samples in every cycle where they load only in the request cycle, because a spare flip-flop has no enable, and in the access cycle both hold the decode of the same word.
-
-The decode registers are not exclusive with the parent's combinational decode in a proof that takes registers as free, so the patch keeps the parent's read multiplexer, write checks and map as they are and adds the fix's terms at the answer registers, as the gates do: an access to 0x0006 clears ERROR in result_status[1], a read of it ORs RECORD_MISSES into result_rdata[3:0], and a read of ID ORs the fix count into result_rdata[4]. A write of 0x0006 clears the bits written 1. In every reachable state this is the 1.2288 GHz fix's function.
-
-Gates
-~~~~~
-
-The fix stage is the 1.2288 GHz fixes' (Metal fix 1), with the fast grades' part chosen by the grade. It decodes the address into the spare flip-flops beside the answer registers through trees of spare NAND and NOR gates, and reads every existing signal from one copy: the register's own net, or the output of an inverter that the net drives, inverted again beside that inverter. It takes the net itself where it has 100 ps of slack or more in the parent, else the copy with the most slack, so that the new loads stay off the parents' slowest answer paths; the address bits take the copy with the most slack, since the decode tree takes either level. The merge in front of each answer register is the register's last gate: a NAND2 where an inverter drives the register alone, as at 813.8 ps, and otherwise a spare OR2x2 with the term made ahead of it, which is quicker than an AO21x1. The four RECORD_MISSES flip-flops stand beside the channels' status registers, where their set terms are made, and the read term takes the long way to the answer registers.
-
-Layout
-~~~~~~
-
-The fix routes its nets in place on the flow's layers, as the 1.2288 GHz fixes do, and sign-off holds V7 and above. The one attempt at holding M6, V6 and M7 as well routed only the fix's nets, on M2 to M5, with every other net's wiring held as fixed shapes (``FIX_HOLD_ABOVE=M5``), and chose copies without wiring above M5. It missed in both (design review, K2; runs/metal_fix_1_fast.rst): in the fast grade three address bits have no such copy but their registers' own nets, and sign-off's setup fell to -4.1 ps; in the final revision's fast grade the old inputs of four answer registers run on M6, and the merge must rewire them.
-
-No existing net that the fix rewires was within 20 ps of its setup limit in the parent (make layout-fix-nets, which fails on one). Ten nets of the fast grade and nine of the final revision's fast grade were within 20 ps of their hold limit; the fix only adds load to them, and sign-off judges hold after the fix.
 
 Test
 ----
