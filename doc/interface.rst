@@ -149,7 +149,7 @@ In the tables below, cycle k after a reset rises is the clock cycle that ends at
      - Clears every register of the clk domain (capture, history control, trigger queue, channels, resamplers, output FIFOs and registers). The sample time becomes invalid and every block tag is invalidated. Queued events, waiting and started records and beats in the output FIFOs are lost, and rep0_tvalid and rep1_tvalid fall. The contents of the SRAMs (history and coefficients) are not cleared. The ring node keeps forwarding and answers every access to this block with status RETRY while the clk domain is in reset.
    * - ring_rst_n
      - 4 ring_clk cycles
-     - Clears the ring node and the ring side of the register crossing. Flits in the node are lost, and ring_out_valid is 0 until the node is out of reset. An access whose header arrived before the reset gets no answer, and may or may not have taken effect. The clk domain and its registers are not affected.
+     - Clears the ring node. Flits in the node are lost, and ring_out_valid is 0 until the node is out of reset. An access whose header arrived before the reset gets no answer, and may or may not have taken effect. An access already crossing to the clk domain is finished there, whole, and the node answers RETRY to every new access until it has been (Where requests meet). The clk domain and its registers are not affected.
 
 Both resets also take effect through their synchronizers. The clk domain enters reset 4 to 5 clk cycles after rst_n falls, and the ring node 3 to 4 ring_clk cycles after ring_rst_n falls. Until then the ports behave normally, and whatever they accept in that window is lost with the reset.
 

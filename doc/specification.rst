@@ -156,11 +156,9 @@ Coefficient accesses go from the registers to the channel's resampler, which doe
 
 The ring node starts an access only when the request's data flit follows its header. A header with ring_in_valid low in the next cycle, which is what a ring reset upstream leaves of a packet, is answered RETRY and never reaches the crossing, so no write takes its data from an idle cycle.
 
-The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request. It loads a new word only when it sees, through synchronizers, the acknowledge low, the clk side's synchronized request low and clk_held low. clk_held is a clk register that is high exactly while the clk side is not idle. A ring reset drops the request and returns the ring side to idle, but a stopped clk keeps its synchronized request or clk_held high, so the old word stays in place until clk runs again and the clk side has finished with it. The access that the clk side then performs is the old one, whole, which the interface allows for an access that was crossing at the reset. With clk running, the clk side lets go within a few clk cycles, long before the ring reset ends.
+The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request, and loads a new one only in its idle state with the acknowledge seen low. A ring reset does not cut this handshake short: a raised request stays up with its word until its acknowledge comes, and is then dropped, while the node itself starts nothing. A stopped clk therefore still finds the word that it took when it runs again, and performs that access whole, which the interface allows for an access that was crossing at the reset. Until the acknowledge has come and gone, every new access is answered RETRY. Only a ring reset that meets a clk reset seen from ring_clk drops the request at once, because the clk side then performs nothing, and that is also what defines the handshake at power-on. In reset the ring side keeps no state but a raised request, so whatever state power-on or a reset leaves, it is idle again after at most one acknowledge, and the clk side acknowledges every request, performed or not.
 
 The request reaches the clk side through a two-stage synchronizer, and the clk side acts on its output, so the word has been stable for at least two clk edges when it is decoded. The final revision's fast grade decodes the word into its hit registers in every cycle in which the clk side is idle and performs the access from them in the next cycle (Register crossing, below). The assertion ``decode_held`` in its register file checks in every bench run that the hit registers still equal the decode of the word in that cycle.
-
-One case is left open. If clk stops in the one clk cycle in which the request has reached the synchronizer's first stage but not its output, the ring side sees neither the request nor clk_held, and after a ring reset it may load a new word. When clk runs again, the stale first stage lets the clk side act one clk edge after the restart, instead of two edges after the word was loaded. The access is then still whole, the new one, unless the ring side loads the new word within about one clk cycle of the restart. We accept this, because it needs a clk stop in that one cycle, a ring reset and a new access that meets the restart.
 
 Memories
 --------

@@ -184,7 +184,7 @@ diff -ruN a/rtl/zre_correction.sv b/rtl/zre_correction.sv
 diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
 --- a/rtl/zre_reg_bridge.sv
 +++ b/rtl/zre_reg_bridge.sv
-@@ -184,6 +184,7 @@
+@@ -188,6 +188,7 @@
  
    typedef enum logic [1:0] {
      CLK_IDLE,
@@ -192,7 +192,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
      CLK_ACCESS,
      CLK_ACK
    } clk_state_t;
-@@ -195,10 +196,13 @@
+@@ -199,10 +200,13 @@
    logic [1:0]  access_status;
    logic [31:0] access_rdata;
  
@@ -205,12 +205,12 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
 -  assign access_valid = clk_state == CLK_IDLE && request_clk && armed && !clk_reset;
 +  assign access_valid = clk_state == CLK_LOAD && !clk_reset;
  
-   // clk_held is high exactly while clk_state is not CLK_IDLE, as a register of its own so that
-   // it crosses to the ring side without glitches.
+   always_ff @(posedge clk) begin
+     if (clk_reset) begin
 @@ -216,14 +220,22 @@
+       case (clk_state)
          CLK_IDLE: begin
            if (request_clk) begin
-             clk_held <= 1'b1;
 -            if (!armed || access_done) begin
 +            if (!armed) begin
                clk_state <= CLK_ACK;
@@ -232,7 +232,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
          CLK_ACCESS: begin
            if (access_done) begin
              clk_state <= CLK_ACK;
-@@ -254,6 +266,7 @@
+@@ -253,6 +265,7 @@
      .clk            (clk),
      .rst            (clk_reset),
      .scan_en        (scan_en),

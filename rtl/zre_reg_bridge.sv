@@ -2,8 +2,8 @@
 // in its own registers, the clk side performs it in zre_regs and raises ack with the answer held,
 // and both fall again in turn (four-phase, each level through zre_sync). The ring side also
 // watches the clk domain's reset state, so that it can call an access RETRY that a clk reset
-// may have lost or cut short, and whether the clk side still holds a request, so that a ring
-// reset never lets it change the access word under a clk side that may still use it.
+// may have lost or cut short. A ring reset alone leaves the handshake to finish, so the access
+// word never changes under a clk side that may still use it.
 module zre_reg_bridge
   import zre_pkg::*;
 #(
@@ -62,8 +62,6 @@ module zre_reg_bridge
   logic [1:0]  ack_status;
   logic [31:0] ack_rdata;
   logic        clk_reset;
-  logic        request_clk;
-  logic        clk_held;
 
   // Ring side
 
@@ -82,17 +80,6 @@ module zre_reg_bridge
     .sync_out (clk_reset_ring)
   );
 
-  logic request_seen_ring;
-  logic clk_held_ring;
-
-  zre_sync #(
-    .WIDTH (2)
-  ) u_clk_held_sync (
-    .clk      (ring_clk),
-    .async_in ({request_clk, clk_held}),
-    .sync_out ({request_seen_ring, clk_held_ring})
-  );
-
   typedef enum logic [1:0] {
     RING_IDLE,
     RING_REQUEST,
@@ -103,32 +90,34 @@ module zre_reg_bridge
   logic        acked;
   logic        reset_seen;
 
-  // A new request waits until the clk side is seen to hold no request: its synchronized
-  // request low, no access in progress and the acknowledge low. After a ring reset this keeps
-  // the old word in place while a stopped clk may still perform it.
-  assign ready = ring_state == RING_IDLE && !ack_ring && !request_seen_ring && !clk_held_ring
-               && !clk_reset_ring;
+  // A new request waits for the last acknowledge to be seen low, which also covers an
+  // acknowledge still standing after a ring reset.
+  assign ready = ring_state == RING_IDLE && !ack_ring && !clk_reset_ring;
 
+  // A ring reset keeps a raised request and its word until the acknowledge comes, so the
+  // handshake ends as it would have and a stopped clk still finds the word it took. Only a clk
+  // reset seen at the same time clears the request at once, since the clk side then performs
+  // nothing; that is also what defines the handshake at power-on. A dropped request needs no
+  // state of its own in reset, because ready waits for the acknowledge to fall.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst && (clk_reset_ring || !request)) begin
       ring_state <= RING_IDLE;
       request    <= 1'b0;
-      acked      <= 1'b0;
-      reset_seen <= 1'b0;
+    end else if (ring_rst) begin
+      ring_state <= ack_ring ? RING_RELEASE : RING_REQUEST;
+      request    <= !ack_ring;
     end else begin
       case (ring_state)
         RING_IDLE: begin
           if (start) begin
             ring_state <= RING_REQUEST;
             request    <= 1'b1;
-            acked      <= 1'b0;
           end
         end
         RING_REQUEST: begin
           if (ack_ring) begin
             ring_state <= RING_RELEASE;
             request    <= 1'b0;
-            acked      <= 1'b1;
           end
         end
         default: begin
@@ -137,6 +126,19 @@ module zre_reg_bridge
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      acked      <= 1'b0;
+      reset_seen <= 1'b0;
+    end else begin
+      if (start) begin
+        acked <= 1'b0;
+      end else if (ring_state == RING_REQUEST && ack_ring) begin
+        acked <= 1'b1;
+      end
       if (start) begin
         reset_seen <= 1'b0;
       end else if (clk_reset_ring) begin
@@ -168,6 +170,8 @@ module zre_reg_bridge
     clk_reset <= rst;
   end
 
+  logic request_clk;
+
   zre_sync u_request_sync (
     .clk      (clk),
     .async_in (request),
@@ -192,12 +196,9 @@ module zre_reg_bridge
   // without an access, so that the ring side can finish its handshake.
   assign access_valid = clk_state == CLK_IDLE && request_clk && armed && !clk_reset;
 
-  // clk_held is high exactly while clk_state is not CLK_IDLE, as a register of its own so that
-  // it crosses to the ring side without glitches.
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       clk_state <= CLK_IDLE;
-      clk_held  <= 1'b0;
       armed     <= 1'b0;
       ack       <= 1'b0;
     end else begin
@@ -207,7 +208,6 @@ module zre_reg_bridge
       case (clk_state)
         CLK_IDLE: begin
           if (request_clk) begin
-            clk_held <= 1'b1;
             if (!armed || access_done) begin
               clk_state <= CLK_ACK;
               ack       <= 1'b1;
@@ -225,7 +225,6 @@ module zre_reg_bridge
         default: begin
           if (!request_clk) begin
             clk_state <= CLK_IDLE;
-            clk_held  <= 1'b0;
             ack       <= 1'b0;
           end
         end

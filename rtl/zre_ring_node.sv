@@ -101,8 +101,10 @@ module zre_ring_node
   // One access at a time: a request that finds an earlier one still unanswered is refused,
   // even when that one's handshake has already finished. A request whose data flit does not
   // follow its header, as when a ring reset upstream cuts the packet, is never started and is
-  // answered RETRY, so a write takes no data from an idle cycle.
-  assign start = in_request && ring_in_valid && ready && !(|(pending_valid & pending_started));
+  // answered RETRY, so a write takes no data from an idle cycle. Nothing starts in reset,
+  // since the crossing's handshake runs on through a ring reset.
+  assign start = in_request && ring_in_valid && !ring_rst && ready
+               && !(|(pending_valid & pending_started));
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
