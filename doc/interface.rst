@@ -153,11 +153,11 @@ In the tables below, cycle k after a reset rises is the clock cycle that ends at
 
 Both resets also take effect through their synchronizers. The clk domain enters reset 4 to 5 clk cycles after rst_n falls, and the ring node 3 to 4 ring_clk cycles after ring_rst_n falls. Until then the ports behave normally, and whatever they accept in that window is lost with the reset.
 
-In test mode (test_mode = 1) the pins bypass the synchronizers, so each reset reaches the logic through the distribution stages alone: trig_ready is 0 from cycle 4 after rst_n falls, and the ring node handles flits from cycle 3 after ring_rst_n rises.
+In test mode (test_mode = 1) the pins bypass the synchronizers, so each reset reaches the logic through the distribution stages alone: trig_ready is 0 from cycle 4 after rst_n falls, and the ring node handles flits from cycle 3 after ring_rst_n rises. A flit in cycle 1 is dropped and one in cycle 2 is dropped or handled. trig_ready is 0 in cycles 1 to 3 after rst_n rises, 0 or 1 in cycle 4, and follows the queue rule from cycle 5.
 
 Timing at release:
 
-* rst_n: trig_ready is 0 from cycle 6 after rst_n falls until cycle 5 after it rises, and is 1 from cycle 7 on (with the queue empty). A capture beat is never accepted before CTRL.CAPTURE_EN has been written to 1 after the reset. rep0_tvalid and rep1_tvalid stay 0 until a record is produced.
+* rst_n: trig_ready follows the queue rule up to cycle 5 after rst_n falls and is 0 from cycle 6, or from cycle 7 when the synchronizer takes its extra edge, until cycle 5 after it rises; an event transferred up to then is lost with the reset. It is 1 from cycle 7 on (with the queue empty). A capture beat is never accepted before CTRL.CAPTURE_EN has been written to 1 after the reset. rep0_tvalid and rep1_tvalid stay 0 until a record is produced.
 * ring_rst_n: a flit presented in cycles 1 to 3 after ring_rst_n rises is dropped (neither forwarded nor answered). From cycle 5 on, every flit is handled. A flit in cycle 4 is either dropped or handled, because of the synchronizer.
 * The ring node learns of a clk reset through a synchronizer, so an access can reach the register crossing up to about three ring_clk cycles after rst_n fell. Such an access is never performed. The clk side only acts on a request that it has seen raised after its own reset ended, and the ring side answers RETRY when no acknowledge comes back in time. So no access takes effect while the clk domain is in reset.
 
@@ -168,7 +168,7 @@ Capture and sample time
 
 Each beat (cap_tvalid = 1) carries one complex sample, I in [15:0] and Q in [31:16]. There is no backpressure. The block counts accepted samples in a 48-bit sample time. The trigger sources stamp their events in the same count, because they see the same stream and its time marks.
 
-* A beat with cap_tuser = 1 while CTRL.CAPTURE_EN = 1 is a time mark. Its sample takes the time TIME_LOAD, and the sample time becomes valid. The partial word before it is dropped, every block tag is invalidated, and the sample is written at the start of a new block. Records that are waiting are expired, and queued events are marked stale. Started records are not affected.
+* A beat with cap_tuser = 1 while CTRL.CAPTURE_EN = 1 is a time mark. Its sample takes the time TIME_LOAD, and the sample time becomes valid (STATUS.TIME_VALID reads 1 from the second cycle after the beat). The partial word before it is dropped, every block tag is invalidated, and the sample is written at the start of a new block. Records that are waiting are expired, and queued events are marked stale. Started records are not affected.
 * A beat with cap_tuser = 0 while CTRL.CAPTURE_EN = 1 and the sample time is valid takes the next sample time and is written into the history.
 * Beats while CTRL.CAPTURE_EN = 0, and beats before the first time mark after enabling, are ignored.
 * Writing CTRL.CAPTURE_EN from 1 to 0 (capture disable) makes the sample time invalid, drops the partial word, invalidates every block tag, expires waiting records and marks queued events stale. Started records are not affected. Capture starts again at the first time mark after CAPTURE_EN is set.
@@ -176,7 +176,7 @@ Each beat (cap_tvalid = 1) carries one complex sample, I in [15:0] and Q in [31:
 
 While the sample time is invalid, every event that a channel takes gives an expired record. The sample time does not wrap. The sources must give a time mark at least once every 2\ :sup:`48` samples (about 63 hours), and behaviour past that is not defined.
 
-Four consecutive samples make one 128-bit word, sample time t at bits [32(t mod 4)+31 : 32(t mod 4)]. A sample is committed once its word has been written into the history, about four cycles after the last sample of the word arrived. A record starts only when its last sample is committed, so a record whose last sample is in a partly filled word waits for the rest of that word.
+Four consecutive samples make one 128-bit word, sample time t at bits [32(t mod 4)+31 : 32(t mod 4)]. A sample is committed once its word has been written into the history, 3 cycles after the transfer of the word's last sample, and a record that waits for it starts its check 2 cycles later. A record starts only when its last sample is committed, so a record whose last sample is in a partly filled word waits for the rest of that word.
 
 The history holds 2,048 words (8,192 samples, 6.7 us), managed as 16 blocks of 512 samples. A block holds the samples of one aligned range of 512 sample times, and its tag is the first sample time divided by 512. Because blocks that a channel holds are skipped, the history is not always the latest 8,192 samples. While both channels hold records of the largest span, the writer can reuse the block that it has just left, and a new event may then find only the samples of the block being written.
 
@@ -227,7 +227,9 @@ The channel decides the status before the header leaves, and the status is final
      - invalid
      - n(L-1) - n(0) + 1 is more than 2,048, so the record would hold more than its share of the history (this happens only with STEP above 1.0 and long records, for example LENGTH 2,048 at STEP 2.0). Header only, and nothing is held. A record that is both invalid and expired reports invalid.
 
-A record waits until its last sample n(L-1)+8 is committed, holding its blocks against overwrite. A record whose range lies in the future keeps its channel busy until then. A time mark or capture disable frees such a channel with an expired record.
+A record waits until its last sample n(L-1)+8 is committed, holding its blocks against overwrite. A record that waits sends its header within 64 cycles after its last sample is committed. A record whose range lies in the future keeps its channel busy until then. A time mark or capture disable frees such a channel with an expired record. A record that is invalid, or expired because the sample time was invalid at the take, its event was stale or n(0)-7 is negative, holds nothing and does not wait: its header leaves within 64 cycles after the channel takes its event.
+
+A started record reads each word of its range once and in order, at most 4 words beyond the last sample of the output that its resampler is computing, and releases a block when the last word of the record in it has returned.
 
 Header and data
 ~~~~~~~~~~~~~~~
@@ -413,7 +415,7 @@ This block's node number is the parameter NODE_ID of lewisia_zre (0x2A by defaul
 * A request to this node (kind 0 or 1 with node number NODE_ID) is taken off the ring: both its flits leave as idle cycles (ring_out_valid = 0). The response header appears on ring_out exactly 8 ring_clk cycles after the request header was on ring_in, followed by the response data flit in the next cycle. The response carries kind 2 or 3, the status, NODE_ID and the request's address.
 * The ring master must leave ring_in idle 6 and 7 cycles after a request header to this node, since those slots would be forwarded into the response. If it does not, the response wins and the forwarded flits are lost.
 * A request header that is not followed by a data flit in the next cycle (ring_in_valid = 0 there, as when a ring reset upstream cuts the packet) has no effect. Its response comes at the same latency with status RETRY.
-* Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect. A request 2 cycles after the previous one always gets RETRY. One 3 to 15 cycles after it may get either answer, and one 16 or more cycles after it gets OK while clk runs at its nominal frequency and is out of reset.
+* Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect. A request 2 cycles after the previous one always gets RETRY. One 3 to 15 cycles after it may get either answer, and one 16 or more cycles after it gets OK while clk runs at 250 MHz or faster and is out of reset.
 
 Status RETRY means that the access had no effect and may be repeated: the crossing was busy, the clk domain was in reset, or the clk domain did not answer in time (clk stopped or below 250 MHz, in which case a write may still take effect later). Status ERROR means the access was refused and had no effect: an address outside the map, a write to a read-only register, a value out of range, or a coefficient access to a channel that is enabled or busy.
 
@@ -579,11 +581,11 @@ Where requests meet
    * - Event transferred in the same cycle as a time mark beat
      - Belongs to the new time base.
    * - Writer against a block that a record holds
-     - The writer skips the block. A block that the writer has reserved as its next block has its tag invalidated at once, so a record checking afterwards finds it missing and comes out expired rather than reading new samples.
+     - The writer skips the block. A block that the writer has reserved as its next block has its tag invalidated at once, so a record checking afterwards finds it missing and comes out expired rather than reading new samples. An event transferred on trig at least 20 cycles before the last sample of the block that the writer is leaving, with a channel enabled and idle, keeps its blocks from the reservation made on entering the next block. One transferred later can find a block of its range reserved and come out expired. With no gap in the capture stream, 20 cycles before that last sample is 21 cycles before the first sample of the block that the writer enters.
    * - rep tready held low
      - The channel stalls and keeps its hold. The writer never stalls, because two records hold at most 12 of the 16 blocks.
 
 Test ports
 ----------
 
-In functional operation scan_en and test_mode are 0 and scan_out is driven low. In scan shift both are 1, both clocks run at 100 MHz, and the 16 chains shift from scan_in[i] to scan_out[i]. Chains 0 to 14 hold clk flip-flops and chain 15 holds ring_clk flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain may invert the data that it shifts.
+In functional operation scan_en and test_mode are 0, and scan_out carries no function: the RTL ties it low, and the delivered netlists drive each scan_out[i] from the last flip-flop of its chain. In scan shift both are 1, both clocks run at 100 MHz, and the 16 chains shift from scan_in[i] to scan_out[i]. Chains 0 to 14 hold clk flip-flops and chain 15 holds ring_clk flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain may invert the data that it shifts.
