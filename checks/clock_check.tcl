@@ -112,8 +112,9 @@ foreach corner {slow fast} {
 
 # Macro clock gates
 # Each macro clock pin must be driven by a clock gate whose enable is that macro's own ce_in,
-# or the macro runs on every edge again. Hold and repair buffers may stand on either branch,
-# so both are traced back through buffers to the net they start from.
+# or the macro runs on every edge again. Hold and repair buffers, and the router's inverter
+# pairs and inverter copies, may stand on either branch, so both are traced back through
+# buffers and inverters to the net they start from, counting the inversions.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -121,22 +122,29 @@ proc driver_of {net} {
   return ""
 }
 proc unbuffered {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      break
+    }
     set net [[$driver findITerm A] getNet]
   }
-  return $net
+  return [list $net $inverted]
 }
 set gated 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_net [[$inst findITerm clk] getNet]
-  set enable_net [unbuffered [[$inst findITerm ce_in] getNet]]
+  set enable_source [unbuffered [[$inst findITerm ce_in] getNet]]
   set driver [expr {$clock_net eq "NULL" ? "" : [driver_of $clock_net]}]
   if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
     fail "[$inst getName]: clock pin not driven by a clock gate"
-  } elseif {[unbuffered [[$driver findITerm ENA] getNet]] ne $enable_net || $enable_net eq "NULL"} {
+  } elseif {[unbuffered [[$driver findITerm ENA] getNet]] ne $enable_source || [lindex $enable_source 0] eq "NULL"} {
     fail "[$inst getName]: its clock gate [$driver getName] is not enabled by its ce_in"
   } else {
     incr gated
