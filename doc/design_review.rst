@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst). The plan of metal fix 1 on the fast grades was read against its budgets with the 1.2288 GHz fixes' records, the fast grades' records and the fix stage, and K1 to K3 are those findings. A reader who had not written the fix then tried to break it, from the plan, both fixes' patches, the fix stage with its logs and the parents' layouts, and the L rows are that review's findings. Where a K or L row names a fix's sign-off, it is the run of runs/metal_fix_1_fast.rst.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst). The plan of metal fix 1 on the fast grades was read against its budgets with the 1.2288 GHz fixes' records, the fast grades' records and the fix stage, and K1 to K3 are those findings. A reader who had not written the fix then tried to break it, from the plan, both fixes' patches, the fix stage with its logs and the parents' layouts, and the L rows are that review's findings. Where a K or L row names a fix's sign-off, it is the run of runs/metal_fix_1_fast.rst. The mends of the register ring are the C10 and C11 rows. A reader who had not written the first version of C11 then tried to break it from the RTL, the interface and the constraints, with benches of its own, and N1 to N4 are that review's findings.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -199,6 +199,16 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - Clock gates on the bank write data, the pair capture, the merge and output data, the block tags and the FIFO rows, each enabled by its group's own load condition and reset, with scan_en as test enable. The pair, merge and output registers are clocked one cycle past their last word, so they keep their zero when not valid and hold the values of a free clock. The bank write data now keep the last written word between writes, which the macro only reads on a write. The trigger queue's slots, the next group, would save 0.7% and were left.
      - Every bench run, equivalence and sign-off's RTL comparison, scan flush, four-state reset check, gate enable timing in sign-off
+   * - C10
+     - A ring reset upstream that cuts a write packet to this block between its header and its data flit: the node started the write in the data cycle without looking at ring_in_valid and wrote the idle cycle's data (OFFSET0 read 0x00000000 after holding 0x4CFBB67B).
+     - high
+     - The node starts a request only with its data flit present and never in reset, and answers a cut one RETRY.
+     - Runs ``resets`` (cut packets at every ring reset) and ``ring_reset_cut``, in every configuration (runs/ring_mends.rst)
+   * - C11
+     - A clk stop inside an access, then a ring reset and a second write W2: the ring side cleared its handshake and loaded W2's word under the stopped clk, and the final revision's fast grade wrote W2's data at W1's address from its hit registers (L4 had judged this outside the interface). The fast fix's decode registers for RECORD_MISSES had the same fault.
+     - high
+     - A ring reset keeps a raised request and its word until the acknowledge comes, and the ring side takes no new access before; only a ring reset that meets a clk reset drops the request at once. The final revision's fast grade checks its hit registers against the word (``decode_held``).
+     - Run ``clk_stop_ring_reset`` in every configuration, ``decode_held`` in every bench run, the review rows N1 to N4
    * - E1
      - Metal fix 1 answers RECORD_MISSES in place of the ERROR that 0x0006 gave. A read of 0x0006 while a coefficient answer (coef_done) arrives in the same cycle cannot happen, but sign-off's equivalence compares next states from matching states, so a merge gate in front of result_rdata that differs from the RTL there fails it.
      - high
@@ -460,3 +470,23 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - The fix stage now lists each cluster that it drew on with the kinds used and left, and the run record gives them. The spill cost no timing: every fix path is positive at SS in sign-off.
      - The fix log's cluster table (runs/metal_fix_1_fast.rst), sign-off's slack
+   * - N1
+     - The first version of C11 made the ring side wait for the clk side's synchronized request and a new busy register. With clk stopped in the one cycle in which W1's request sat in the first synchronizer stage, a ring reset let W2's word be loaded, and the final revision's fast grade wrote 0x22222222 (W2's data) into CH0_OFFSET when clk ran again within two clk periods of W2's load.
+     - medium
+     - Replaced before sign-off by the version in C11, which keeps W1's request and word through the reset. The review's bench gave W2 RETRY and W1 whole at every restart from 30 ns before to 5 ns after W2's load.
+     - Run ``clk_stop_ring_reset``, the review's restart sweep
+   * - N2
+     - In the 1.2288 GHz revisions and the fast grade the same first version let the live decode meet a word loaded within one clk period before the access, which a model with path delays turned into a mixed word.
+     - medium
+     - As N1.
+     - As N1
+   * - N3
+     - A cut header followed by a request 2 cycles later: the second request is started and answered OK, while the interface said that a request 2 cycles after the previous one always gets RETRY.
+     - low
+     - The interface now counts only a previous request whose data flit followed.
+     - Interface document, Node behaviour
+   * - N4
+     - The RETRY response to a cut write echoes the idle cycle's ring_in_data as its data flit.
+     - low
+     - None needed in the RTL: the response carries RETRY and the write had no effect. The interface says what the data flit holds.
+     - Interface document, Node behaviour; run ``ring_reset_cut`` checks the status
