@@ -693,7 +693,8 @@ module lewisia_zre_tb;
   bit ring_planning = 0;
   int noise_percent = 0;
   longint ring_driven = 0;
-  bit ring_header_driven = 0;
+  logic [32:0] ring_forced[longint];
+  int cut_requests = 0;
   int forwarded_flits = 0;
   int own_accesses = 0;
   int retries = 0;
@@ -717,11 +718,24 @@ module lewisia_zre_tb;
     ring_expect[cycle] = e;
   endfunction
 
-  // A packet whose header is already on ring_in keeps its data flit, so the ring never carries half a packet
+  function automatic logic [31:0] random_nonzero();
+    logic [31:0] word;
+    do word = 32'(random64()); while (word == 0);
+    return word;
+  endfunction
+
+  // A ring reset drops every flit still to be driven, as a ring upstream would, so a packet whose
+  // header is already on ring_in loses its data flit. That cycle stays idle: a foreign flit there
+  // would complete the packet.
   function automatic void ring_domain_reset();
     ring_expect.delete();
     foreach (ring_plan[cycle]) begin
-      if (cycle > ring_cycle && !(cycle == ring_driven + 1 && ring_header_driven && !ring_plan[cycle].header)) ring_plan.delete(cycle);
+      if (cycle <= ring_cycle) continue;
+      if (cycle == ring_driven + 1 && !ring_plan[cycle].header && !ring_forced.exists(cycle)) begin
+        ring_forced[cycle] = {1'b0, random_nonzero()};
+        if (ring_plan[cycle].own) cut_requests++;
+      end
+      ring_plan.delete(cycle);
     end
     foreach (accesses[id]) if (!accesses[id].got_data) accesses[id].aborted = 1;
   endfunction
@@ -813,17 +827,21 @@ module lewisia_zre_tb;
     ring_plan_t p;
     int fate;
     ring_driven = u;
-    ring_header_driven = 0;
+    // Flits fixed in advance, the idle cycle of a cut packet among them, are kept through a ring reset
+    if (ring_forced.exists(u)) begin
+      {ring_in_valid, ring_in_data} = ring_forced[u];
+      ring_forced.delete(u);
+      return;
+    end
     fate = ring_fate(u);
     if (!ring_plan.exists(u)) ring_noise(u, fate);
     if (!ring_plan.exists(u)) begin
       ring_in_valid = 0;
-      ring_in_data = 32'(random64());
+      ring_in_data = random_nonzero();
       return;
     end
     p = ring_plan[u];
     ring_plan.delete(u);
-    ring_header_driven = p.header;
     ring_in_valid = 1;
     ring_in_data = p.data;
     if (p.own) begin
@@ -1560,6 +1578,7 @@ module lewisia_zre_tb;
     longint late;
     logic [31:0] rdata;
     int outcome[3];
+    int cuts;
     noise_percent = 20;
 
     note("Power-on, with traffic from the first cycle after each release");
@@ -1656,6 +1675,7 @@ module lewisia_zre_tb;
     ready_mode[0] = READY_BURST;
     wait_accepted(serials[5]);
     old = {16'd0, model.time_load[47:32]};
+    cuts = cut_requests;
     fork
       begin
         ring_try(1, REG_TIME_HI, 32'h0000_0CAB, -1, status, rdata, early, late);
@@ -1681,7 +1701,7 @@ module lewisia_zre_tb;
     ring_try(0, REG_CTRL, 0, r + 4, status, rdata, early, late);
     if (status != OK || rdata != model_reg(REG_CTRL)) fail($sformatf("read in ring cycle 5: %0d %08h", status, rdata));
     reg_read(REG_TIME_HI, value);
-    if (value != old && value != 32'h0000_0CAB) fail($sformatf("TIME_LOAD_HI after ring_rst_n: %08h", value));
+    if (value != old && (value != 32'h0000_0CAB || cut_requests != cuts)) fail($sformatf("TIME_LOAD_HI after ring_rst_n: %08h", value));
     model.time_load[47:32] = value[15:0];
     ready_mode[0] = READY_ON;
     wait_done();
@@ -1748,13 +1768,15 @@ module lewisia_zre_tb;
     note("ring_rst_n started in each ring cycle of a register write");
     for (int k = 0; k < 10; k++) begin
       old = {16'd0, model.time_load[47:32]};
+      cuts = cut_requests;
       while (ring_planning) @(posedge ring_clk);
       r = max2(ring_cycle + 4, last_own_header + 16);
       while (!ring_slots_free(r)) r++;
       fork
         ring_try(1, REG_TIME_HI, 32'h0000_1200 + 32'(k), r, status, rdata, early, late);
         begin
-          while (ring_cycle < r + k) @(posedge ring_clk);
+          // Waiting on the count itself: a loop on the edge could sample it before it steps
+          wait (ring_cycle >= r + k);
           #(real'(random_range(5, 95)) / 10.0 + 0.05);
           set_ring_rst_n(0);
           #(ring_period_ns * 4.0 + 0.01);
@@ -1764,9 +1786,12 @@ module lewisia_zre_tb;
       if (k < 4 && status != NO_ANSWER) fail($sformatf("write with ring_rst_n in ring cycle %0d answered %0d", k, status));
       wait_ring(6);
       reg_read(REG_TIME_HI, value);
-      if (value != old && value != 32'h0000_1200 + 32'(k)) fail($sformatf("TIME_LOAD_HI after ring_rst_n: %08h", value));
+      if (value != old && (value != 32'h0000_1200 + 32'(k) || cut_requests != cuts)) begin
+        fail($sformatf("TIME_LOAD_HI after ring_rst_n: %08h", value));
+      end
       model.time_load[47:32] = value[15:0];
     end
+    $display("requests cut by ring_rst_n: %0d", cut_requests);
     check_registers("resets done");
 
     note("Test mode: ring_rst_n bypasses its synchronizer, with flits arriving as it falls");
@@ -2731,7 +2756,7 @@ module lewisia_zre_tb;
     miss_judge();
   endtask
 
-  // Record misses (metal fix 1)
+  // Record misses
 
   localparam logic [31:0] MISS_ALL = 32'h0000_000F;
 
@@ -2769,10 +2794,10 @@ module lewisia_zre_tb;
     logic [31:0] rdata;
     logic [31:0] echo_values[4];
 
-    note("ID carries the metal fix count");
+    note("ID carries the fix level");
     check_reg(REG_ID, ID_VALUE, "ID");
     reg_read(REG_ID, value);
-    if (value[31:8] != 24'h5A5245 || value[7:4] != 4'h1) fail($sformatf("ID %08h does not show metal fix 1", value));
+    if (value[31:8] != 24'h5A5245 || value[7:4] != 4'h2) fail($sformatf("ID %08h does not show fix level 2", value));
     miss_expect(0, "after reset");
 
     note("Writes of 0 and of reserved bits change nothing");
