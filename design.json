@@ -59,8 +59,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=resets",
+      "+test=registers +then=clk_stop_ring_reset",
+      "+test=resets +then=ring_reset_cut",
       "+test=trigger_queue",
       "+test=time_marks",
       "+test=held_blocks",

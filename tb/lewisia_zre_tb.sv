@@ -650,6 +650,7 @@ module lewisia_zre_tb;
   localparam int EXPECT_IDLE = 1;
   localparam int EXPECT_RESPONSE = 2;
   localparam int EXPECT_FREE = 3;
+  localparam int EXPECT_LOOSE = 4;
 
   localparam int FATE_HANDLED = 0;
   localparam int FATE_DROPPED = 1;
@@ -698,6 +699,9 @@ module lewisia_zre_tb;
   int forwarded_flits = 0;
   int own_accesses = 0;
   int retries = 0;
+  bit loose_seen = 0;
+  logic [31:0] loose_header = 0;
+  logic [31:0] loose_data = 0;
 
   function automatic int ring_fate(longint u);
     longint k;
@@ -773,6 +777,18 @@ module lewisia_zre_tb;
         forwarded_flits++;
       end
       EXPECT_IDLE: if (valid !== 1'b0) fail($sformatf("ring cycle %0d: request flit %08h not taken off the ring", u, data));
+      // A response that may or may not come, noted for the run to judge
+      EXPECT_LOOSE: begin
+        if (!e.second) begin
+          loose_seen = valid === 1'b1;
+          loose_header = data;
+        end else if (loose_seen) begin
+          if (valid !== 1'b1) fail($sformatf("ring cycle %0d: response %08h without its data flit", u, loose_header));
+          loose_data = data;
+        end else if (valid !== 1'b0) begin
+          fail($sformatf("unexpected flit %08h on ring_out in ring cycle %0d", data, u));
+        end
+      end
       EXPECT_RESPONSE: begin
         if (valid !== 1'b1) begin
           if (!accesses[e.access].aborted) begin
@@ -3284,20 +3300,292 @@ module lewisia_zre_tb;
     misses_random_stalls();
   endtask
 
-  // A second test in the same run (+then=NAME) starts after both resets, so that the metal fix's
-  // tests fit the twelve runs that sign-off allows a bench.
+  // Ring reset against a write packet
+
+  // A write header placed by hand in ring cycle t, followed by its data flit or by an idle cycle. Both
+  // flits stand for what the node upstream sent before its own reset, so a ring reset here keeps them.
+  task automatic hand_write(input logic [15:0] address, input logic [31:0] value, input bit whole,
+                            input logic [31:0] idle_data, output longint t);
+    while (ring_planning) @(posedge ring_clk);
+    ring_planning = 1;
+    t = max2(ring_cycle + 6, last_own_header + 16);
+    while (!ring_slots_free(t)) t++;
+    ring_forced[t] = {1'b1, 2'd1, 2'd0, 4'h0, NODE, address};
+    ring_forced[t + 1] = whole ? {1'b1, value} : {1'b0, idle_data};
+    ring_reserved[t] = 1;
+    ring_reserved[t + 1] = 1;
+    ring_reserved[t + 6] = 1;
+    ring_reserved[t + 7] = 1;
+    last_own_header = t;
+    ring_planning = 0;
+  endtask
+
+  function automatic string packet_kind(bit whole);
+    string kind;
+    kind = whole ? "whole" : "cut";
+    return kind;
+  endfunction
+
+  // One write with ring_rst_n falling offset_ns after the edge that samples its header
+  task automatic cut_point(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] old,
+                           input logic [31:0] value, input bit whole, input real offset_ns, output bit took,
+                           output bit answered);
+    longint t;
+    logic [31:0] idle_data;
+    logic [31:0] now;
+    int status;
+    string what;
+    do idle_data = random_nonzero();
+    while (idle_data[15:0] == 0 || idle_data[31:16] == 0 || ((idle_data ^ old) & mask) == 0);
+    hand_write(address, value, whole, idle_data, t);
+    wait (ring_cycle >= t - 3);
+    #(3.0 * ring_period_ns + offset_ns);
+    set_ring_rst_n(0);
+    #0.01;
+    loose_seen = 0;
+    expect_flit(t + 8, EXPECT_LOOSE, 0, -1, 0);
+    expect_flit(t + 9, EXPECT_LOOSE, 0, -1, 1);
+    #(ring_period_ns * real'(random_range(4, 6)) + 0.01);
+    set_ring_rst_n(1);
+    wait_ring(30);
+
+    what = $sformatf("%s write of %04h, ring_rst_n %0.1f ns after its header", packet_kind(whole), address, offset_ns);
+    answered = loose_seen;
+    status = int'(loose_header[29:28]);
+    if (answered) begin
+      if (loose_header[31:30] != 2'd3 || loose_header[27:24] != 0 || loose_header[23:16] != NODE
+          || loose_header[15:0] != address) begin
+        fail($sformatf("%s: response header %08h", what, loose_header));
+      end
+      if (!whole && status != RETRY) fail($sformatf("%s: answered %0d", what, status));
+      if (whole && status != OK && status != RETRY) fail($sformatf("%s: answered %0d", what, status));
+      if (whole && loose_data !== value) fail($sformatf("%s: response echoes %08h", what, loose_data));
+    end
+    reg_read(address, now);
+    now &= mask;
+    took = now == (value & mask);
+    if (!whole || (answered && status == RETRY)) begin
+      if (now != (old & mask)) fail($sformatf("%s: register reads %08h, expected %08h", what, now, old & mask));
+    end else if (answered && status == OK) begin
+      if (!took) fail($sformatf("%s: answered OK, register reads %08h, expected %08h", what, now, value & mask));
+    end else if (now != (old & mask) && !took) begin
+      fail($sformatf("%s: register reads %08h, expected %08h or %08h", what, now, old & mask, value & mask));
+    end
+    if (now != (old & mask)) write_reg(address, old);
+  endtask
+
+  task automatic cut_sweep(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] old, input bit whole,
+                           input real last_ns, input real step_ns);
+    int points;
+    int took_count;
+    int answer_count;
+    bit took;
+    bit answered;
+    logic [31:0] value;
+    write_reg(address, old);
+    points = int'($floor((last_ns + 25.0) / step_ns + 0.001)) + 1;
+    took_count = 0;
+    answer_count = 0;
+    for (int i = 0; i < points; i++) begin
+      value = 32'hC0DE_0000 + 32'(i);
+      cut_point(address, mask, old, value, whole, -25.0 + step_ns * real'(i), took, answered);
+      took_count += took;
+      answer_count += answered;
+    end
+    $display("%s writes of %04h against ring_rst_n: %0d, took effect %0d, answered %0d", packet_kind(whole), address,
+             points, took_count, answer_count);
+  endtask
+
+  task automatic test_ring_reset_cut();
+    noise_percent = 10;
+    power_on();
+    first_contact();
+
+    note("Write headers whose data flit a ring reset upstream has cut");
+    cut_sweep(reg_offset(0), 32'hFFFF_FFFF, 32'h4CFB_B67B, 0, 5.0, 0.5);
+    cut_sweep(reg_offset(1), 32'hFFFF_FFFF, 32'h2D6E_91C4, 0, 5.0, 0.5);
+    cut_sweep(REG_TIME_HI, 32'h0000_FFFF, 32'h0000_7A3C, 0, 5.0, 0.5);
+    cut_sweep(reg_coef(0, 0, 0), 32'hFFFF_FFFF, 32'h0B5E_3A71, 0, 5.0, 0.5);
+
+    note("Whole write packets just before ring_rst_n");
+    cut_sweep(reg_offset(1), 32'hFFFF_FFFF, 32'h2D6E_91C4, 1, 15.0, 1.0);
+    cut_sweep(REG_TIME_HI, 32'h0000_FFFF, 32'h0000_7A3C, 1, 15.0, 1.0);
+    check_registers("after the cut writes");
+  endtask
+
+  // clk stopped while a write crosses, then a ring reset and a second write
+
+  // The first write goes out in ring cycle t and clk stops stop_ns after the edge that samples its header.
+  // ring_rst_n falls 3 ns after the answer's data flit, for 5 ring cycles, and the second write goes out in
+  // ring cycle 6 after the release. clk runs again 3 ring cycles after the second header.
+  task automatic stop_point(input logic [15:0] first_address, input logic [31:0] first_value,
+                            input logic [15:0] second_address, input logic [31:0] second_value, input real stop_ns,
+                            output int first_status, output int second_status);
+    longint t;
+    longint early;
+    longint late;
+    logic [31:0] rdata;
+    while (ring_planning) @(posedge ring_clk);
+    t = max2(ring_cycle + 6, last_own_header + 16);
+    while (!ring_slots_free(t)) t++;
+    fork
+      ring_try(1, first_address, first_value, t, first_status, rdata, early, late);
+      begin
+        wait (ring_cycle >= t - 3);
+        fork
+          begin
+            #(3.0 * ring_period_ns + stop_ns);
+            clear_of_clocks();
+            clk_stop = 1;
+          end
+          begin
+            #(12.0 * ring_period_ns + 3.0);
+            set_ring_rst_n(0);
+            #(5.0 * ring_period_ns + 0.01);
+            set_ring_rst_n(1);
+          end
+        join
+      end
+    join
+    #0.01;
+    t = ring_rise_edge + 5;
+    fork
+      ring_try(1, second_address, second_value, t, second_status, rdata, early, late);
+      begin
+        wait (ring_cycle >= t + 3);
+        clk_stop = 0;
+      end
+    join
+    wait_clk(50);
+  endtask
+
+  // A register that a write may have reached holds its old value or the whole new one, and is then
+  // written back
+  task automatic expect_either(input logic [15:0] address, input logic [31:0] old, input logic [31:0] value,
+                               input bit must_take, input string what, output bit took);
+    logic [31:0] now;
+    reg_read(address, now);
+    took = now === value && value !== old;
+    if (must_take && now !== value) fail($sformatf("%s: register %04h reads %08h, expected %08h", what, address, now, value));
+    else if (now !== old && now !== value) begin
+      fail($sformatf("%s: register %04h reads %08h, expected %08h or %08h", what, address, now, old, value));
+    end
+    if (now !== old) write_reg(address, old);
+  endtask
+
+  int stop_points = 0;
+  int stop_first_ok = 0;
+  int stop_first_took = 0;
+  int stop_second_ok = 0;
+  int stop_second_took = 0;
+
+  function automatic string stop_judge(int first_status, int second_status, real stop_ns);
+    string what;
+    what = $sformatf("clk stopped %0.2f ns after the first write's header", stop_ns);
+    if (first_status != OK && first_status != RETRY) fail($sformatf("%s: first write answered %0d", what, first_status));
+    if (second_status != OK && second_status != RETRY) fail($sformatf("%s: second write answered %0d", what, second_status));
+    stop_points++;
+    if (first_status == OK) stop_first_ok++;
+    if (second_status == OK) stop_second_ok++;
+    return what;
+  endfunction
+
+  function automatic void stop_summary(string variant);
+    $display("clk stop sweep, %s: %0d points, first write answered OK %0d, took effect %0d, second answered OK %0d, took effect %0d",
+             variant, stop_points, stop_first_ok, stop_first_took, stop_second_ok, stop_second_took);
+    if (stop_first_ok == 0 || stop_first_ok == stop_points) fail($sformatf("clk stop sweep, %s: the first write's answer never changed", variant));
+    stop_points = 0;
+    stop_first_ok = 0;
+    stop_first_took = 0;
+    stop_second_ok = 0;
+    stop_second_took = 0;
+  endfunction
+
+  task automatic test_clk_stop_ring_reset();
+    int points;
+    int first_status;
+    int second_status;
+    int serial;
+    bit took;
+    bit ignored;
+    real step_ns;
+    real stop_ns;
+    string what;
+    logic [31:0] value;
+    noise_percent = 10;
+    power_on();
+    first_contact();
+
+    // Steps under half a clk period place the stop in every clk cycle of the crossing, from the header
+    // to 2 ns before the ring reset
+    step_ns = 0.4 * clk_period_ns;
+    points = int'($floor(97.0 / step_ns)) + 1;
+
+    note("Two settings writes");
+    write_reg(reg_offset(0), 32'h1111_0012);
+    write_reg(reg_offset(1), 32'h2222_0012);
+    for (int i = 0; i < points; i++) begin
+      stop_ns = -5.0 + step_ns * real'(i);
+      stop_point(reg_offset(0), 32'hA0A0_0012, reg_offset(1), 32'hB0B0_0012, stop_ns, first_status, second_status);
+      what = stop_judge(first_status, second_status, stop_ns);
+      expect_either(reg_offset(0), 32'h1111_0012, 32'hA0A0_0012, first_status == OK, what, took);
+      stop_first_took += took;
+      expect_either(reg_offset(1), 32'h2222_0012, 32'hB0B0_0012, second_status == OK, what, took);
+      stop_second_took += took;
+    end
+    stop_summary("OFFSET0 then OFFSET1");
+
+    note("A coefficient write of an idle, disabled channel, then a settings write");
+    write_reg(reg_coef(0, 0, 0), 32'h3333_0012);
+    write_reg(reg_coef(0, 0, 16'h14), 32'h4444_0012);
+    for (int i = 0; i < points; i++) begin
+      stop_ns = -5.0 + step_ns * real'(i);
+      stop_point(reg_coef(0, 0, 0), 32'hA0A0_0012, reg_offset(1), 32'hB0B0_0012, stop_ns, first_status, second_status);
+      what = stop_judge(first_status, second_status, stop_ns);
+      expect_either(reg_coef(0, 0, 0), 32'h3333_0012, 32'hA0A0_0012, first_status == OK, what, took);
+      stop_first_took += took;
+      expect_either(reg_coef(0, 0, 16'h14), 32'h4444_0012, 32'h4444_0012, 0, what, ignored);
+      expect_either(reg_offset(1), 32'h2222_0012, 32'hB0B0_0012, second_status == OK, what, took);
+      stop_second_took += took;
+    end
+    stop_summary("coefficient word 1000 then OFFSET1");
+
+    note("A write of 0 to RECORD_MISSES with CH0_EXPIRED set, then a settings write");
+    miss_record(0, EXPIRED, serial);
+    set_ctrl(0, 0, 0);
+    check_reg(REG_MISSES, 32'h1, "CH0_EXPIRED before the clk stops");
+    for (int i = 0; i < points; i++) begin
+      stop_ns = -5.0 + step_ns * real'(i);
+      stop_point(REG_MISSES, 32'h0, reg_offset(1), 32'h2222_0013, stop_ns, first_status, second_status);
+      what = stop_judge(first_status, second_status, stop_ns);
+      reg_read(REG_MISSES, value);
+      if (value !== 32'h1) begin
+        fail($sformatf("%s: RECORD_MISSES reads %08h, expected 00000001", what, value));
+        if (value[3:1] != 0) write_reg(REG_MISSES, {28'd0, value[3:1], 1'b0});
+        if (!value[0]) miss_record(0, EXPIRED, serial);
+        set_ctrl(0, 0, 0);
+      end
+      expect_either(reg_offset(1), 32'h2222_0012, 32'h2222_0013, second_status == OK, what, took);
+      stop_second_took += took;
+    end
+    stop_summary("RECORD_MISSES then OFFSET1");
+    check_registers("after the clk stops");
+  endtask
+
+  // A second test in the same run (+then=NAME) starts after both resets, so that every test fits the
+  // twelve runs that sign-off allows a bench.
   task automatic restart();
     wait_done();
     @(posedge clk);
     #0.1;
-    rst_n = 0;
-    ring_rst_n = 0;
+    set_rst_n(0);
+    set_ring_rst_n(0);
     #(clk_low_ns(40));
     wait_ring(6);
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  task automatic run_named(input string name);
+    case (name)
       "workload": test_workload();
       "registers": test_registers();
       "resets": test_resets();
@@ -3309,14 +3597,17 @@ module lewisia_zre_tb;
       "records": test_records();
       "random": test_random();
       "record_misses": test_record_misses();
-      default: fail($sformatf("unknown test %s", test_name));
+      "ring_reset_cut": test_ring_reset_cut();
+      "clk_stop_ring_reset": test_clk_stop_ring_reset();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic run_test();
+    run_named(test_name);
     if ($value$plusargs("then=%s", then_name)) begin
       restart();
-      case (then_name)
-        "record_misses": test_record_misses();
-        default: fail($sformatf("unknown test %s", then_name));
-      endcase
+      run_named(then_name);
     end
     wait_done();
   endtask
