@@ -296,3 +296,48 @@ Not run:
 * Sign-off's bench in Verilator was not run on its own on the changed bench. It ran in every sign-off after it: both fast fixes' recording runs and the six configurations of 1.5 in the release run of 1.6 passed their bench check, all items each (15 or 16, runs/release_1_6.rst). A lint pass in Verilator gave no errors and one more warning of a kind that the bench already has (a delay not known at compile time).
 * No random start states and no netlists.
 * The final, eco1 and final_eco1 revisions were not swept over seeds of the resets run, and no run other than resets and record_misses was swept over seeds.
+
+Cut packets at a ring reset
+---------------------------
+
+A ring reset may cut a packet. A node in reset sends nothing and ring_rst_n may be asserted at any time (interface specification, Resets), so a ring can hand the next node a header without its data flit, and such a write has no effect whatever the idle cycle carries (Register ring, Node behaviour, and Where requests meet). The first flaw above was therefore legal stimulus, and its failure at seed 20 came from the RTL, which commit 7c5d0ab mended. The bench of commit 8d8e6cd cuts packets again: when ring_rst_n falls after a request header has been driven, the data flit is dropped and the cycle is idle with random non-zero data. A write cut that way must leave TIME_LOAD_HI as it was.
+
+Two things differ from the old stimulus. No foreign flit is placed in the cut packet's data cycle, because one there completes the packet. Without that rule seeds 7, 14, 24, 26, 29 and 35 failed on the mended RTL, the node rightly taking a foreign flit as the write data:
+
+.. code-block:: text
+
+   test resets, seed 14, clk 0.8138 ns, ring_clk phase 9.32 ns
+   ERROR TIME_LOAD_HI after ring_rst_n: 0000e8c2
+
+(the flit after the header was the foreign response header d013e8c2). And the loop that starts ring_rst_n in each ring cycle of a write now waits on the ring cycle count itself. It used to wait on the rising edge and could read the count before it stepped, so in the four-state simulator every fall came one cycle later than planned and none of them cut a packet. The listed run (seed 1) now takes 75,296 clk cycles instead of 75,382 and cuts nothing.
+
+Seeds 1 to 50 of ``+test=resets`` in the four-state simulator, simulator seed 1, with the bench of ded52af (its resets run is that of 8d8e6cd):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seeds passing
+     - Seeds with a cut write
+     - Failures
+   * - Base, 7c5d0ab
+     - 50
+     - 23 (20 with one, 3 with two)
+     - none
+   * - Final fast grade, 7c5d0ab
+     - 50
+     - 30 (27 with one, 3 with two)
+     - none
+   * - Base, 7c5d0ab with the ring node and crossing before that commit
+     - 27
+     - not printed, the run stops at its failure
+     - 23, all ``TIME_LOAD_HI after ring_rst_n``
+
+The older RTL fails on exactly the seeds that cut a write on the mended base, and on no other. Commands, each with a ``SIM_DIR`` of its own: ``make sim-seeds TEST=resets SEEDS="$(seq 1 50)"`` and ``make final-fast-sim-seeds TEST=resets SEEDS="$(seq 1 50)"``, and the same target with ``DESIGN`` and ``SOURCE`` on a copy of the tree with the older RTL.
+
+The bench also has two new runs on the same subject, ring_reset_cut and clk_stop_ring_reset (Lewisia-ZRE testbench, Runs), which fail on the older RTL of all four configurations and pass on 7c5d0ab. All twelve listed runs of each configuration's bench pass at seed 1 in both simulators, and sign-off's design and bench checks (``--only design,bench``) pass on the base and the final fast grade, 16 of 16 bench items each.
+
+Not run:
+
+* The final and fast configurations were not swept over seeds, and Verilator ran seed 1 only.
+* No random start states and no netlists.
