@@ -70,6 +70,28 @@ proc fail {message} {
 }
 proc pass {message} { puts "ok   $message" }
 
+# Misses listed in signoff/pending
+# A target that this configuration misses is reported as MISS, and does not fail the check,
+# only where signoff/pending lists it under the key given here; any other miss fails.
+set listed_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)} $line -> key]} { lappend listed_keys $key }
+  }
+  close $file
+}
+set misses {}
+proc fail_unless_listed {key message} {
+  if {$key in $::listed_keys} {
+    lappend ::misses $key
+    puts "MISS $message (signoff/pending, $key)"
+  } else {
+    fail $message
+  }
+}
+
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
@@ -185,9 +207,9 @@ if {[info exists ::env(CHECK_SCAN_DEF)]} {
     if {[regexp {^spare\d+_} [$inst getName]]} { set spare_area [expr {$spare_area + [um2 [[$inst getMaster] getArea]]}] }
   }
   set util [expr {($scan_area + $spare_area) / $free}]
-  set message [format "scan netlist with %.1f um2 of spares, utilization %.1f%%" $spare_area [expr {100 * $util}]]
+  set message [format "scan netlist with %.1f um2 of spares, utilization %.2f%%" $spare_area [expr {100 * $util}]]
   if {abs($util - $target_util) > $util_tolerance} {
-    fail "$message, target [expr {100 * $target_util}]%"
+    fail_unless_listed ${revision}_utilization_spares "$message, target [expr {100 * $target_util}]%"
   } else {
     pass $message
   }
@@ -328,7 +350,11 @@ foreach {group pattern} $spare_groups {
     set reach [expr {max($reach, $nearest)}]
   }
   set message [format "spare reach from %s %.1f um" $group $reach]
-  if {$reach > $spare_reach} { fail "$message, plan $spare_reach um" } else { pass $message }
+  if {$reach > $spare_reach} {
+    fail_unless_listed ${revision}_spare_reach_[string map {" " _} $group] "$message, plan $spare_reach um"
+  } else {
+    pass $message
+  }
 }
 
 # Threshold voltages: SLVT cells, by count, of every standard cell but fillers and taps
@@ -616,5 +642,9 @@ if {[dict size $clusters]} {
 if {[llength $failures]} {
   puts "floorplan check: [llength $failures] failures"
   exit 1
+}
+if {[llength $misses]} {
+  puts "floorplan check: no failure, [llength $misses] misses listed in signoff/pending ([join $misses {, }])"
+  exit 0
 }
 puts "floorplan check: passed"

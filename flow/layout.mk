@@ -79,7 +79,7 @@ $(LAYOUT_DIR)/hold_trial.def: $(LAYOUT_DIR)/detail.odb flow/setup.tcl flow/hold_
 	  || { tail -n 30 $(LAYOUT_DIR)/hold_trial.log; exit 1; }
 
 layout_check = $(layout_env) $(3) CHECK_DEF=$(1) CHECK_SCAN_DEF=$(LAYOUT_DIR)/scan.def \
-  $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|note|floorplan|region|  )' $(2); exit $$status
+  $(OPENROAD) -exit checks/floorplan_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL|MISS|note|floorplan|region|  )' $(2); exit $$status
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-check layout-picture layout-ci \
   layout-ci-checks layout-clean layout-route layout-final layout-final-check layout-clock-check layout-routed-picture layout-views \
