@@ -1,7 +1,7 @@
 Lewisia-ZRE design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst). The plan of metal fix 1 on the fast grades was read against its budgets with the 1.2288 GHz fixes' records, the fast grades' records and the fix stage, and K1 to K3 are those findings. A reader who had not written the fix then tried to break it, from the plan, both fixes' patches, the fix stage with its logs and the parents' layouts, and the L rows are that review's findings. Where a K or L row names a fix's sign-off, it is the run of runs/metal_fix_1_fast.rst. The mends of the register ring are the C10 and C11 rows. A reader who had not written the first version of C11 then tried to break it from the RTL, the interface and the constraints, with benches of its own, and N1 to N4 are that review's findings.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. Findings R1 to R11 came from that review. Findings S1 to S5 came from a second reading of the plan, and were settled in the specification before the units concerned were written. Findings from the protocol models are listed as M rows. The final RTL drop was reviewed the same way before its RTL was written, against the requirements and the drop's plan alone, and its findings are the D rows. Changes after RTL freeze are the C rows, each with the report that made it necessary. The macro clock gates of release 1.2 (C2) were reviewed before their RTL by a reader who had not written them, against the requirements, the specification and the change, and C3 to C8 are that review's findings. The spare cells and metal fix 1 of release 1.3 were reviewed from their specification by a reader who had not written them, before their scripts and RTL were committed (drafts of both existed, and two findings draw on them). E1 to E14 are that review's findings. The fast grade's plan was read against the budgets, the limits and the mode changes before its limits were locked, and G1 to G5 are those findings. A reader who had not written that plan then tried to break it, from the plan, the base RTL, the locked testbench and the 1.3 sign-off timing table, before the grade's RTL changes were written. F1 to F14 are that review's findings. Where a row names the fast grade's sign-off, it is the run of the release 1.4 record. The plan of the final revision's fast grade was read against the budgets and limits with the released figures of the final revision and the fast grade, and H1 to H3 are those findings. A reader who had not written that plan then tried to break it, from the plan, the final revision's RTL, the fast grade's patch, the released sign-off reports and the configuration's first two placements. A first draft of the configuration's correction unit and register crossing existed by then, and its findings J1 to J5 draw on that draft. J1 to J6 are that review's findings. Where an H or J row names the configuration's sign-off, it is its recording run (runs/final_fast_grade.rst). The plan of metal fix 1 on the fast grades was read against its budgets with the 1.2288 GHz fixes' records, the fast grades' records and the fix stage, and K1 to K3 are those findings. A reader who had not written the fix then tried to break it, from the plan, both fixes' patches, the fix stage with its logs and the parents' layouts, and the L rows are that review's findings. Where a K or L row names a fix's sign-off, it is the run of runs/metal_fix_1_fast.rst. The mends of the register ring are the C10 and C11 rows. A reader who had not written the first version of C11 then tried to break it from the RTL, the interface and the constraints, with benches of its own, and N1 to N4 are that review's findings. Another reader then tried to break the second version in the same way, and N5 and N6 are its findings.
 
 Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb.sv``).
 
@@ -207,8 +207,8 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
    * - C11
      - A clk stop inside an access, then a ring reset and a second write W2: the ring side cleared its handshake and loaded W2's word under the stopped clk, and the final revision's fast grade wrote W2's data at W1's address from its hit registers (L4 had judged this outside the interface). The fast fix's decode registers for RECORD_MISSES had the same fault.
      - high
-     - A ring reset keeps a raised request and its word until the acknowledge comes, and the ring side takes no new access before; only a ring reset that meets a clk reset drops the request at once. The final revision's fast grade checks its hit registers against the word (``decode_held``).
-     - Run ``clk_stop_ring_reset`` in every configuration, ``decode_held`` in every bench run, the review rows N1 to N4
+     - A ring reset keeps a raised request and its word until the acknowledge comes, and the ring side takes no new access before; a clk reset seen from ring_clk drops the request at once, and after it the ring side waits for the clk side to be armed again. The final revision's fast grade checks its hit registers against the word (``decode_held``).
+     - Run ``clk_stop_ring_reset`` in every configuration, ``decode_held`` in every bench run, the review rows N1 to N6
    * - E1
      - Metal fix 1 answers RECORD_MISSES in place of the ERROR that 0x0006 gave. A read of 0x0006 while a coefficient answer (coef_done) arrives in the same cycle cannot happen, but sign-off's equivalence compares next states from matching states, so a merge gate in front of result_rdata that differs from the RTL there fails it.
      - high
@@ -490,3 +490,13 @@ Bench runs are named by their ``+test=`` plusarg (testbench, ``tb/lewisia_zre_tb
      - low
      - None needed in the RTL: the response carries RETRY and the write had no effect. The interface says what the data flit holds.
      - Interface document, Node behaviour; run ``ring_reset_cut`` checks the status
+   * - N5
+     - The second version of C11 dropped a request only when a ring reset met a clk reset. rst_n in mid-access, clk stopped in the cycle after the clk reset ended with the old request still in the clk side's synchronizer, a ring reset then dropping the request, and a new write W2 while clk was stopped: when clk ran again the clk side, not yet armed, acknowledged the old request without an access, and W2 was answered OK and never performed (72 of 420 sweep points at 813.8 ps, 128 at 678.1 ps).
+     - medium
+     - After a clk reset the ring side waits for the clk side's armed flag, seen through a synchronizer, before it takes a new access. The original crossing had the same case.
+     - The review's sweep (0 of 420 points at both periods), run ``resets`` over seeds
+   * - N6
+     - With the ring reset over before the clk reset was seen from ring_clk (ring_rst_n released first, or asserted while clk did not run yet), request and the ring side's state stayed unknown in four-state simulation, and every answer of the synthesized netlist carried an unknown status.
+     - medium
+     - A clk reset seen from ring_clk drops the request whatever the ring reset does, which defines the handshake after every order of resets. The reset check drives no ring access, so it could not see this.
+     - The review's eleven reset orders in four-state simulation of the RTL and of a synthesized netlist

@@ -156,7 +156,9 @@ Coefficient accesses go from the registers to the channel's resampler, which doe
 
 The ring node starts an access only when the request's data flit follows its header. A header with ring_in_valid low in the next cycle, which is what a ring reset upstream leaves of a packet, is answered RETRY and never reaches the crossing, so no write takes its data from an idle cycle.
 
-The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request, and loads a new one only in its idle state with the acknowledge seen low. A ring reset does not cut this handshake short: a raised request stays up with its word until its acknowledge comes, and is then dropped, while the node itself starts nothing. A stopped clk therefore still finds the word that it took when it runs again, and performs that access whole, which the interface allows for an access that was crossing at the reset. Until the acknowledge has come and gone, every new access is answered RETRY. Only a ring reset that meets a clk reset seen from ring_clk drops the request at once, because the clk side then performs nothing, and that is also what defines the handshake at power-on. In reset the ring side keeps no state but a raised request, so whatever state power-on or a reset leaves, it is idle again after at most one acknowledge, and the clk side acknowledges every request, performed or not.
+The ring side loads the access word (write bit, address, write data) in the ring_clk cycle in which it raises the request, and loads a new one only in its idle state with the acknowledge seen low. A ring reset does not cut this handshake short: a raised request stays up with its word until its acknowledge comes, and is then dropped, while the node itself starts nothing. A stopped clk therefore still finds the word that it took when it runs again, and performs that access whole, which the interface allows for an access that was crossing at the reset. Until the acknowledge has come and gone, every new access is answered RETRY.
+
+A clk reset seen from ring_clk drops the request at once, because the clk side then performs nothing, and this defines the handshake after any order of resets, at power-on too. The clk side acts only on a request that it has seen raised after its reset ended (it is then armed), and acknowledges an older one without an access. So that such an acknowledge is never taken for the next access's, the ring side also waits, after a clk reset, until it sees the clk side armed again through a synchronizer. In reset the ring side keeps no state but a raised request, so whatever state power-on or a reset leaves, it is idle again after at most one acknowledge while clk runs.
 
 The request reaches the clk side through a two-stage synchronizer, and the clk side acts on its output, so the word has been stable for at least two clk edges when it is decoded. The final revision's fast grade decodes the word into its hit registers in every cycle in which the clk side is idle and performs the access from them in the next cycle (Register crossing, below). The assertion ``decode_held`` in its register file checks in every bench run that the hit registers still equal the decode of the word in that cycle.
 
@@ -357,7 +359,7 @@ Terms
 
 The register file holds the eight terms (two channels of four 16-bit registers) at 0x0028 to 0x002F, reset to a = 0, b = 0x4000 and offsets 0, so the reset state passes samples unchanged. Each channel copies its four terms into its own registers in the cycle in which it takes an event, as it does with OFFSET, STEP and LENGTH, and the correction unit reads only that copy. A term write therefore takes effect at the next record, and a record never mixes old and new terms. The copy also cuts the long wires from the register file in the north to the channels' output logic in the east out of the sample path. Writes to the terms need no channel state, so unlike coefficient writes they are never refused.
 
-The ID register reads 0x5A524502 in the final revision, so software can tell the revisions apart.
+The ID register reads 0x5A524522 in the final revision (0x5A524521 in the base), so software can tell the revisions apart.
 
 Size and placement
 ~~~~~~~~~~~~~~~~~~
@@ -376,7 +378,7 @@ Releases 1.3 to 1.5 made RECORD_MISSES as metal fix 1, on the metal and via mask
 Fast grade
 ----------
 
-The fast grade is the base revision's function at 1.47456 GHz, a clk period of 678.1 ps, in the base's outline, pins and abstract, so that either grade drops into the same place in the chip. The register map, the ID (0x5A524501), the ports and every cycle bound of the interface document are the base's. The port budgets outside the block stay at 325, 405 and 365 ps, because they are the neighbours' own times, so the block keeps 353, 273 and 313 ps of the period on capture, trigger and replay ports. Insertion delay, skew, SLVT share and region density keep the base's targets. The ring, ring_clk and scan shift stay at 100 MHz.
+The fast grade is the base revision's function at 1.47456 GHz, a clk period of 678.1 ps, in the base's outline, pins and abstract, so that either grade drops into the same place in the chip. The register map, the ID (0x5A524521), the ports and every cycle bound of the interface document are the base's. The port budgets outside the block stay at 325, 405 and 365 ps, because they are the neighbours' own times, so the block keeps 353, 273 and 313 ps of the period on capture, trigger and replay ports. Insertion delay, skew, SLVT share and region density keep the base's targets. The ring, ring_clk and scan shift stay at 100 MHz.
 
 Its RTL is the base RTL with one patch (eco/fast.patch), applied by make to a copy in build/fast, so the released revisions still build byte for byte from the same checkout. The grade has its own constraints, which set the clk period in one file and then read the base's (lewisia_zre_fast.period.sdc), and its own sign-off configuration.
 
@@ -499,7 +501,7 @@ The budget is the base's, scaled by the clock ratio of 1.2, plus the two added s
 Fast grade of the final revision
 --------------------------------
 
-The chip's second stepping carries the final revision, so its fast part needs the final revision's function (IQ correction, ID 0x5A524502, the final register map) at 678.1 ps, in the base's outline, pins and abstract. Configuration lewisia_zre_final_fast is that part. It is judged by the fast grade's limits, and every target of the fast grade holds for it: port budgets, insertion delay and skew, SLVT share, IR drop and one output every 8 cycles per channel. Its source is the final revision's copy with eco/fast.patch and then eco/final_fast.patch applied, in build/final_fast, so the five released configurations build unchanged from the same checkout. Its bench is the final revision's, run at 678.1 ps.
+The chip's second stepping carries the final revision, so its fast part needs the final revision's function (IQ correction, ID 0x5A524522, the final register map) at 678.1 ps, in the base's outline, pins and abstract. Configuration lewisia_zre_final_fast is that part. It is judged by the fast grade's limits, and every target of the fast grade holds for it: port budgets, insertion delay and skew, SLVT share, IR drop and one output every 8 cycles per channel. Its source is the final revision's copy with eco/fast.patch and then eco/final_fast.patch applied, in build/final_fast, so the five released configurations build unchanged from the same checkout. Its bench is the final revision's, run at 678.1 ps.
 
 Area first
 ~~~~~~~~~~

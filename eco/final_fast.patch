@@ -184,7 +184,7 @@ diff -ruN a/rtl/zre_correction.sv b/rtl/zre_correction.sv
 diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
 --- a/rtl/zre_reg_bridge.sv
 +++ b/rtl/zre_reg_bridge.sv
-@@ -188,6 +188,7 @@
+@@ -199,6 +199,7 @@
  
    typedef enum logic [1:0] {
      CLK_IDLE,
@@ -192,7 +192,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
      CLK_ACCESS,
      CLK_ACK
    } clk_state_t;
-@@ -199,10 +200,13 @@
+@@ -209,10 +210,13 @@
    logic [1:0]  access_status;
    logic [31:0] access_rdata;
  
@@ -207,7 +207,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
  
    always_ff @(posedge clk) begin
      if (clk_reset) begin
-@@ -216,14 +220,22 @@
+@@ -226,14 +230,22 @@
        case (clk_state)
          CLK_IDLE: begin
            if (request_clk) begin
@@ -232,7 +232,7 @@ diff -ruN a/rtl/zre_reg_bridge.sv b/rtl/zre_reg_bridge.sv
          CLK_ACCESS: begin
            if (access_done) begin
              clk_state <= CLK_ACK;
-@@ -253,6 +265,7 @@
+@@ -263,6 +275,7 @@
      .clk            (clk),
      .rst            (clk_reset),
      .scan_en        (scan_en),

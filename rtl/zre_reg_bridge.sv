@@ -91,16 +91,27 @@ module zre_reg_bridge
   logic        reset_seen;
 
   // A new request waits for the last acknowledge to be seen low, which also covers an
-  // acknowledge still standing after a ring reset.
-  assign ready = ring_state == RING_IDLE && !ack_ring && !clk_reset_ring;
+  // acknowledge still standing after a ring reset. After a clk reset it also waits for the clk
+  // side to be armed again, so that an acknowledge given without an access to a request that
+  // stood through that reset is never taken for the next one's.
+  logic armed;
+  logic armed_ring;
+
+  zre_sync u_armed_sync (
+    .clk      (ring_clk),
+    .async_in (armed),
+    .sync_out (armed_ring)
+  );
+
+  assign ready = ring_state == RING_IDLE && !ack_ring && !clk_reset_ring && armed_ring;
 
   // A ring reset keeps a raised request and its word until the acknowledge comes, so the
-  // handshake ends as it would have and a stopped clk still finds the word it took. Only a clk
-  // reset seen at the same time clears the request at once, since the clk side then performs
-  // nothing; that is also what defines the handshake at power-on. A dropped request needs no
-  // state of its own in reset, because ready waits for the acknowledge to fall.
+  // handshake ends as it would have and a stopped clk still finds the word it took. A clk reset
+  // seen from ring_clk drops the request at once, since the clk side then performs nothing,
+  // and so defines the handshake after any order of resets. A dropped request needs no state
+  // of its own in reset, because ready waits for the acknowledge to fall.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst && (clk_reset_ring || !request)) begin
+    if (clk_reset_ring || (ring_rst && !request)) begin
       ring_state <= RING_IDLE;
       request    <= 1'b0;
     end else if (ring_rst) begin
@@ -185,7 +196,6 @@ module zre_reg_bridge
   } clk_state_t;
 
   clk_state_t  clk_state;
-  logic        armed;
   logic        access_valid;
   logic        access_done;
   logic [1:0]  access_status;
