@@ -38,9 +38,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # state into a zre_sync first stage, or a word held in its registers until the synchronized
 # handshake qualifies it. One clk period lets a held word settle before its qualifier leaves
 # the synchronizer: a register that the qualifier enables samples the word a period after that,
-# and metal fix 1's decode registers at the fast grade, which sample every cycle, at that edge,
-# a period after the first stage took the request. Hold is dropped because the handshake keeps
-# the word still then.
+# and the hit registers of the final revision's fast grade, which load in every idle cycle, at
+# that edge, a period after the first stage took the request. Hold is dropped because the
+# handshake keeps the word still then.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
