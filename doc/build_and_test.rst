@@ -91,7 +91,7 @@ The placed base revision with its 21 spare clusters in yellow. The bank band of 
 Testing in CI
 -------------
 
-The test command is ``bash .ci/run``. CI runs it on every landing, in under 20 minutes: 54 of 54 steps in 1,126 s on a fresh clone of 962f6f2 with an empty HOME, while a sign-off run of the fast fix held 12 cores for most of it and the release run of 1.6 had started. Before the fast fixes' steps it took 775 s for 47 steps on a fresh clone of d72688d with no other run on the machine. It runs four blocks side by side, each pinned to cores of its own. The base revision, the final revision and the final revision's fast grade get four cores each. The fast grade and then both metal fixes of the 1.2288 GHz grade share the other three, since the metal fixes' steps take under two minutes together. Metal fix 1 of the final revision's fast grade follows the base revision on its cores, and that of the fast grade follows the final revision.
+The test command is ``bash .ci/run``. CI runs it on every landing: 40 of 40 steps in 2,073 s on a fresh clone of c8c495e with an empty HOME, while a sign-off run held eight cores. That is above the 20-minute aim. Each block's sign-off function checks take 25 to 33 minutes of it, most of them in the bench check's Verilator build: the conversion of the bench alone takes 387 s since the runs ring_reset_cut and clk_stop_ring_reset were added, against 54 s before (one thread, outside the run). It runs four blocks side by side, each pinned to cores of its own: the base revision, the final revision and the final revision's fast grade get four cores each, and the fast grade the other three.
 
 For the base, the final revision and both fast grades, CI runs:
 

@@ -118,7 +118,7 @@ Fast grade
 
 The fast grade is the base revision for a clk of 1.47456 GHz (678.1 ps), built for the chip's next product, which samples at that rate. It drops into the same place as the 1.2288 GHz grade: the abstract is byte for byte the base's, and so are the pins, the outline, the register map and the ID. The block cannot tell the two grades apart, so the chip must know which one it carries, from its own part number or a strap, and software must not read it from ID.
 
-The base's figures below are from the release run of 1.3, the fast grade's from its recording run (runs/fast_grade.rst), whose layout the release run of 1.4 rebuilt byte for byte.
+The figures below are from the recording run of runs/ring_mends.rst.
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +143,19 @@ The base's figures below are from the release run of 1.3, the fast grade's from 
      - 8 cycles, 153.6 MS/s a channel
      - 8 cycles, 184.32 MS/s a channel
    * - Insertion at SS, mean
-     - 270.5 to 313.9 ps, 288.3 ps
-     - 272.2 to 311.8 ps, 287.1 ps
+     - 286.1 to 317.2 ps, 302.3 ps
+     - 281.6 to 317.9 ps, 301.2 ps
    * - Power, sustained workload at TT
      - 54.1 mW
-     - 67.2 mW
+     - 67.8 mW
    * - Static drop, worst rail, bumps every 50 um
-     - 1.56%
-     - 1.87%
+     - 1.76%
+     - 1.80%
    * - Sign-off configuration, hand-off views
      - lewisia_zre, build/handoff/base
      - lewisia_zre_fast, build/handoff/fast
 
-Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the grade's sign-off (``scripts/port_slack.py``, recording run of the grade, runs/fast_grade.rst):
+Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the grade's sign-off in the recording run of runs/ring_mends.rst (``scripts/port_slack.py``):
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +165,32 @@ Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from 
      - Setup (ps)
      - Hold (ps)
    * - cap_* in
-     - 50.9
-     - 33.0
+     - 10.2
+     - 50.2
    * - trig_valid, trig_data in
-     - 4.7
-     - 18.6
+     - 3.9
+     - 22.1
    * - trig_ready out
-     - 76.1
-     - 81.8
+     - 92.6
+     - 77.1
    * - rep0_tready, rep1_tready in
-     - 9.5
-     - 27.5
+     - 7.5
+     - 30.6
    * - rep0_*, rep1_* out
-     - 89.2
-     - 59.0
+     - 157.4
+     - 36.2
    * - ring_in_* in
-     - 5602.3
-     - 34.9
+     - 5320.7
+     - 29.0
    * - ring_out_* out
-     - 5549.3
-     - 71.8
+     - 5561.7
+     - 58.2
    * - scan_in in
-     - 19.3
-     - 33.5
+     - 18.9
+     - 28.2
    * - scan_out out
-     - 41.0
-     - 56.2
+     - 45.2
+     - 51.9
 
 The trigger and replay inputs have the least setup margin, because their neighbours keep the base's budgets in a shorter period. A chip-level check of those ports should use the grade's timing views, not the base's. The timing views of the grade are characterized at 678.1 ps, and the base's must not stand in for them.
 
@@ -200,7 +200,7 @@ Final revision's fast grade
 
 The final revision's fast grade (lewisia_zre_final_fast) is the final revision for a clk of 1.47456 GHz, for the fast part of the chip's second stepping. It has the final revision's register map, ID and IQ correction, and the base's pins, outline and abstract, so it drops into the same place as every other layout. As with the fast grade, the block cannot tell the two grades apart, and the chip must know which one it carries.
 
-Its figures are from its recording run (runs/final_fast_grade.rst), the final revision's from the release run of 1.4.
+The figures below are from the recording run of runs/ring_mends.rst.
 
 .. list-table::
    :header-rows: 1
@@ -225,19 +225,19 @@ Its figures are from its recording run (runs/final_fast_grade.rst), the final re
      - 8 cycles, 153.6 MS/s a channel
      - 8 cycles, 184.32 MS/s a channel
    * - Insertion at SS, mean
-     - 273.9 to 316.5 ps, 293.1 ps
-     - 271.7 to 306.8 ps, 289.4 ps
+     - 288.0 to 320.2 ps, 303.9 ps
+     - 283.1 to 319.6 ps, 296.6 ps
    * - Power, sustained workload at TT
-     - 54.7 mW
-     - 68.3 mW
+     - 55.3 mW
+     - 68.1 mW
    * - Static drop, worst rail, bumps every 50 um
-     - 1.64%
-     - 1.84%
+     - 1.54%
+     - 1.87%
    * - Sign-off configuration, hand-off views
      - lewisia_zre_final, build/handoff/final
      - lewisia_zre_final_fast, build/handoff/final_fast
 
-Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the configuration's sign-off (``scripts/port_slack.py``):
+Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from the configuration's sign-off in the same run (``scripts/port_slack.py``):
 
 .. list-table::
    :header-rows: 1
@@ -247,32 +247,32 @@ Worst slack of each port group at 1.47456 GHz, setup at SS and hold at FF, from 
      - Setup (ps)
      - Hold (ps)
    * - cap_* in
-     - 51.2
-     - 35.2
+     - 36.3
+     - 42.0
    * - trig_valid, trig_data in
-     - 7.2
-     - 16.6
+     - 5.3
+     - 28.9
    * - trig_ready out
-     - 77.2
-     - 84.6
+     - 66.9
+     - 84.1
    * - rep0_tready, rep1_tready in
-     - 10.4
-     - 27.1
+     - 7.5
+     - 25.2
    * - rep0_*, rep1_* out
-     - 124.0
-     - 51.8
+     - 143.5
+     - 39.6
    * - ring_in_* in
-     - 5583.7
-     - 50.9
+     - 5414.2
+     - 27.7
    * - ring_out_* out
-     - 5536.2
-     - 86.3
+     - 5558.9
+     - 62.7
    * - scan_in in
-     - 30.1
-     - 30.1
+     - 40.1
+     - 27.8
    * - scan_out out
-     - 53.8
-     - 51.6
+     - 42.8
+     - 57.1
 
 As in the fast grade, the trigger and replay inputs have the least setup margin, and a chip-level check of those ports should use this configuration's timing views.
 
@@ -292,6 +292,43 @@ Changes from release 1.5
 ------------------------
 
 Every layout is new, built from sources that carry RECORD_MISSES and two mends of the register ring (interface document, Node behaviour and Where requests meet), so ID reads fix level 2: 0x5A524521 and 0x5A524522 (Layouts and ID, above). The metal-fix layouts of 1.5 (lewisia_zre_eco1, lewisia_zre_final_eco1) are replaced by the revisions' own layouts, and both fast grades now have RECORD_MISSES too. Pins, outline and abstract are unchanged, and every abstract is still 1.2's. Netlists, timing views and port timing are new, so a chip that took the 1.5 views should check its port paths to this block again with the new ones (runs/ring_mends.rst).
+
+Worst slack of each port group at 1.2288 GHz in the recording run, setup at SS and hold at FF in ps (``scripts/port_slack.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Base
+     - Final
+   * - cap_* in
+     - 112.7 / 19.4
+     - 145.9 / 37.4
+   * - trig_valid, trig_data in
+     - 80.5 / 37.5
+     - 83.3 / 37.1
+   * - trig_ready out
+     - 115.2 / 118.7
+     - 146.3 / 101.3
+   * - rep0_tready, rep1_tready in
+     - 37.9 / 32.1
+     - 31.6 / 35.4
+   * - rep0_*, rep1_* out
+     - 214.1 / 64.2
+     - 265.9 / 45.6
+   * - ring_in_* in
+     - 5387.5 / 33.3
+     - 5423.0 / 37.9
+   * - ring_out_* out
+     - 5568.9 / 49.3
+     - 5622.5 / 63.4
+   * - scan_in in
+     - 87.6 / 33.5
+     - 172.4 / 32.3
+   * - scan_out out
+     - 55.6 / 67.1
+     - 117.4 / 59.6
 
 Changes from release 1.4
 ------------------------

@@ -429,4 +429,45 @@ One row per run that reached a stage or decided something. Timing is at SS with 
      - 9,005.4, 9,427.8 (parents')
      - metal_fix_1_fast.rst, signoff.csv
 
+   * - every configuration from the sources with RECORD_MISSES, first crossing mend
+     - 7c5d0ab
+     - routed, fast grades' sign-off slack only
+     - router base +18.5, final +23.8, fast +6.3, final fast +6.4; fast +6.7 (sign-off)
+     - 0
+     - router +9.5, +7.4, +7.3, +8.6; fast +7.1 (sign-off)
+     - 0
+     - 0 router
+     - synthesized 6,678.5 (base) to 7,385.5 (final fast)
+     - ring_mends.rst
+   * - every configuration, third crossing mend
+     - 6de74a2
+     - base whole sign-off (PASS), fast grades' sign-off slack only
+     - router base +9.3, final +25.3, fast +0.3, final fast +1.2; sign-off fast +2.7, final fast +3.4
+     - 0
+     - router +8.7, +8.8, +8.7, +7.7; sign-off fast +8.4, final fast +7.1
+     - 0
+     - 0 router
+     - not recorded
+     - ring_mends.rst
+   * - fast grade with the trigger input box, trial
+     - 6de74a2 with the box setting, not committed
+     - routed
+     - router -165.2
+     - router -378.3
+     - router +9.7
+     - 0
+     - not recorded
+     - not recorded
+     - ring_mends.rst
+   * - every configuration, final crossing mend, recorded
+     - 5952356 to c8c495e (signoff/pending only between)
+     - whole sign-off
+     - sign-off base, final, fast, final fast: +27.9 +31.6 +3.9 +5.3
+     - 0
+     - sign-off +10.2 +6.6 +7.7 +8.2 (FF)
+     - 0
+     - 0 router, 0 sign-off routing items
+     - 8,549.7, 9,369.4, 9,096.6, 9,468.0 (placed)
+     - ring_mends.rst, signoff.csv
+
 DRC counts are the router's own and the sign-off's routing items after detailed routing; placement rows have none. The routed rows' netlist is byte for byte the one that the current RTL gives.

@@ -2,22 +2,26 @@ name,figure,value
 lewisia_zre,bench_busy_end_ns,370086
 lewisia_zre,bench_busy_start_ns,331401
 lewisia_zre,bench_cycles,454650
+lewisia_zre,bench_header_latency_ch0_status1,22
+lewisia_zre,bench_header_latency_ch0_status2,22
+lewisia_zre,bench_header_latency_ch1_status1,22
+lewisia_zre,bench_header_latency_ch1_status2,22
 lewisia_zre,bench_output_interval_cycles,8
 lewisia_zre,bench_taps_per_cycle,2
-lewisia_zre,cell_area_um2,8562.1
+lewisia_zre,cell_area_um2,8549.67
 lewisia_zre,core_area_um2,32136.7
 lewisia_zre,die_area_um2,33726.7
-lewisia_zre,excepted_endpoints,1164
+lewisia_zre,excepted_endpoints,1184
 lewisia_zre,exceptions,8
-lewisia_zre,hold_slack_ns,0.006955
+lewisia_zre,hold_slack_ns,0.010239
 lewisia_zre,max_delays_ns,0.8138
 lewisia_zre,period_ns,0.8138
-lewisia_zre,power_mw,54.1351
-lewisia_zre,setup_slack_ns,0.026183
-lewisia_zre,synth_cells,44949
+lewisia_zre,power_mw,54.1104
+lewisia_zre,setup_slack_ns,0.027919
+lewisia_zre,synth_cells,45621
 lewisia_zre,tap_cycles_per_output,16
-lewisia_zre,timed_endpoints,46446
-lewisia_zre,wire_length_um,470433
+lewisia_zre,timed_endpoints,46470
+lewisia_zre,wire_length_um,480362
 lewisia_zre_eco1,bench_busy_end_ns,370086
 lewisia_zre_eco1,bench_busy_start_ns,331401
 lewisia_zre_eco1,bench_cycles,454650
@@ -44,22 +48,26 @@ lewisia_zre_eco1,wire_length_um,471698
 lewisia_zre_fast,bench_busy_end_ns,369379
 lewisia_zre_fast,bench_busy_start_ns,331061
 lewisia_zre_fast,bench_cycles,544807
+lewisia_zre_fast,bench_header_latency_ch0_status1,22
+lewisia_zre_fast,bench_header_latency_ch0_status2,22
+lewisia_zre_fast,bench_header_latency_ch1_status1,22
+lewisia_zre_fast,bench_header_latency_ch1_status2,22
 lewisia_zre_fast,bench_output_interval_cycles,8
 lewisia_zre_fast,bench_taps_per_cycle,2
-lewisia_zre_fast,cell_area_um2,9005.35
+lewisia_zre_fast,cell_area_um2,9096.56
 lewisia_zre_fast,core_area_um2,32136.7
 lewisia_zre_fast,die_area_um2,33726.7
-lewisia_zre_fast,excepted_endpoints,1164
+lewisia_zre_fast,excepted_endpoints,1184
 lewisia_zre_fast,exceptions,8
-lewisia_zre_fast,hold_slack_ns,0.009093
+lewisia_zre_fast,hold_slack_ns,0.007695
 lewisia_zre_fast,max_delays_ns,0.6781
 lewisia_zre_fast,period_ns,0.6781
-lewisia_zre_fast,power_mw,67.1976
-lewisia_zre_fast,setup_slack_ns,0.004726
-lewisia_zre_fast,synth_cells,47481
+lewisia_zre_fast,power_mw,67.8065
+lewisia_zre_fast,setup_slack_ns,0.003922
+lewisia_zre_fast,synth_cells,47461
 lewisia_zre_fast,tap_cycles_per_output,16
-lewisia_zre_fast,timed_endpoints,49638
-lewisia_zre_fast,wire_length_um,480937
+lewisia_zre_fast,timed_endpoints,49662
+lewisia_zre_fast,wire_length_um,482718
 lewisia_zre_fast_eco1,bench_busy_end_ns,369379
 lewisia_zre_fast_eco1,bench_busy_start_ns,331061
 lewisia_zre_fast_eco1,bench_cycles,544807
@@ -86,22 +94,26 @@ lewisia_zre_fast_eco1,wire_length_um,482556
 lewisia_zre_final,bench_busy_end_ns,378115
 lewisia_zre_final,bench_busy_start_ns,332681
 lewisia_zre_final,bench_cycles,464514
+lewisia_zre_final,bench_header_latency_ch0_status1,22
+lewisia_zre_final,bench_header_latency_ch0_status2,22
+lewisia_zre_final,bench_header_latency_ch1_status1,22
+lewisia_zre_final,bench_header_latency_ch1_status2,22
 lewisia_zre_final,bench_output_interval_cycles,8
 lewisia_zre_final,bench_taps_per_cycle,2
-lewisia_zre_final,cell_area_um2,9366.22
+lewisia_zre_final,cell_area_um2,9369.41
 lewisia_zre_final,core_area_um2,32136.7
 lewisia_zre_final,die_area_um2,33726.7
-lewisia_zre_final,excepted_endpoints,1676
+lewisia_zre_final,excepted_endpoints,1696
 lewisia_zre_final,exceptions,8
-lewisia_zre_final,hold_slack_ns,0.009758
+lewisia_zre_final,hold_slack_ns,0.006627
 lewisia_zre_final,max_delays_ns,0.8138
 lewisia_zre_final,period_ns,0.8138
-lewisia_zre_final,power_mw,54.6638
-lewisia_zre_final,setup_slack_ns,0.024876
-lewisia_zre_final,synth_cells,50113
+lewisia_zre_final,power_mw,55.2553
+lewisia_zre_final,setup_slack_ns,0.03164
+lewisia_zre_final,synth_cells,50174
 lewisia_zre_final,tap_cycles_per_output,16
-lewisia_zre_final,timed_endpoints,49250
-lewisia_zre_final,wire_length_um,495258
+lewisia_zre_final,timed_endpoints,49274
+lewisia_zre_final,wire_length_um,497872
 lewisia_zre_final_eco1,bench_busy_end_ns,378115
 lewisia_zre_final_eco1,bench_busy_start_ns,332681
 lewisia_zre_final_eco1,bench_cycles,464514
@@ -128,22 +140,26 @@ lewisia_zre_final_eco1,wire_length_um,497073
 lewisia_zre_final_fast,bench_busy_end_ns,372583
 lewisia_zre_final_fast,bench_busy_start_ns,332341
 lewisia_zre_final_fast,bench_cycles,549532
+lewisia_zre_final_fast,bench_header_latency_ch0_status1,22
+lewisia_zre_final_fast,bench_header_latency_ch0_status2,22
+lewisia_zre_final_fast,bench_header_latency_ch1_status1,22
+lewisia_zre_final_fast,bench_header_latency_ch1_status2,22
 lewisia_zre_final_fast,bench_output_interval_cycles,8
 lewisia_zre_final_fast,bench_taps_per_cycle,2
-lewisia_zre_final_fast,cell_area_um2,9427.79
+lewisia_zre_final_fast,cell_area_um2,9468.03
 lewisia_zre_final_fast,core_area_um2,32136.7
 lewisia_zre_final_fast,die_area_um2,33726.7
-lewisia_zre_final_fast,excepted_endpoints,1708
+lewisia_zre_final_fast,excepted_endpoints,1732
 lewisia_zre_final_fast,exceptions,8
-lewisia_zre_final_fast,hold_slack_ns,0.006508
+lewisia_zre_final_fast,hold_slack_ns,0.008155
 lewisia_zre_final_fast,max_delays_ns,0.6781
 lewisia_zre_final_fast,period_ns,0.6781
-lewisia_zre_final_fast,power_mw,68.3298
-lewisia_zre_final_fast,setup_slack_ns,0.007193
-lewisia_zre_final_fast,synth_cells,50557
+lewisia_zre_final_fast,power_mw,68.0501
+lewisia_zre_final_fast,setup_slack_ns,0.005349
+lewisia_zre_final_fast,synth_cells,51300
 lewisia_zre_final_fast,tap_cycles_per_output,16
-lewisia_zre_final_fast,timed_endpoints,50026
-lewisia_zre_final_fast,wire_length_um,498709
+lewisia_zre_final_fast,timed_endpoints,50054
+lewisia_zre_final_fast,wire_length_um,494334
 lewisia_zre_final_fast_eco1,bench_busy_end_ns,372583
 lewisia_zre_final_fast_eco1,bench_busy_start_ns,332341
 lewisia_zre_final_fast_eco1,bench_cycles,549532
