@@ -414,7 +414,7 @@ This block's node number is the parameter NODE_ID of lewisia_zre (0x2A by defaul
 * Every flit that is not a request to this node is forwarded unchanged. A flit on ring_in in cycle t appears on ring_out in cycle t+2.
 * A request to this node (kind 0 or 1 with node number NODE_ID) is taken off the ring: both its flits leave as idle cycles (ring_out_valid = 0). The response header appears on ring_out exactly 8 ring_clk cycles after the request header was on ring_in, followed by the response data flit in the next cycle. The response carries kind 2 or 3, the status, NODE_ID and the request's address.
 * The ring master must leave ring_in idle 6 and 7 cycles after a request header to this node, since those slots would be forwarded into the response. If it does not, the response wins and the forwarded flits are lost.
-* A request header that is not followed by a data flit in the next cycle (ring_in_valid = 0 there, as when a ring reset upstream cuts the packet) has no effect. Its response comes at the same latency with status RETRY, and the response's data flit repeats the idle cycle's ring_in_data.
+* A request header that is not followed by a data flit in the next cycle (ring_in_valid = 0 there, as when a ring reset upstream cuts the packet) has no effect. Its response comes at the same latency with status RETRY, and its data flit follows the rule for every response (Flits, above): the idle cycle's ring_in_data for a write, zero for a read.
 * Request headers to this node must be at least 16 cycles apart. A request that arrives while the previous one is still crossing to the clk domain is answered with RETRY at the same latency and has no effect. A request 2 cycles after a previous request whose data flit followed always gets RETRY. One 3 to 15 cycles after it may get either answer, and one 16 or more cycles after it gets OK while clk runs at 250 MHz or faster and is out of reset.
 
 Status RETRY means that the access had no effect and may be repeated: the crossing was busy, the clk domain was in reset, or the clk domain did not answer in time (clk stopped or below 250 MHz, in which case a write may still take effect later). Status ERROR means the access was refused and had no effect: an address outside the map, a write to a read-only register, a value out of range, or a coefficient access to a channel that is enabled or busy.
